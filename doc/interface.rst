@@ -1,0 +1,297 @@
+Mestre-CDU interface specification
+==================================
+
+This document specifies what is seen at the ports and registers of the top
+``cdu`` and of the lane ``cdu_lane``. It is written to verify from: every
+field, order, reset and collision that a testbench can observe is given here.
+The arithmetic of a deposit and the memory map are in the design
+specification.
+
+Clocks and resets
+-----------------
+
+==========  ==========  =========================================  ==========================
+Clock       Port        Period                                     Note
+==========  ==========  =========================================  ==========================
+clk         clk         1.0 ns in ``func``, 10 ns in ``shift``     enters at top-left corner
+reg_clk     reg_clk     10 ns                                      asynchronous to ``clk``
+==========  ==========  =========================================  ==========================
+
+``rst_n`` (active low) resets the ``clk`` domain and ``reg_rst_n`` (active low)
+resets the ``reg_clk`` domain. Both are asynchronous at the pins. Each passes
+a two-flop synchronizer at the foot on its own clock, and every register
+behind the synchronizers uses a synchronous reset. In ``shift`` mode
+``test_mode`` is 1 and bypasses both synchronizers.
+
+Top ports
+---------
+
+=================  =========  =====  ==================================================
+Port               Direction  Width  Meaning
+=================  =========  =====  ==================================================
+clk                in         1      main clock
+reg_clk            in         1      register clock
+rst_n              in         1      reset of the ``clk`` domain, active low
+reg_rst_n          in         1      reset of the ``reg_clk`` domain, active low
+p_valid            in         1      particle word valid
+p_ready            out        1      particle port ready (from a register)
+p_data             in         160    particle word
+c_valid            out        1      current beat valid (from the port register)
+c_ready            in         1      receiver ready, used in the cycle it arrives
+c_data             out        160    current beat
+reg_req            in         1      register request
+reg_write          in         1      1 for a write
+reg_addr           in         8      word address
+reg_wdata          in         32     write data
+reg_ack            out        1      register acknowledge
+reg_rdata          out        32     read data, valid while ``reg_ack`` is 1
+scan_en            in         1      scan shift enable
+test_mode          in         1      test mode
+scan_in            in         17     scan chain inputs (16 in ``clk``, chain 16 in ``reg_clk``)
+scan_out           out        17     scan chain outputs
+=================  =========  =====  ==================================================
+
+A transfer on the particle port happens at a rising edge of ``clk`` with
+``p_valid`` and ``p_ready`` both 1, and on the current port with ``c_valid``
+and ``c_ready`` both 1. The sender holds valid and data until the transfer.
+``c_valid`` and ``c_data`` hold while ``c_ready`` is 0.
+
+Particle word
+~~~~~~~~~~~~~
+
+==========  ========  ============================================================
+Bits        Field     Meaning
+==========  ========  ============================================================
+23:0        x_old     unsigned, 10 integer and 14 fraction bits, in cell units
+47:24       y_old
+71:48       z_old
+95:72       x_new
+119:96      y_new
+143:120     z_new
+159:144     q         signed charge
+==========  ========  ============================================================
+
+Current beat
+~~~~~~~~~~~~
+
+A beat holds one component at a 2x2 block of grid points of one lane's tile,
+with ``x0`` and ``y0`` even.
+
+==========  ===========  ======================================================
+Bits        Field        Meaning
+==========  ===========  ======================================================
+31:0        sum00        sum at (x0, y0, z)
+63:32       sum10        sum at (x0+1, y0, z)
+95:64       sum01        sum at (x0, y0+1, z)
+127:96      sum11        sum at (x0+1, y0+1, z)
+129:128     component    0 Jx, 1 Jy, 2 Jz
+132:130     z            grid point z, 0 to 7
+134:133     y0 / 2
+136:135     x0 / 2
+139:137     lane         lane number, 0 to 7
+140         lane_last    last beat of this lane's flush
+141         flush_last   last beat of the whole flush
+159:142     zero         reserved
+==========  ===========  ======================================================
+
+Grid points are those of the lane's tile (0 to 7, guard included), and the sums
+are 32-bit two's complement in units of 2^-8 of ``q``.
+
+Deposit
+~~~~~~~
+
+A particle word accepted at the port goes to the lane whose TILE register is
+valid and equals the tile of the particle's midpoint (design specification,
+"Geometry of a particle"). If two or more valid TILE registers match, the
+lowest-numbered lane takes it. It is dropped, and DROPPED counts it, if no
+valid TILE register matches or if it fails the window check. A dropped
+particle changes nothing else.
+
+A lane's sums are the wrap-around sums of the increments of every particle
+deposited since its last flush or reset, so their values do not depend on the
+order of the particles.
+
+Feed order
+~~~~~~~~~~
+
+The particle link is in order and each lane queues four particles. Full rate
+(nine points per cycle per lane, eight lanes busy) needs a feed in which
+consecutive particles go to different lanes, such as the eight tiles taken in
+turn. A run of particles to one tile keeps only that lane busy, and the link
+then carries one particle every nine cycles.
+
+Flush
+~~~~~
+
+Writing FLUSH with a nonzero lane mask starts a flush. The top stops accepting
+particles (``p_ready`` low), waits until every particle already accepted has
+been dispatched or dropped, and then sends a flush command to each lane of the
+mask. Each lane deposits every particle sent to it before its flush command,
+then streams its tile. The beats leave the current port lane by lane in
+increasing lane order, and within a lane in this order (innermost last)::
+
+    component 0, 1, 2
+      z  = 0 .. 7
+        x0 = 0, 2, 4, 6
+          y0 = 0, 2, 4, 6
+
+That is 384 beats per lane. The lane's sums are zero after its last beat.
+``p_ready`` returns to 1 once every flush command has been dispatched, so
+particles accepted after that belong to the next step even while beats are
+still leaving.
+
+Which particles a flush contains: those accepted before the rising edge of
+``reg_req`` of the FLUSH write are in the flush; those accepted after
+``reg_ack`` rises are not; the order of those accepted in between is free,
+each being in the flush or not, never split.
+
+FLUSH.busy is 1 from the write until the last beat of the flush has been
+transferred at the current port. A FLUSH write while busy is 1 is
+acknowledged and ignored. A FLUSH write with a zero mask is ignored.
+
+While ``c_ready`` is 0 the current port holds its beat, and the lanes stop
+once the output FIFO has no free entry. No beat is lost, repeated or
+reordered, whatever the pattern of ``c_ready``.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Addresses not listed read zero
+and ignore writes. Fields not listed read zero.
+
+=======  ========  ======  ======================================================
+Address  Name      Access  Fields
+=======  ========  ======  ======================================================
+0x00     ID        RO      0x43445501
+0x01     CONTROL   RW      bit 0 ENABLE: particle port enabled (reset 0)
+0x02     FLUSH     RW      bits 7:0 MASK (write starts a flush); bit 31 BUSY (RO)
+0x03     STATUS    RO      bits 7:0 lane_ready of each lane; bit 8 flush busy;
+                           bit 9 particle path empty
+0x04     DROPPED   RW      dropped-particle count, wraps; any write clears it
+0x08+k   TILEk     RW      bits 9:0 tile x, 19:10 tile y, 29:20 tile z,
+                           bit 31 VALID (reset 0), k = 0 to 7
+=======  ========  ======  ======================================================
+
+FLUSH reads back the mask of the last accepted flush in bits 7:0. ``p_ready`` is
+0 while CONTROL.ENABLE is 0. A write to a TILE register takes effect for
+particles that reach stage 2 after the write; the host should change TILE
+registers only while the particle path is empty (STATUS bit 9).
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+An access is a four-phase handshake on ``reg_clk``:
+
+1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds all four until ``reg_ack`` is 1.
+2. The block performs the access once and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The requester drops ``reg_req``.
+4. The block drops ``reg_ack``. The next access may start once ``reg_ack`` is
+   0.
+
+The request crosses into ``clk`` through a synchronizer, and the acknowledge
+returns through another. An access takes about six ``reg_clk`` cycles.
+
+Resets
+------
+
+============  ======================  ==================================================
+Reset         Minimum length          What it does alone
+============  ======================  ==================================================
+rst_n         16 cycles of ``clk``    Resets the ``clk`` domain: registers (CONTROL 0,
+                                      every TILE invalid, DROPPED 0), particle path,
+                                      stations, lanes (FIFOs, credits, pipes; each lane
+                                      then clears its banks), current path and FIFO.
+                                      ``p_ready`` and ``c_valid`` are 0 from the first
+                                      edge of ``clk`` that sees the reset synchronized
+                                      until after the reset ends.
+reg_rst_n     4 cycles of ``reg_clk``  Resets the ``reg_clk`` registers of the register
+                                      port. ``reg_ack`` is 0 and no request is taken
+                                      while it is asserted. Registers keep their values.
+============  ======================  ==================================================
+
+Both resets may be asserted at any time and in any order, and either may be
+released first.
+
+The ``rst_n`` length covers its synchronizer (two cycles), the reset pipeline
+up the spine to the lanes (four stations) and the register handshake's side in
+``clk``. The ``reg_rst_n`` length covers its synchronizer and the capture
+registers. After ``rst_n`` is released each lane clears its banks, which takes
+about 120 cycles; particles accepted meanwhile wait in the lane's FIFO, and
+``lane_ready`` (STATUS) rises when the clear is done.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+==============================================  ================================================
+Case                                            Outcome
+==============================================  ================================================
+FLUSH written while particles are in flight     those accepted before ``reg_req`` rose are in
+                                                the flush, those after ``reg_ack`` rose are not,
+                                                the rest are free (see "Flush")
+Two valid TILE registers match                  the lower-numbered lane takes the particle
+No valid TILE register matches                  dropped and counted
+Particle at a tile face                         deposited into the guard points of the tile of
+                                                its midpoint, if its step is under one cell
+Register access during ``reg_rst_n``            not taken; ``reg_ack`` stays 0. A request taken
+                                                into ``clk`` before the reset may still be
+                                                performed once
+Register access during ``rst_n``                held: performed once, and acknowledged, after
+                                                ``rst_n`` ends and its synchronizer has released
+``c_ready`` low during a flush                  the port holds its beat; lanes stop once the
+                                                FIFO is full; nothing is lost or repeated
+Access in the first cycle after a reset         accepted normally; the port takes no transfer
+                                                while the logic behind it is in reset
+FLUSH written while busy                        acknowledged and ignored
+==============================================  ================================================
+
+Lane ports
+----------
+
+===========  =========  =====  ====================================================
+Port         Direction  Width  Meaning
+===========  =========  =====  ====================================================
+clk          in         1      clock
+rst_n        in         1      synchronous reset, active low
+part_valid   in         1      particle or command valid
+part_data    in         95     particle or command
+part_credit  out        1      one pulse for each FIFO entry freed
+cur_valid    out        1      current beat valid
+cur_data     out        138    current beat, without the lane number
+cur_credit   in         1      one pulse for each beat the lane may send
+lane_ready   out        1      banks cleared and no work in flight
+scan_en      in         1      scan shift enable
+test_mode    in         1      test mode
+scan_in      in         4      scan chain inputs
+scan_out     out        4      scan chain outputs
+===========  =========  =====  ====================================================
+
+Every input is captured by a register near its pin, and every output leaves a
+register.
+
+``part_data`` fields:
+
+========  =========  ======================================================
+Bits      Field      Meaning
+========  =========  ======================================================
+0         command    0 particle, 1 flush (all other bits 0)
+13:1      x_old      point index (bits 12:10 of the field) and fraction (9:0)
+26:14     y_old
+39:27     z_old
+52:40     x_new
+65:53     y_new
+78:66     z_new
+94:79     q          signed charge
+========  =========  ======================================================
+
+``cur_data`` is bits 136:0 of the current beat with bit 137 as lane_last
+(``cur_data[136:0]`` equals ``c_data[136:0]``).
+
+Credits. After reset the sender may send four words; each ``part_credit``
+pulse allows one more. The lane returns a credit when a word leaves its FIFO.
+A lane sends a beat only with a current credit in hand; it holds at most 16.
+The top sends exactly 384 current credits for each flush command.
+
+``lane_ready`` is 1 when the banks are cleared after reset and the FIFO, the
+setup, plane and read-modify-write pipes and the flush engine are idle.
