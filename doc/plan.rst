@@ -70,9 +70,11 @@ frame. The particle is accepted when, on every axis,
   ``-0.5 <= u < 6.5`` at both ends, and
 * the grid-point indices ``i_p = w_p >> 14`` differ by at most one.
 
-Every step shorter than one cell on each axis is accepted once its tile is
-registered. Any other particle is dropped and counted (see the interface
-specification). The lane receives, for each axis and position, the point index
+Every step shorter than one cell on each axis passes this check, and so do
+some longer steps whose point indices differ by one (for example 1.5 to 3.4 in
+local units); they are deposited like any other. A particle that fails the
+check, or whose tile matches no valid TILE register, is dropped and counted
+(see the interface specification). The lane receives, for each axis and position, the point index
 ``i_p`` (3 bits, 0 to 6) and the fraction ``f_p = w_p[13:4]`` (10 bits).
 
 Grid point ``i`` (0 to 7) of a tile is the centre of local cell ``i - 1``, so
@@ -101,7 +103,7 @@ two). ``q`` is the particle's signed 16-bit charge.
 1. Differences and charge-scaled prefix sums, for each axis ``a``::
 
        D_a[k] = S1_a[k] - S0_a[k]                       k = 0, 1, 2; signed 12 bits
-       E_a[0] = -q * D_a[0]                             signed 27 bits
+       E_a[0] = -q * D_a[0]                             signed 26 bits
        E_a[1] = -q * (D_a[0] + D_a[1])
        G_a[k] = (E_a[k] * 2796203 + 2^23) >>> 24         k = 0, 1; signed 24 bits
        G_a[2] = 0
@@ -141,9 +143,10 @@ equals ``E[k] T / 6``.
 Charge conservation
 ~~~~~~~~~~~~~~~~~~~
 
-With exact rational arithmetic on the quantized shape vectors, the divergence
-of the deposited current at every point equals ``-q`` times the change of the
-particle's density ``S1x S1y S1z - S0x S0y S0z``. The reference model checks
+With exact rational arithmetic on the quantized shape vectors, the unrounded
+current ``E[k] T / (6 * 2^22)``, in units of one sum LSB, has at every point a
+divergence of exactly ``-q (P1 - P0) / 2^22``, where ``P = Sx Sy Sz`` is the
+particle's density in units of 2^-30. The reference model checks
 this identity exactly for every particle, and checks that the rounded integer
 currents meet it to within the rounding bound derived in the model (stated in
 its documentation). The fixed-point rounding is the only source of error.
@@ -249,10 +252,11 @@ cleared through the same pipe. The beats come in this order (innermost last)::
         x0 = 0, 2, 4, 6
           y0 = 0, 2, 4, 6
 
-Points ``y`` and ``y + 3`` share a word when ``72c + n`` of the lower one is
-even, so this order returns to a word one beat later (y = 0 and 3, 2 and 5,
-4 and 7) and two beats later (y = 1 and 4, 3 and 6), reaching both forwarding
-distances. The command leaves the FIFO, and the next particle may start, once
+Two points of one bank share a word when their ``n`` differ by one and the
+lower ``n`` is even. In this order that happens one beat later 372 times and
+two beats later 204 times in each lane's flush (for example y = 0 and 3 at one
+x, or (x, y) = (2, 6) and (5, 0) at even z), and otherwise no sooner than five
+beats later, so both forwarding distances are reached. The command leaves the FIFO, and the next particle may start, once
 the last beat's write-back is in the write register.
 
 After reset the lane writes zero to words 0 to 107 of every bank (108 cycles)
