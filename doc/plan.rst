@@ -148,8 +148,12 @@ current ``E[k] T / (6 * 2^22)``, in units of one sum LSB, has at every point a
 divergence of exactly ``-q (P1 - P0) / 2^22``, where ``P = Sx Sy Sz`` is the
 particle's density in units of 2^-30. The reference model checks
 this identity exactly for every particle, and checks that the rounded integer
-currents meet it to within the rounding bound derived in the model (stated in
-its documentation). The fixed-point rounding is the only source of error.
+currents meet it to within the rounding bound. Each rounded increment lies
+within ``1/2 + (|E|/12 + (1/2 + |E|/(3 * 2^24)) H) / 2^15`` LSB of its exact
+value, and the divergence at a point takes at most six increments, so the
+residual is at most 525.5 LSB at full-scale charge. The largest residual seen
+over the generated cases is 170.4 LSB. The fixed-point rounding is the only
+source of error.
 
 The lane
 --------
