@@ -293,5 +293,7 @@ pulse allows one more. The lane returns a credit when a word leaves its FIFO.
 A lane sends a beat only with a current credit in hand; it holds at most 16.
 The top sends exactly 384 current credits for each flush command.
 
-``lane_ready`` is 1 when the banks are cleared after reset and the FIFO, the
-setup, plane and read-modify-write pipes and the flush engine are idle.
+``lane_ready`` is 1 when the banks are cleared after reset and the input
+register, the FIFO, the setup, plane and read-modify-write pipes and the flush
+engine are idle. It first rises about 113 cycles after ``rst_n`` is released.
+``cur_data`` holds its last beat while ``cur_valid`` is 0.

@@ -244,9 +244,11 @@ Flush and clear
 ~~~~~~~~~~~~~~~
 
 A flush is a command in the lane's particle stream. The flush engine starts
-when the command reaches the head of the FIFO and the plane and
+when the command reaches the head of the FIFO and the setup, plane and
 read-modify-write pipes are empty, because a flush read must not pass an
-earlier particle's read of the same word. It sends 384 beats, one per current
+earlier particle's read of the same word. A particle leaves the FIFO, and its
+credit returns, when the setup stage takes it, so a lane holds four queued
+words and one particle in setup. It sends 384 beats, one per current
 credit. Each beat reads one 2x2 block of one component at one z from four
 banks, sends the four newest values, and writes each word back with that half
 cleared through the same pipe. The beats come in this order (innermost last)::
