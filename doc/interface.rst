@@ -166,16 +166,20 @@ Address  Name      Access  Fields
 0x01     CONTROL   RW      bit 0 ENABLE: particle port enabled (reset 0)
 0x02     FLUSH     RW      bits 7:0 MASK (write starts a flush); bit 31 BUSY (RO)
 0x03     STATUS    RO      bits 7:0 lane_ready of each lane; bit 8 flush busy;
-                           bit 9 particle path empty
+                           bit 9 particle path empty (no accepted particle in
+                           the port register, skid buffer or stages 1 and 2)
 0x04     DROPPED   RW      dropped-particle count, wraps; any write clears it
 0x08+k   TILEk     RW      bits 9:0 tile x, 19:10 tile y, 29:20 tile z,
                            bit 31 VALID (reset 0), k = 0 to 7
 =======  ========  ======  ======================================================
 
-FLUSH reads back the mask of the last accepted flush in bits 7:0. ``p_ready`` is
-0 while CONTROL.ENABLE is 0. A write to a TILE register takes effect for
-particles that reach stage 2 after the write; the host should change TILE
-registers only while the particle path is empty (STATUS bit 9).
+FLUSH reads back the mask of the last accepted flush in bits 7:0 (0 after
+reset). ``p_ready`` is 0 while CONTROL.ENABLE is 0. A write to a TILE register
+takes effect for every particle dispatched or dropped after the write,
+including one already waiting at stage 2 for a particle credit. The host
+should change TILE registers only while the particle path is empty (STATUS
+bit 9). A particle dropped at the clock edge of a DROPPED write is counted
+after the clear.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -196,26 +200,33 @@ returns through another. An access takes about six ``reg_clk`` cycles.
 Resets
 ------
 
-============  ======================  ==================================================
-Reset         Minimum length          What it does alone
-============  ======================  ==================================================
-rst_n         16 cycles of ``clk``    Resets the ``clk`` domain: registers (CONTROL 0,
-                                      every TILE invalid, DROPPED 0), particle path,
-                                      stations, lanes (FIFOs, credits, pipes; each lane
-                                      then clears its banks), current path and FIFO.
-                                      ``p_ready`` and ``c_valid`` are 0 from the first
-                                      edge of ``clk`` that sees the reset synchronized
-                                      until after the reset ends.
-reg_rst_n     4 cycles of ``reg_clk``  Resets the ``reg_clk`` registers of the register
-                                      port. ``reg_ack`` is 0 and no request is taken
-                                      while it is asserted. Registers keep their values.
-============  ======================  ==================================================
+============  ========================  ==================================================
+Reset         Minimum length            What it does alone
+============  ========================  ==================================================
+rst_n         16 cycles of ``clk``      Resets the ``clk`` domain: registers (CONTROL 0,
+                                        FLUSH 0 and not busy, every TILE invalid with its
+                                        tile fields kept, DROPPED 0), particle path,
+                                        stations, lanes (FIFOs, credits, pipes; each lane
+                                        then clears its banks), current path and FIFO.
+                                        ``p_ready`` and ``c_valid`` are 0 from the first
+                                        edge of ``clk`` that sees the reset synchronized
+                                        until after the reset ends.
+reg_rst_n     4 cycles of ``reg_clk``   Resets the ``reg_clk`` registers of the register
+                                        port. From the third rising edge of ``reg_clk``
+                                        after ``reg_rst_n`` falls until after it rises,
+                                        ``reg_ack`` is 0 and no request is taken. Before
+                                        that, ``reg_ack`` rises only for a request that
+                                        ``reg_req`` still holds. Registers keep their
+                                        values.
+============  ========================  ==================================================
 
 Both resets may be asserted at any time and in any order, and either may be
 released first.
 
 The ``rst_n`` length covers its synchronizer (two cycles), the reset pipeline
-up the spine to the lanes (four stations) and the register handshake's side in
+up the spine (three register stages: the foot, the mid station and the pair
+station, so a lane's ``rst_n`` rises three ``clk`` cycles after the foot leaves
+reset), the lane's own input register and the register handshake's side in
 ``clk``. The ``reg_rst_n`` length covers its synchronizer and the capture
 registers. After ``rst_n`` is released each lane clears its banks, which takes
 about 120 cycles; particles accepted meanwhile wait in the lane's FIFO, and
@@ -244,6 +255,9 @@ Register access during ``rst_n``                held: performed once, and acknow
 Access in the first cycle after a reset         accepted normally; the port takes no transfer
                                                 while the logic behind it is in reset
 FLUSH written while busy                        acknowledged and ignored
+Access performed just before ``rst_n``          not performed again; it is acknowledged,
+                                                possibly while ``rst_n`` is asserted, and what
+                                                it wrote is reset
 ==============================================  ================================================
 
 Lane ports
@@ -291,7 +305,9 @@ Bits      Field      Meaning
 Credits. After reset the sender may send four words; each ``part_credit``
 pulse allows one more. The lane returns a credit when a word leaves its FIFO.
 A lane sends a beat only with a current credit in hand; it holds at most 16.
-The top sends exactly 384 current credits for each flush command.
+The top sends exactly 384 current credits for each flush command. It may send
+them before that command reaches the lane, never more than 16 ahead of the
+beats, and the lane keeps them until its flush engine runs.
 
 ``lane_ready`` is 1 when the banks are cleared after reset and the input
 register, the FIFO, the setup, plane and read-modify-write pipes and the flush

@@ -70,6 +70,10 @@ frame. The particle is accepted when, on every axis,
   ``-0.5 <= u < 6.5`` at both ends, and
 * the grid-point indices ``i_p = w_p >> 14`` differ by at most one.
 
+With the tile taken from the midpoint, the second condition implies the first:
+each end's index is then the midpoint's local cell or one above it, so it lies
+within 0 to 6. The top therefore checks only the step.
+
 Every step shorter than one cell on each axis passes this check, and so do
 some longer steps whose point indices differ by one (for example 1.5 to 3.4 in
 local units); they are deposited like any other. A particle that fails the
