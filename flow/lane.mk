@@ -47,49 +47,62 @@ lane-drt: $(LANE_BUILD)/8_drt.odb
 lane-final: $(LANE_BUILD)/9_final.gds
 lane-views: $(LANE_BUILD)/cdu_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/cdu_lane_$(corner).lib)
 
-$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.v $(LANE_FLOW)/2_floorplan.tcl \
-    $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/2_floorplan.odb,$(LANE_BUILD)/1_synth.v $(LANE_FLOW)/2_floorplan.tcl $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)))
+$(LANE_BUILD)/2_floorplan.odb:
 	$(call lane_stage,2_floorplan,2_floorplan)
 
-$(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_floorplan.odb $(LANE_FLOW)/3_pdn.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/3_pdn.odb,$(LANE_BUILD)/2_floorplan.odb $(LANE_FLOW)/3_pdn.tcl $(lane_common)))
+$(LANE_BUILD)/3_pdn.odb:
 	$(call lane_stage,3_pdn,3_pdn)
 
-$(LANE_BUILD)/3_scan.odb: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/3_scan.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/3_scan.odb,$(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/3_scan.tcl $(lane_common)))
+$(LANE_BUILD)/3_scan.odb:
 	$(call lane_stage,3_scan,3_scan)
 
-$(LANE_BUILD)/4_gpl.odb: $(LANE_BUILD)/3_scan.odb $(LANE_FLOW)/4_gpl.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/4_gpl.odb,$(LANE_BUILD)/3_scan.odb $(LANE_FLOW)/4_gpl.tcl $(lane_common)))
+$(LANE_BUILD)/4_gpl.odb:
 	$(call lane_stage,4_gpl,4_gpl)
 
-$(LANE_BUILD)/4_stitch.odb: $(LANE_BUILD)/4_gpl.odb $(LANE_FLOW)/4_stitch.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/4_stitch.odb,$(LANE_BUILD)/4_gpl.odb $(LANE_FLOW)/4_stitch.tcl $(lane_common)))
+$(LANE_BUILD)/4_stitch.odb:
 	$(call lane_stage,4_stitch,4_stitch)
 
-$(LANE_BUILD)/5_dpl.odb: $(LANE_BUILD)/4_stitch.odb $(LANE_FLOW)/5_dpl.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/5_dpl.odb,$(LANE_BUILD)/4_stitch.odb $(LANE_FLOW)/5_dpl.tcl $(lane_common)))
+$(LANE_BUILD)/5_dpl.odb:
 	$(call lane_stage,5_dpl,5_dpl)
 
-$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_dpl.odb $(LANE_FLOW)/6_cts.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/6_cts.odb,$(LANE_BUILD)/5_dpl.odb $(LANE_FLOW)/6_cts.tcl $(lane_common)))
+$(LANE_BUILD)/6_cts.odb:
 	$(call lane_stage,6_cts,6_cts)
 
-$(LANE_BUILD)/7_grt.odb: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/7_grt.tcl $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/7_grt.odb,$(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/7_grt.tcl $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)))
+$(LANE_BUILD)/7_grt.odb:
 	$(call lane_stage,7_grt,7_grt)
 
-$(LANE_BUILD)/8_drt.odb: $(LANE_BUILD)/7_grt.odb $(LANE_FLOW)/8_drt.tcl $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/8_drt.odb,$(LANE_BUILD)/7_grt.odb $(LANE_FLOW)/8_drt.tcl $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)))
+$(LANE_BUILD)/8_drt.odb:
 	$(call lane_stage,8_drt,8_drt)
 
-$(LANE_BUILD)/9_final.odb $(LANE_BUILD)/9_final.def &: $(LANE_BUILD)/8_drt.odb $(LANE_FLOW)/9_final.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/9_final.odb,$(LANE_BUILD)/8_drt.odb $(LANE_FLOW)/9_final.tcl $(lane_common)))
+$(LANE_BUILD)/9_final.odb $(LANE_BUILD)/9_final.def &: $(LANE_BUILD)/9_final.inputs
 	$(call lane_stage,9_final,9_final)
 
 # The GDS is streamed from the final DEF, with the cells' GDS merged in. The
 # register file has no GDS, so its cell stays empty.
-$(LANE_BUILD)/9_final.gds: $(LANE_BUILD)/9_final.def $(LANE_FLOW)/stream.py
+$(LANE_BUILD)/9_stream.inputs: STAMP_FILES = $(LANE_BUILD)/9_final.def $(LANE_FLOW)/stream.py
+$(LANE_BUILD)/9_stream.inputs: $(LANE_BUILD)/9_final.def
+$(LANE_BUILD)/9_final.gds: $(LANE_BUILD)/9_stream.inputs
 	@echo "lane stream"
-	@$(KLAYOUT) -zz -r $(LANE_FLOW)/stream.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	@$(KLAYOUT) -zz -r $(LANE_FLOW)/stream.py -rd def_file=$(LANE_BUILD)/9_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	  > $(LANE_BUILD)/9_stream.log 2>&1 || { tail -n 20 $(LANE_BUILD)/9_stream.log; exit 1; }
 
 # Views: the abstract once, and each corner's timing view in a session of its own
-$(LANE_BUILD)/cdu_lane.lef: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/10_views.tcl $(lane_common)
+$(eval $(call stage_inputs,$(LANE_BUILD)/cdu_lane.lef,$(LANE_BUILD)/9_final.odb $(LANE_FLOW)/10_views.tcl $(lane_common)))
+$(LANE_BUILD)/cdu_lane.lef:
 	$(call lane_stage,10_views,10_views_lef)
 
-$(LANE_BUILD)/cdu_lane_%.lib: $(LANE_BUILD)/9_final.odb $(LANE_FLOW)/10_views.tcl $(lane_common)
+$(foreach corner,ss tt ff,$(eval $(call stage_inputs,$(LANE_BUILD)/cdu_lane_$(corner).lib,$(LANE_BUILD)/9_final.odb $(LANE_FLOW)/10_views.tcl $(lane_common))))
+$(LANE_BUILD)/cdu_lane_%.lib:
 	$(call lane_stage,10_views,10_views_$*)
 
 $(LANE_BUILD)/cdu_lane_%.lib: lane_environment += VIEW_CORNER=$*
