@@ -52,6 +52,30 @@ proc output_net {flop} {
   return $net
 }
 
+# The RTL ties scan_out low, through a tie cell and a buffer. Both go, with
+# their nets, because a leftover net keeps the port's name and would read as a
+# second driver of the port.
+proc remove_tied_driver {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+    } elseif {[string match BUF* $master] && [llength [$net getITerms]] == 1} {
+      set source [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      if {$source ne "NULL" && [llength [$source getBTerms]] == 0} {
+        if {[llength [$source getITerms]] == 1} {
+          set tie [[lindex [$source getITerms] 0] getInst]
+          if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        }
+        if {[llength [$source getITerms]] == 0} { odb::dbNet_destroy $source }
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
 set report [open $build_dir/4_stitch_chains.rpt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
@@ -71,12 +95,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out disconnect
   $scan_out connect $previous
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set iterms [$old getITerms]
-    set driver [[lindex $iterms 0] getInst]
-    if {[llength $iterms] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-    }
-    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    remove_tied_driver $old
   }
 
   puts $report "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\], inverting at each flop"

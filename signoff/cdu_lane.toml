@@ -1,0 +1,24 @@
+include = ["signoff/cdu_lane.limits.toml", "signoff/cdu_lane.timing.toml"]
+design = "designs/cdu_lane.json"
+
+[files]
+synth = "build/cdu_lane/1_synth.v"
+def = "build/cdu_lane/9_final.def"
+gds = "build/cdu_lane/9_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped after the floorplan and the four chains stitched after global placement"
+
+# Lane test pin
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer or test mux for test_mode to select; its clock gates open on scan_en, and the port keeps the lane's pin list equal to the top's"
