@@ -282,7 +282,8 @@ scan_out     out        4      scan chain outputs
 ===========  =========  =====  ====================================================
 
 Every input is captured by a register near its pin, and every output leaves a
-register.
+register. The lane takes a word or a credit sent in the first cycle after
+``rst_n`` rises, while the rest of the lane leaves reset one cycle later.
 
 ``part_data`` fields:
 

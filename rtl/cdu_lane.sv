@@ -82,8 +82,10 @@ module cdu_lane #(
     reset_n <= rst_n;
   end
 
+  // The port register leaves reset with the pin, a cycle before the rest of
+  // the lane, so that a word sent in the first cycle after the reset is taken.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       port_valid <= 1'b0;
       port_credit <= 1'b0;
     end else begin
