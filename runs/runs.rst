@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Setup is the
+worst slack at SS and hold at FF, both in ``func`` with 5% derates and the
+specification's uncertainty. Area is the placed standard-cell area without
+fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - e7c94d9
+     - cdu_lane, P = 9 and 5
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,552 and 2,926
+     - 001_first_synthesis.rst
+   * - 2
+     - c0d62bb
+     - cdu_lane
+     - GDS
+     - +17.3
+     - 0
+     - +5.2
+     - 0
+     - 0 router violations
+     - 4,203
+     - 002_lane_layout.rst
+   * - 3
+     - c0d62bb
+     - cdu_lane
+     - sign-off, FAIL
+     - +28.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,203
+     - 003_lane_signoff.rst
+   * - 4
+     - bf20de3
+     - cdu_lane
+     - sign-off, all but record
+     - +34.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,199
+     - 003_lane_signoff.rst
