@@ -1,0 +1,201 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 4_gpl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Flops of each clock
+proc flop_names {clock} {
+  set names {}
+  foreach cell [all_registers -cells -clock $clock] {
+    set name [get_full_name $cell]
+    if {[string match SDFH* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set clk_flops [flop_names clk]
+set reg_flops [flop_names reg_clk]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+}
+if {$flop_count != [llength $clk_flops] + [llength $reg_flops]} {
+  error "$flop_count scan flops, but [llength $clk_flops] on clk and [llength $reg_flops] on reg_clk"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops in serpentine order, top to bottom in 5 um bands, so that a chain
+# drops from the lane it starts at towards the scan ports at the foot.
+proc serpentine {names} {
+  set keyed {}
+  foreach name $names {
+    lassign [centre [[ord::get_db_block] findInst $name]] x y
+    set band [expr {-($y / 5000)}]
+    lappend keyed [list $name $band [expr {$band % 2 ? -$x : $x}]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend ordered [lindex $item 0]
+  }
+  return $ordered
+}
+
+# Within a share, the flops of one clock gate follow each other, so that a
+# chain crosses from one gate's tree to another's only once per gate. Mixed,
+# the skew between the trees cost over a thousand hold buffers at FF.
+proc by_clock_gate {names} {
+  set groups [dict create]
+  foreach name $names {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $name
+  }
+  return [concat {*}[dict values $groups]]
+}
+
+# A chain must not end on the first stage of a synchronizer, whose input is
+# asynchronous in capture.
+proc keep_end_off_synchronizer {names} {
+  set last [expr {[llength $names] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![regexp {sync[^./]*[./]meta} [lindex $names $index]]} break
+  }
+  if {$index == 0} {
+    error "chain holds only synchronizer stages"
+  }
+  if {$index != $last} {
+    set names [concat [lreplace $names $index $index] [list [lindex $names $index]]]
+  }
+  return $names
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc drive_input {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc end_at_port {net port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {[$bterm getNet] ne "NULL"} {
+    $bterm disconnect
+  }
+  $bterm connect $net
+}
+
+# Chains 0 to 15 on clk
+# Chain c takes two chains of u_lane{c/2}, straight from its scan input, then a
+# lockup latch where it leaves the lane, then its share of the top's clk flops,
+# drawn by height so that the highest flops follow the highest lanes.
+set ordered [serpentine $clk_flops]
+set chains 16
+set share [expr {([llength $ordered] + $chains - 1) / $chains}]
+set clock_net [[$block findBTerm clk] getNet]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set record [open $build_dir/scan_chains.tsv w]
+puts $record "chain\tposition\telement\tkind"
+# Chains from the highest lanes take the first, highest shares.
+for {set rank 0} {$rank < $chains} {incr rank} {
+  set chain [expr {$chains - 1 - $rank}]
+  set lane [$block findInst u_lane[expr {$chain / 2}]]
+  set first_lane_chain [expr {2 * ($chain % 2)}]
+  set position 0
+
+  set net [port_net "scan_in\[$chain\]"]
+  foreach lane_chain [list $first_lane_chain [expr {$first_lane_chain + 1}]] {
+    drive_input [$lane findITerm "scan_in\[$lane_chain\]"] $net
+    puts $record "$chain\t[incr position]\t[$lane getName]/scan_in\[$lane_chain\]\tlane"
+    set net [output_net [$lane findITerm "scan_out\[$lane_chain\]"] "scan_[$lane getName]_$lane_chain"]
+  }
+
+  set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock_net
+  set net [odb::dbNet_create $block scan_lockup_$chain]
+  [$latch findITerm Q] connect $net
+  set pin [[$lane findITerm "scan_out\[[expr {$first_lane_chain + 1}]\]"] getBBox]
+  set x [expr {[$lane getOrient] eq "MY" ? [$pin xMax] + 1000 : [$pin xMin] - 2000}]
+  $latch setLocation $x [$pin yMin]
+  $latch setPlacementStatus PLACED
+  puts $record "$chain\t[incr position]\t[$latch getName]\tlockup"
+
+  set flops [lrange $ordered [expr {$rank * $share}] [expr {($rank + 1) * $share - 1}]]
+  set flops [keep_end_off_synchronizer [by_clock_gate $flops]]
+  foreach name $flops {
+    set inst [$block findInst $name]
+    drive_input [$inst findITerm SI] $net
+    set net [[$inst findITerm QN] getNet]
+    puts $record "$chain\t[incr position]\t$name\tflop"
+  }
+  end_at_port $net "scan_out\[$chain\]"
+}
+
+# Chain 16 on reg_clk
+set net [port_net "scan_in\[16\]"]
+set position 0
+foreach name [keep_end_off_synchronizer [by_clock_gate [serpentine $reg_flops]]] {
+  set inst [$block findInst $name]
+  drive_input [$inst findITerm SI] $net
+  set net [[$inst findITerm QN] getNet]
+  puts $record "16\t[incr position]\t$name\tflop"
+}
+end_at_port $net "scan_out\[16\]"
+close $record
+
+# Every flop's scan input now comes from the chain, none from its own output.
+foreach name [concat $clk_flops $reg_flops] {
+  set inst [$block findInst $name]
+  if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+    error "$name left out of the chains"
+  }
+}
+
+# Tie cells whose only loads were the scan pins
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    set tie_net $net
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+global_connect
+check_supplies
+check_constraints
+
+# The latches are legalized with the rest at detailed placement.
+puts "[llength $clk_flops] clk flops in chains 0 to 15 (up to $share each), [llength $reg_flops] reg_clk flops in chain 16"
+
+write_db $build_dir/4_stitch.odb

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 4_stitch
+
+# Repair and legalize
+# scan_en and test_mode are held by case analysis in func, and would keep all
+# their loads without -case_ports. Nets run the spine's length, and placement
+# estimates let a 300 um one pass that broke the lanes' slew limit once routed,
+# so wires are cut at 100 um.
+estimate_parasitics -placement
+repair_design -case_ports -max_wire_length 100
+repair_timing -setup
+detailed_placement
+check_placement
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_stage 5_dpl
+
+write_db $build_dir/5_dpl.odb
+write_def $build_dir/5_dpl.def
+
+# Congestion
+# A trial global route on the placed cells, for its overflow map only; the
+# database above stays unrouted.
+global_route -allow_congestion -verbose -congestion_report_file $reports/5_dpl.congestion.rpt
