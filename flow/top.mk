@@ -4,7 +4,7 @@
 #   make -f flow/top.mk top-route         to detailed routing, with its picture
 #   make -f flow/top.mk top-gds           the layout with all eight lanes
 #
-# PNR, OPENROAD and BATCH come from tools/tools.mk. The lane's views and layout
+# PNR and OPENROAD come from tools/tools.mk. The lane's views and layout
 # come from the lane's flow.
 
 -include tools/tools.mk
@@ -34,7 +34,7 @@ define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top stage $(1)"
 	@start=$$(date +%s); \
-	$(top_environment) $(PNR) $(BATCH) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1; \
+	$(top_environment) $(PNR) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/$(1).log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(TOP_BUILD)/logs/$(1).log; exit $$status; fi
@@ -53,33 +53,40 @@ top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_drt.png
 top-gds: $(TOP_BUILD)/9_final.gds
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW)/2_floorplan.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/2_floorplan.odb,$(TOP_NETLIST) $(TOP_FLOW)/2_floorplan.tcl $(top_common)))
+$(TOP_BUILD)/2_floorplan.odb:
 	$(call top_stage,2_floorplan)
 
-$(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/bumps.csv $(TOP_BUILD)/power_sources.toml &: \
-    $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/3_pdn.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/3_pdn.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/3_pdn.tcl $(top_common)))
+$(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/bumps.csv $(TOP_BUILD)/power_sources.toml &: $(TOP_BUILD)/3_pdn.inputs
 	$(call top_stage,3_pdn)
 
-$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/3_scan.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/3_scan.odb,$(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/3_scan.tcl $(top_common)))
+$(TOP_BUILD)/3_scan.odb:
 	$(call top_stage,3_scan)
 
-$(TOP_BUILD)/4_gpl.odb: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/4_gpl.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/4_gpl.odb,$(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/4_gpl.tcl $(top_common)))
+$(TOP_BUILD)/4_gpl.odb:
 	$(call top_stage,4_gpl)
 
-$(TOP_BUILD)/4_stitch.odb $(TOP_BUILD)/scan_chains.tsv &: \
-    $(TOP_BUILD)/4_gpl.odb $(TOP_FLOW)/4_stitch.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/4_stitch.odb,$(TOP_BUILD)/4_gpl.odb $(TOP_FLOW)/4_stitch.tcl $(top_common)))
+$(TOP_BUILD)/4_stitch.odb $(TOP_BUILD)/scan_chains.tsv &: $(TOP_BUILD)/4_stitch.inputs
 	$(call top_stage,4_stitch)
 
-$(TOP_BUILD)/5_dpl.odb $(TOP_BUILD)/5_dpl.def &: $(TOP_BUILD)/4_stitch.odb $(TOP_FLOW)/5_dpl.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/5_dpl.odb,$(TOP_BUILD)/4_stitch.odb $(TOP_FLOW)/5_dpl.tcl $(top_common)))
+$(TOP_BUILD)/5_dpl.odb $(TOP_BUILD)/5_dpl.def &: $(TOP_BUILD)/5_dpl.inputs
 	$(call top_stage,5_dpl)
 
-$(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts.def &: $(TOP_BUILD)/5_dpl.odb $(TOP_FLOW)/6_cts.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/6_cts.odb,$(TOP_BUILD)/5_dpl.odb $(TOP_FLOW)/6_cts.tcl $(top_common)))
+$(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts.def &: $(TOP_BUILD)/6_cts.inputs
 	$(call top_stage,6_cts)
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/7_grt.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/7_grt.odb,$(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/7_grt.tcl $(top_common)))
+$(TOP_BUILD)/7_grt.odb:
 	$(call top_stage,7_grt)
 
-$(TOP_BUILD)/8_drt.odb $(TOP_BUILD)/8_drt.def &: $(TOP_BUILD)/7_grt.odb $(TOP_FLOW)/8_drt.tcl $(top_common)
+$(eval $(call stage_inputs,$(TOP_BUILD)/8_drt.odb,$(TOP_BUILD)/7_grt.odb $(TOP_FLOW)/8_drt.tcl $(top_common)))
+$(TOP_BUILD)/8_drt.odb $(TOP_BUILD)/8_drt.def &: $(TOP_BUILD)/8_drt.inputs
 	$(call top_stage,8_drt)
 
 # Stream out
@@ -93,8 +100,10 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(LANE_LEF)
 	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LANE_LEF) \
 	  --reference-dir $(TOP_BUILD)
 
-$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/8_drt.def $(TOP_BUILD)/klayout.lyt $(LANE_GDS)
-	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=cdu -rd in_def=$< -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+$(TOP_BUILD)/9_stream.inputs: STAMP_FILES = $(TOP_BUILD)/8_drt.def $(TOP_BUILD)/klayout.lyt $(LANE_GDS)
+$(TOP_BUILD)/9_stream.inputs: $(filter $(BUILD)/% build/%,$(TOP_BUILD)/8_drt.def $(TOP_BUILD)/klayout.lyt $(LANE_GDS))
+$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_stream.inputs
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=cdu -rd in_def=$(TOP_BUILD)/8_drt.def -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/9_final_gds.log 2>&1 \
@@ -103,5 +112,5 @@ $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/8_drt.def $(TOP_BUILD)/klayout.lyt $(LANE
 # Pictures of the top leave the power grid out, which would hide the cells.
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(top_environment) STAGE=$* \
-	  $(OPENROAD) $(BATCH) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/$*_picture.log 2>&1 \
+	  $(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/$*_picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/$*_picture.log; exit 1; }
