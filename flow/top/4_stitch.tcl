@@ -84,11 +84,37 @@ proc port_net {name} {
   return $net
 }
 
+# The RTL ties scan inputs and outputs, through tie cells and buffers. Once a
+# chain takes a pin over, the tie, its buffers and their nets go, because a
+# leftover net keeps a port's name and would read as a second driver.
+proc prune_dangling {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { return }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set source [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      prune_dangling $source
+    } else {
+      return
+    }
+  }
+  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
 proc drive_input {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+  prune_dangling $old
 }
 
 proc output_net {iterm name} {
@@ -102,10 +128,12 @@ proc output_net {iterm name} {
 
 proc end_at_port {net port} {
   set bterm [[ord::get_db_block] findBTerm $port]
-  if {[$bterm getNet] ne "NULL"} {
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
     $bterm disconnect
   }
   $bterm connect $net
+  prune_dangling $old
 }
 
 # Chains 0 to 15 on clk
@@ -136,7 +164,7 @@ for {set rank 0} {$rank < $chains} {incr rank} {
   set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect $clock_net
-  set net [odb::dbNet_create $block scan_lockup_$chain]
+  set net [odb::dbNet_create $block scan_lockup_${chain}_q]
   [$latch findITerm Q] connect $net
   set pin [[$lane findITerm "scan_out\[[expr {$first_lane_chain + 1}]\]"] getBBox]
   set x [expr {[$lane getOrient] eq "MY" ? [$pin xMax] + 1000 : [$pin xMin] - 2000}]
