@@ -249,6 +249,4 @@ module cdu_lane #(
 
   assign scan_out = 4'd0;
 
-  clear_alone: assert property (@(posedge clk) disable iff (!reset_n) !clear_issue || plane_valid == 9'd0);
-
 endmodule

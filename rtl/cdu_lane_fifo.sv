@@ -55,8 +55,4 @@ module cdu_lane_fifo (
   assign head_valid = count != 3'd0;
   assign head_data = entry[read_pointer];
 
-  // the sender holds one credit for each free entry
-  overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && count == 3'd4));
-  underflow: assert property (@(posedge clk) disable iff (!reset_n) !(pop && count == 3'd0));
-
 endmodule

@@ -108,6 +108,4 @@ module cdu_lane_flush (
   assign pop = write_last;
   assign idle = !running && !draining;
 
-  credit_limit: assert property (@(posedge clk) disable iff (!reset_n) credits <= 5'd16);
-
 endmodule

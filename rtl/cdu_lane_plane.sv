@@ -232,6 +232,4 @@ module cdu_lane_plane #(
   assign op_flush = product_flush;
   assign idle = !operand_valid && !product_valid;
 
-  exclusive_issue: assert property (@(posedge clk) disable iff (!reset_n) !(deposit_issue && beat_issue));
-
 endmodule

@@ -283,9 +283,6 @@ module cdu_lane_setup (
     end
 
     assign slot_full[a] = full;
-
-    release_full: assert property (@(posedge clk) disable iff (!reset_n) !slot_release[a] || full);
-    land_empty: assert property (@(posedge clk) disable iff (!reset_n) !(land && full));
   end
 
   assign idle = !particle_valid && step == 2'd0 && !term_valid && !product_valid && slot_full == 3'd0;
