@@ -1,0 +1,35 @@
+include = ["signoff/cdu.limits.toml", "signoff/cdu.timing.toml", "signoff/cdu.power.toml"]
+design = "designs/cdu.json"
+patience = 3
+
+[files]
+synth = "build/cdu/1_synth.v"
+def = "build/cdu/8_drt.def"
+gds = "build/cdu/9_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "cdu_lane"
+lef = "build/cdu_lane/cdu_lane.lef"
+gds = "build/cdu_lane/9_final.gds"
+lib = { slow = "build/cdu_lane/cdu_lane_ss.lib", typical = "build/cdu_lane/cdu_lane_tt.lib", fast = "build/cdu_lane/cdu_lane_ff.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the seventeen chains, with their lockup latches, are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a scan chain leaves a lane and returns to the top's flops"
+
+[[allow]]
+what = "constant_output"
+names = ["c_data[142]", "c_data[143]", "c_data[144]", "c_data[145]", "c_data[146]", "c_data[147]", "c_data[148]", "c_data[149]", "c_data[150]", "c_data[151]", "c_data[152]", "c_data[153]", "c_data[154]", "c_data[155]", "c_data[156]", "c_data[157]", "c_data[158]", "c_data[159]"]
+reason = "reserved bits of the current beat's address, zero by the interface specification"

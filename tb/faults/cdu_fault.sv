@@ -1,0 +1,92 @@
+`timescale 1ns/1ps
+
+// Top with one broken port promise, chosen by +fault=N
+//
+// The real top is compiled as cdu_true from a renamed copy of rtl/cdu.sv.
+module cdu (
+  input  logic         clk,
+  input  logic         reg_clk,
+  input  logic         rst_n,
+  input  logic         reg_rst_n,
+  input  logic         p_valid,
+  output logic         p_ready,
+  input  logic [159:0] p_data,
+  output logic         c_valid,
+  input  logic         c_ready,
+  output logic [159:0] c_data,
+  input  logic         reg_req,
+  input  logic         reg_write,
+  input  logic [7:0]   reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out
+);
+
+  int fault = 0;
+  initial if (!$value$plusargs("fault=%d", fault)) fault = 0;
+
+  logic         true_p_ready;
+  logic         true_c_valid;
+  logic [159:0] true_c_data;
+  logic         true_reg_ack;
+  logic [31:0]  true_reg_rdata;
+  logic         link_open = 1'b1;
+  logic         reg_ack_seen = 1'b0;
+  int           reg_edges = 0;
+  bit           spare_sent = 1'b0;
+
+  cdu_true u_true (
+    .clk       (clk),
+    .reg_clk   (reg_clk),
+    .rst_n     (rst_n),
+    .reg_rst_n (reg_rst_n),
+    .p_valid   (p_valid && link_open),
+    .p_ready   (true_p_ready),
+    .p_data    (p_data),
+    .c_valid   (true_c_valid),
+    .c_ready   (c_ready),
+    .c_data    (true_c_data),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (true_reg_ack),
+    .reg_rdata (true_reg_rdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  always @(posedge clk) link_open <= fault == 8 ? !link_open : 1'b1;
+
+  always @(posedge reg_clk) begin
+    reg_edges <= reg_edges + 1;
+    reg_ack_seen <= true_reg_ack;
+    if (fault == 3 && reg_edges > 300 && !reg_req && !true_reg_ack && !reg_ack_seen) spare_sent <= 1'b1;
+  end
+
+  always_comb begin
+    p_ready = true_p_ready && link_open;
+    c_valid = true_c_valid;
+    c_data = true_c_data;
+    reg_ack = true_reg_ack;
+    reg_rdata = true_reg_rdata;
+    case (fault)
+      1: if (true_c_valid && !c_ready) c_data[0] = clk;
+      2: if (!rst_n) p_ready = 1'b1;
+      3: if (reg_edges > 300 && !reg_req && !true_reg_ack && !reg_ack_seen && !spare_sent) reg_ack = 1'b1;
+      4: if (true_reg_ack && reg_ack_seen) reg_rdata = true_reg_rdata ^ 32'h1;
+      5: if (true_reg_ack && reg_ack_seen && reg_req && reg_edges > 400 && reg_edges < 500) reg_ack = 1'b0;
+      6: if (rst_n) p_ready = 1'b1;
+      7: if (!rst_n) c_valid = 1'b1;
+      9: if (true_c_data[139:137] == 3'd2) c_data[0] = !true_c_data[0];
+      default: ;
+    endcase
+  end
+
+endmodule
