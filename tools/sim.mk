@@ -1,0 +1,122 @@
+# Testbench runs in Poppy
+#
+#   make sim-lane                 every run that designs/cdu_lane.json lists
+#   make sim-top SIM_ONLY=test=r5 the runs whose plusargs contain test=r5
+#   make sim-faults               the benches against designs with broken ports
+#
+# Runs and files come from the design descriptions. A run passes when Poppy
+# exits 0 and the log ends with BENCH PASS. Runs that the sign-off starts from
+# Verilator's random state (+verilator+rand+reset+2) get Poppy's random
+# two-state start on the design instead, since Poppy otherwise runs in four states.
+
+ifndef SIM_MK_READ
+SIM_MK_READ = 1
+
+SIM ?= poppy
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+SIM_OUT = $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 1.0
+SIM_ONLY ?=
+
+# The kit's model of the clock gate cell, which Poppy reads as it is, and the
+# project's model of the register file macro
+SIM_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_MACRO_MODELS = rtl/fakeregfile_128x64.sv
+
+$(SIM_OUT)/%.f: designs/%.json $(SIM_MACRO_MODELS) FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' $< $(SIM_MACRO_MODELS) > $@
+	@echo "-v $(SIM_CELL_MODELS)" >> $@
+
+# sim_bench(design, bench top, design top)
+define sim_bench
+	@mkdir -p $(SIM_OUT)/$(1)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  designs/$(1).json | grep -e '$(SIM_ONLY)' > $(SIM_OUT)/$(1)/runs.txt || true
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	  start=; \
+	  case "$$plusargs" in *+verilator+rand+reset+2*) start="--two-state=random:$(SIM_SEED) --two-state-module $(3)";; esac; \
+	  args=$$(echo "$$plusargs" | sed 's/+verilator+[^ ]*//g'); \
+	  log=$(SIM_OUT)/$(1)/$$name.log; \
+	  $(SIM) sim -f $(SIM_OUT)/$(1).f --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) $$start \
+	    $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "pass $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "fail $$name (exit $$status), see $$log"; \
+	    grep -m 3 -e '^ERROR' -e 'BENCH FAIL' $$log | sed 's/^/  /'; \
+	  fi; \
+	done < $(SIM_OUT)/$(1)/runs.txt; \
+	echo "$(1) bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+.PHONY: sim-lane sim-top
+sim-lane: $(SIM_OUT)/cdu_lane.f
+	$(call sim_bench,cdu_lane,cdu_lane_tb,cdu_lane)
+
+sim-top: $(SIM_OUT)/cdu.f
+	$(call sim_bench,cdu,cdu_tb,cdu)
+
+# Fault runs: a wrapper in tb/faults stands in for the design, around the real
+# one under another name, and breaks one promise of its ports. Each run must
+# fail with the message given, and the wrapper with no fault must pass.
+#   level fault test message
+SIM_FAULTS = \
+  cdu_lane:0:basic:BENCH.PASS \
+  cdu_lane:1:basic:without.a.current.credit \
+  cdu_lane:2:basic:before.the.clear \
+  cdu_lane:3:basic:part_credit.with.no.word \
+  cdu_lane:4:basic:lane_ready.high.with.particle \
+  cdu_lane:5:basic:lane_ready.high.with.beat \
+  cdu_lane:6:basic:beat.0:.got \
+  cdu_lane:7:basic:watchdog \
+  cdu_lane:8:same_cell:neither.9.nor.18 \
+  cdu:0:match:BENCH.PASS \
+  cdu:1:match:changed.while.c_ready.was.low \
+  cdu:2:rst:p_ready.high.while.CONTROL.ENABLE \
+  cdu:3:regrst:reg_ack.rose.with.no.request \
+  cdu:4:match:reg_rdata.changed \
+  cdu:5:regrst:reg_ack.fell.while.reg_req \
+  cdu:6:match:p_ready.high.while.CONTROL.ENABLE \
+  cdu:7:rst:beyond.the.0.expected \
+  cdu:8:workload:neither.9.nor.4.5 \
+  cdu:9:r5:matches.no.split
+
+$(SIM_OUT)/faults/%.f: designs/%.json $(SIM_MACRO_MODELS) FORCE
+	@mkdir -p $(@D)
+	@sed -E 's/^module $* ?(\(|#)/module $*_true \1/' rtl/$*.sv > $(@D)/$*_true.sv
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  files = [sys.argv[2] if f == "rtl/" + sys.argv[3] + ".sv" else f for f in d["files"]]; \
+	  print("\n".join(files + sys.argv[4:] + ["tb/faults/" + sys.argv[3] + "_fault.sv"] + d["bench"]["files"]))' \
+	  $< $(@D)/$*_true.sv $* $(SIM_MACRO_MODELS) > $@
+	@echo "-v $(SIM_CELL_MODELS)" >> $@
+
+.PHONY: sim-faults
+sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
+	@passed=0; failed=0; \
+	for entry in $(SIM_FAULTS); do \
+	  level=$$(echo $$entry | cut -d: -f1); fault=$$(echo $$entry | cut -d: -f2); \
+	  test=$$(echo $$entry | cut -d: -f3); message=$$(echo $$entry | cut -d: -f4-); \
+	  log=$(SIM_OUT)/faults/$$level.fault$$fault.log; \
+	  $(SIM) sim -f $(SIM_OUT)/faults/$$level.f --timescale 1ns/1ps --top $${level}_tb --seed $(SIM_SEED) \
+	    +test=$$test +fault=$$fault +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  if grep -q -E "$$message" $$log && { [ $$fault -ne 0 ] || [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; }; then \
+	    passed=$$((passed + 1)); echo "pass $$level fault $$fault"; \
+	  else \
+	    failed=$$((failed + 1)); echo "fail $$level fault $$fault: no '$$message' in $$log"; \
+	  fi; \
+	done; \
+	echo "fault runs: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: FORCE
+FORCE:
+
+endif
