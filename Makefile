@@ -9,7 +9,7 @@ include flow/common.mk
 LANE_BUILD ?= $(BUILD)/cdu_lane
 TOP_BUILD ?= $(BUILD)/cdu
 SIGNOFF_OUT = $(BUILD)/signoff
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 include tools/tools.mk
 -include tools/sim.mk
