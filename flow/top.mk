@@ -114,3 +114,10 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(top_environment) STAGE=$* \
 	  $(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/$*_picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/$*_picture.log; exit 1; }
+
+# Small picture of the routed top for the README, committed as doc/layout.png
+.PHONY: readme-picture
+readme-picture: $(TOP_BUILD)/8_drt.def $(TOP_FLOW)/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen $(top_environment) STAGE=8_drt PICTURE=doc/layout.png PICTURE_WIDTH=560 \
+	  $(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/readme_picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/readme_picture.log; exit 1; }

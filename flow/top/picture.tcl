@@ -21,5 +21,7 @@ set view {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 }
-append view "save_image -width 1600 $::env(BUILD_DIR)/$stage.png\n"
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$::env(BUILD_DIR)/$stage.png"}]
+append view "save_image -width $width $picture\n"
 gui::show $view false
