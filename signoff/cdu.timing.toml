@@ -17,12 +17,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and each passes a two-flop synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers in scan shift, where the tester drives each reset as a timed input of its clock"
-
 # Register handshake
 [[crossing]]
 scheme = "synchroniser"

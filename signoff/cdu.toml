@@ -19,10 +19,10 @@ lib = { slow = "build/cdu_lane/cdu_lane_ss.lib", typical = "build/cdu_lane/cdu_l
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the seventeen chains, with their lockup latches, are stitched after global placement"
+reason = "scan flops are swapped after the floorplan and the seventeen chains, with their lockup latches, are stitched after global placement; the RTL ties the lanes' scan inputs low, and the chains drive them"
 
 [[allow]]
 what = "latch"
@@ -33,3 +33,8 @@ reason = "negative-level lockup latches where a scan chain leaves a lane and ret
 what = "constant_output"
 names = ["c_data[142]", "c_data[143]", "c_data[144]", "c_data[145]", "c_data[146]", "c_data[147]", "c_data[148]", "c_data[149]", "c_data[150]", "c_data[151]", "c_data[152]", "c_data[153]", "c_data[154]", "c_data[155]", "c_data[156]", "c_data[157]", "c_data[158]", "c_data[159]"]
 reason = "reserved bits of the current beat's address, zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]"]
+reason = "no register has a writable bit 30 (TILE uses bits 29:0 and 31), so the register port's capture flop for it is removed by synthesis"
