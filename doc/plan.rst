@@ -335,21 +335,442 @@ granted lane streams one beat per cycle while ``c_ready`` is high.
 Floorplan
 ---------
 
-To be filled in from the first synthesis: lane outline about 160 x 79 um at
-53% utilization, nine SRAMs in one row along the long edge, ports on the short
-edge facing the spine. The top is about 365 x 360 um, with four lanes on each
-side of a 40 um spine, 10 um channels and a 10 um clock band along the top.
+The lane is laid out once and placed eight times, in two columns of four
+beside a spine that holds the foot, the stations, both buses and the clock
+trunk. Every size below follows from the synthesized lane and from the kit's
+grids.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's floorplan stage sizes the outline from the synthesized netlist. It
+adds to the cell area the growth of every flop into its scan twin, two
+``BUFx2`` of hold padding on each of the 720 driven bank inputs, and the nine
+banks. The core is then sized for 53% utilization once the taps have taken
+their share, one 0.108 x 0.27 um tap every 25 um of row or 0.43%. The figures
+are those of the routed lane (commit bf20de3, floorplan report). The first
+synthesis (commit e7c94d9) had 3,553 um2 of cells and leads to the same
+outline.
+
+==========================================  ==========
+Item                                        Area (um2)
+==========================================  ==========
+Standard cells of the synthesized netlist   3,562
+Scan twins of the 4,312 flops               314
+Hold padding, 720 x 2 ``BUFx2``             105
+Banks, 9 x 8.36 x 33.60 um                  2,528
+Sum                                         6,510
+Core needed, 6,510 / (0.53 - 0.0043)        12,384
+==========================================  ==========
+
+The core is twice as wide as tall, so that four lanes stack beside the
+spine::
+
+    width    sqrt(2 x 12,384) = 157.4 um    ->  364 x 0.432 um = 157.248 um
+    height   12,384 / 157.248 = 78.75 um    ->   36 x 2.16 um  =  77.760 um
+    die      157.248 + 2 x 0.864 = 158.976 um wide
+             77.760 + 2 x 1.08   =  79.920 um tall
+
+The width step of 0.432 um is 8 sites, 12 M3 pitches and 9 M5 pitches. The
+height step of 2.16 um is 8 rows and 45 M4 pitches. The margins are 16 sites
+at the sides and 4 rows at top and bottom. A copy that the top mirrors
+therefore stays on the site, row and track grids.
+
+=============================================  ===========  ==========================================
+Stage                                          Utilization  Run
+=============================================  ===========  ==========================================
+Floorplan, cells as synthesized                50.1%        routed lane, commit bf20de3
+Floorplan, with scan twins and hold padding    53.5%        same run
+Routed and filled                              55.3%        lane sign-off, second run (commit bf20de3)
+=============================================  ===========  ==========================================
+
+The routed lane holds 27,892 placed cells with 4,199 um2 of standard cells
+(fill and taps aside), against the 3,981 um2 that the outline counts. The
+difference is the clock tree, the port buffers and timing repair. Its 1,202
+hold buffers stay within the 1,440 of the allowance (routed lane, commit
+bf20de3).
+
+Banks
+~~~~~
+
+The nine banks stand in one row at y = 45.240 um, flush with the top of the
+core (45.240 + 33.600 = 78.840 um). Bank k sits at x = 34.512 + 14.4 k um,
+so the east bank ends 40 nm short of the core's edge. Every bank is mirrored
+about x (MX). Its pins then face west into a channel of 6.04 um, and its two
+clock pins of 25 fF each lie at its lower end next to the logic. A bank and
+its channel make a pitch of 8.36 + 6.04 = 14.4 um, three pitches of the M5
+straps, so every bank sits alike on the supply grid. A channel carries about
+145 signals of its bank on 167 M3 and 125 M5 tracks.
+
+Each bank has a halo of 6.04 um at the sides and 1.08 um above and below, and
+a placement blockage covers its channel down to the halo. Rows are cut around
+the halos, and no row piece is shorter than 14 um, since a short row beside a
+macro would get no tap. A 50 nm M5 obstruction covers the pins' own M5 track
+along each bank's pin edge. It cleared the 37 M4 violations of the first
+route, where vias dropped onto a pin landed too near the bank's supply stripes
+(run record "Lane layout to GDS", first lane layout, commit c0d62bb). The
+logic fills the band of 43.08 um below the banks and the 27.6 um west of the
+first channel, where the ports are.
+
+Lane pins
+~~~~~~~~~
+
+Every signal pin is a 0.192 x 0.024 um shape on M4 at the west edge, which
+faces the spine in both orientations of the lane. Particles enter below the
+middle, where the setup and plane logic lies, and currents leave above it,
+beside the banks. The places below are those of the lane's abstract (routed
+lane, commit bf20de3).
+
+=============================  =====  =========  ====================
+Pins, bottom to top            Count  Direction  y (um)
+=============================  =====  =========  ====================
+``part_data[0]`` to ``[94]``   95     in         1.980 to 35.724
+``part_valid``                 1      in         36.060
+``part_credit``                1      out        36.444
+``rst_n``                      1      in         36.780
+``test_mode``                  1      in         37.164
+``scan_en``                    1      in         37.500
+``scan_in[0]`` to ``[3]``      4      in         37.884 to 38.940
+``clk``                        1      in         39.948
+``scan_out[0]`` to ``[3]``     4      out        40.956 to 41.724
+``lane_ready``                 1      out        41.964
+``cur_credit``                 1      in         42.252
+``cur_valid``                  1      out        42.492
+``cur_data[0]`` to ``[137]``   138    out        42.732 to 77.916
+=============================  =====  =========  ====================
+
+VDD and VSS are the lane's M6 straps, 15 for each rail, across its whole
+width. The abstract blocks M1 to M6 over the whole lane, pins aside, so the
+top crosses a lane only on M7 and above.
+
+Top outline
+~~~~~~~~~~~
+
+The top's floorplan stage derives the die from the lane (routed top, commit
+0f3cc0b)::
+
+    spine       40 um rounded up to whole sites       741 x 0.054  =  40.014 um
+    width       2 x 2.160 + 2 x 158.976 + 40.014                   = 362.286 um
+    pair pitch  79.920 + 10 um rounded down to 2.16   41 x 2.16    =  88.560 um
+    channel     88.560 - 79.920                                    =   8.640 um
+    lanes' top  2.160 + 3 x 88.560 + 79.920                        = 347.760 um
+    clock band  10 um rounded down to rows            37 x 0.27    =   9.990 um
+    height      347.760 + 9.990 + 2.160                            = 359.910 um
+
+The pairs stand on a grid of 2.16 um, the common multiple of the rows and the
+M4 pitch, so that every lane's M4 pins land on the top's tracks. The channel
+is what is left of 10 um after that rounding. The margin is 2.160 um on every
+side.
+
+======  ==================  ==================  =========  ========================
+Pair    Left lane, MY       Right lane, R0      y (um)     Lanes' ``clk`` pins, y
+======  ==================  ==================  =========  ========================
+0       u_lane0, x 2.160    u_lane1, x 201.150  2.160      42.108
+1       u_lane2, x 2.160    u_lane3, x 201.150  90.720     130.668
+2       u_lane4, x 2.160    u_lane5, x 201.150  179.280    219.228
+3       u_lane6, x 2.160    u_lane7, x 201.150  267.840    307.788
+======  ==================  ==================  =========  ========================
+
+The spine runs from x = 161.136 to 201.150 um, between the pin edges of the
+two columns, and the clock band from y = 347.760 to 357.750 um. Rows exist
+only in the spine and the band, 1,317 of them with 15,344 um2 once they are
+cut around the lanes. The channels are too short for taps and get none. The
+routed top fills its rows to 19.2% (2,948 um2 of cells, routed top, commit
+0f3cc0b). The project's channel check measured 8.64 um between every two
+stacked lanes against its limit of 10 um (routed top built before commit
+0f3cc0b).
+
+The foot and the stations are placed by guidance, not by fences. After a
+first global placement the registers of each owner are moved, in their
+order, into a band of the spine's height, held there while the other cells
+are placed around them, and freed afterwards. Fences were tried first and
+doubled the wire length, and cells left outside them landed on the lanes.
+The bands below are those of the routed top (commit 0f3cc0b).
+
+=====================  =========  ====================================
+Owner                  Registers  y in the spine (um)
+=====================  =========  ====================================
+``u_foot``             3,675      2.2 to 102.1
+``u_station_pair0``    245        4.0 to 79.9, beside pair 0's pins
+``u_station_pair1``    245        92.6 to 168.5, beside pair 1's pins
+``u_station_mid``      269        159.8 to 189.8
+``u_station_pair2``    245        181.9 to 254.8, beside pair 2's pins
+``u_station_pair3``    245        269.7 to 345.6, beside pair 3's pins
+=====================  =========  ====================================
+
+Top pins
+~~~~~~~~
+
+Every port but ``clk`` sits on the bottom edge within the spine's width, on
+every other track of M5 and of M7, 249 pins on M5 and 189 on M7. Each group
+enters under the foot logic that takes it. ``clk`` is on M7 at the top edge,
+at x = 3.216 um. The supply pins are the M9 straps. The places below are those
+of the routed top (commit 0f3cc0b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - Pins, left to right
+     - Count
+     - x (um)
+   * - ``p_valid``, ``p_ready``, then ``p_data`` with the old and new bits of
+       each coordinate side by side, then ``q``
+     - 162
+     - 161.676 to 176.016
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 3
+     - 176.076 to 176.272
+   * - ``scan_in`` and ``scan_out`` 0 to 15, in pairs
+     - 32
+     - 176.364 to 179.088
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr``, then ``reg_wdata`` and ``reg_rdata`` in pairs
+     - 77
+     - 179.216 to 185.964
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - 2
+     - 186.060 and 186.156
+   * - ``c_ready``, ``c_valid``, ``c_data``
+     - 162
+     - 186.252 to 200.592
 
 Clock tree
 ----------
 
-The clock enters at the top-left corner. A trunk runs along the top band to
-the spine, down the spine to its middle, and splits into a balanced tree with
-one tap for each pair. Clock buffers are LVT at both levels.
+Clock buffers are LVT at both levels. The lane's tree is balanced inside the
+lane and reaches the lane's registers about 220 ps after its ``clk`` pin at
+SS. The top's trunk brings the clock from the top-left corner to each pair's
+lane pins and pads the top's own registers to the lanes' registers.
+
+Lane tree
+~~~~~~~~~
+
+The lane's tree is built of LVT buffers, ``BUFx16f`` at the root and
+``BUFx4`` to ``BUFx12f`` below it, with its skew bounded to 30 ps, since the
+port registers must stay near the mean arrival. Its wires are estimated as M5
+and routed on M4 and M5. The banks' clock pins are taken off before the tree
+is built. Each bank is then hung, behind a ``BUFx8`` of its own, on the net
+that feeds its registers' clock gate, so that it takes the clock before its
+registers. With the banks unmirrored and on leaves of their own they were
+clocked 13 to 29 ps after the registers' mean and needed about 3,100 hold
+buffers (run record "Lane layout to GDS").
+
+=================================================  ==================================  ==========================================
+Figure, SS unless named                            Value                               Run
+=================================================  ==================================  ==========================================
+Registers' mean arrival (the lane's latency)       219 ps                              lane sign-off, second run (commit bf20de3)
+Skew over the registers                            27 ps                               same run
+Port registers from the mean                       at most 7.7 ps, 242 registers       same run
+Clock slew at the registers, TT                    31 ps (limit 60 ps)                 same run
+Banks' clock pins, late arrival                    178 to 209 ps, against a mean       measured for this document on the routed
+                                                   of 220 ps                           lane (commit bf20de3), extracted wires
+Clock-tree path in the lane's Liberty view         154 to 233 ps at a sharp edge       routed lane, SS view
+Clock buffers                                      193 in the tree, 9 for the banks    routed lane
+=================================================  ==================================  ==========================================
+
+Banks 0 and 1, the two nearest the port logic, take the clock 33 to 42 ps
+before the registers' mean, and banks 2 to 8 take it 11 to 16 ps before it.
+Each bank stays inside the window that the tree stage enforces, never after
+the mean and never more than a third of a cycle before it. Hold takes 1,202
+buffers (routed lane).
+
+Top trunk and leaves
+~~~~~~~~~~~~~~~~~~~~
+
+The clock enters on M7 at the top-left corner. Five trunk buffers
+(``BUFx16f`` LVT) lead from the pin to the middle of the spine, one 2 um from
+the pin, one midway along the band, one at the spine, one 89 um down the
+spine and one at its middle (y = 175 um). They stand about 88 um apart. The
+band is routed on M6 and the descent on M7. The middle drives a branch
+buffer midway between pairs 0 and 1 (y = 86 um), one midway between pairs 2
+and 3 (y = 264 um), each 88 um away, and a side buffer for the mid station
+and the foot. Each branch buffer drives two taps at the height of its pairs'
+lane ``clk`` pins, 44 um above and below it. A tap drives its two lanes'
+``clk`` pins directly, on M6 about 20 um to each side, and its pair station
+through a station buffer. The mid station and the foot have buffers of their
+own on the side branch. The 18 trunk buffers are fixed and kept out of
+repair.
+
+The tree builder then builds the leaf trees under the station and foot
+buffers, under every clock gate, and for ``reg_clk`` (379 buffers). The top's
+registers are padded to the lanes' registers. The target is the lanes' ``clk``
+pin arrival plus the middle of the lane's Liberty clock-tree path,
+(154 + 233) / 2 = 193.5 ps, which came to 477 ps on the global routes. The
+padding took 227 ``BUFx4`` LVT buffers (routed top, commit 0f3cc0b).
+
+The trunk's nets carry a rule of double width and double spacing. In the
+routed top the four nets from the root buffer to the middle (351 um on M6 and
+M7) carry no such rule, and the router wrote the nets below the middle, which
+carry it, at the least width (as taper). The routed trunk is therefore at
+minimum width throughout. The figures below come from routed tops whose trunk
+was built by the same stage.
+
+=================================================  ====================================  ==============================================
+Figure, SS                                         Value                                 Run
+=================================================  ====================================  ==============================================
+``clk`` pin to a lane's ``clk`` pin, late          about 270 ps (planned 240 ps)         routed top, commit 0f3cc0b, flow's timing
+Insertion to every flop and bank clock pin         439 to 523 ps (limit 600 ps)          own clock-tree check, routed top built before
+                                                                                         commit 0f3cc0b with the routed lane of bf20de3
+Skew across both levels                            84.2 ps (limit 100 ps)                same run
+Top's own registers                                451 to 508 ps                         same run
+Each lane's sinks                                  spread of 79 ps, earliest 439 to      same run
+                                                   444 ps over the eight places
+``reg_clk``, 78 flops                              64 to 67 ps, skew 2.6 ps              same run
+=================================================  ====================================  ==============================================
+
+Clock budget
+~~~~~~~~~~~~
+
+The insertion from the ``clk`` pin to the latest sink adds up as follows::
+
+    clk pin to lane clk pin                      about 270 ps    planned 240 ps
+    lane clk pin to a lane register              154 to 233 ps   planned 210 ps
+    sum                                          about 424 to 503 ps
+    measured, earliest and latest sink           439 to 523 ps   limit 600 ps
+
+The latest sink is 77 ps under the limit. The skew of 84.2 ps leaves 16 ps to
+its limit, and almost all of it is the lanes' own spread. The top's registers
+lie inside the lanes' range, and the eight places differ by only 5 ps at
+their earliest sinks, so about 79 ps of the skew comes from inside a lane,
+where the banks are clocked early on purpose. The clock-tree check has not
+been repeated on the routed top of commit 0f3cc0b.
 
 Power
 -----
 
-Lanes: M1 and M2 rails, M5 straps, M6 straps as supply pins. Top: M7 straps,
-M8 and M9 mesh, bumps 40 um apart on each rail. The static drop budget is 1%
-inside a lane and 2% in the top.
+Each rail's static drop is split into 1% inside a lane and 2% at the top, 3%
+in all. The sign-off states the drop against 0.7 V, so the shares are 7 mV in
+a lane and 14 mV at the top.
+
+Lane grid
+~~~~~~~~~
+
+M1 and M2 rails of 0.018 um follow the rows. M5 straps of 0.12 um run in
+pairs every 4.8 um, starting 1 um inside the first bank, so that each bank
+gets two pairs across its M4 supply stripes with vias where they cross. M6
+straps of 0.288 um run in pairs every 5.4 um, 15 for each rail, and are the
+lane's supply pins, which the top joins from M7. The vias between M5 and M6
+keep the kit's cut spacing.
+
+==============================================  ==========================  ==========================================
+Figure                                          Value                       Run
+==============================================  ==========================  ==========================================
+Static drop, VDD (limit 1%)                     0.637%, 4.46 mV at bank 2   lane sign-off, second run (commit bf20de3)
+Static drop, VSS (limit 1%)                     0.644%, 4.51 mV at bank 8   same run
+Power, TT, basic bench run                      90.0 mW                     same run
+of it, the nine banks                           76.8 mW                     same run
+of it, sequential, combinational and clock      5.4, 5.6 and 2.2 mW         same run
+==============================================  ==========================  ==========================================
+
+The drop is computed with ideal supplies on the lane's 15 M6 pin shapes of
+each rail. The specification's figure for a bank is 3 mW. The sign-off counts
+the register file's Liberty power together with that figure, 8.5 mW a bank,
+so the banks' share of the power and of the drop is an estimate.
+
+Top grid
+~~~~~~~~
+
+The top repeats the lane's rails and its M5 and M6 straps wherever there are
+rows, that is in the spine and the band, with M5 pairs every 5.4 um. M7 straps
+of 0.544 um run in pairs every 5.4 um over the whole die and cross every
+lane's M6 pins. M8 and M9 straps of 1.6 um run in pairs every 10 um and form
+the main mesh, whose M9 straps are the top's supply pins. The cut pitches of
+the vias above M6 come from the kit's spacing rules, 0.078 um from M6 to M7,
+0.080 um from M7 to M8 and 0.114 um from M8 to M9. Each lane is joined by 435
+to 450 M6 to M7 vias on each rail (450 on VDD of the mirrored lanes, 435 on
+the others, routed top, commit 0f3cc0b).
+
+Bumps
+~~~~~
+
+Bump sites lie on a 20 um grid, 17 x 17 of them from (17.16, 20) to
+(337.16, 340) um, with VDD and VSS alternating along rows and columns. Bumps
+of one rail are therefore 40 um apart along a row or a column, 145 on VDD and
+144 on VSS. The drop analysis models each bump as three feed points, 6 um
+apart, on each of the two nearest M9 straps of its rail, 870 points on VDD and
+864 on VSS. The top's grid stage writes both lists, and the sign-off's power
+configuration holds the same feed points.
+
+The top's static drop has not been signed off. It is part of the top's whole
+sign-off, which is being run now.
+
+Test and clock gating
+---------------------
+
+Both levels use full scan with muxed scan flops, and every clock gate is an
+integrated gate whose test enable is ``scan_en``. Scan shift runs at 10 ns in
+the ``shift`` mode of both constraint sets, with ``scan_en`` and
+``test_mode`` at 1.
+
+Scan
+~~~~
+
+Once the supply grid stands, every ``DFFHQN`` becomes the ``SDFH`` of the
+same drive and threshold voltage, with SE on ``scan_en``. ``SDFH`` has only
+QN, so each flop inverts the shifted data, and the patterns have to allow for
+it. The chains are stitched after the first global placement, by location.
+
+In the lane the 4,312 flops are cut into four bands of equal count from the
+bottom up. Chain i runs east through the lower half of its band and back west
+through the upper half, from ``scan_in[i]`` to ``scan_out[i]``, so that it
+starts and ends near the ports. Each chain holds 1,078 flops (routed lane,
+commit bf20de3).
+
+At the top, chain c (0 to 15) takes lane chains 2(c mod 2) and 2(c mod 2) + 1
+of ``u_lane{c/2}`` straight from ``scan_in[c]``, then a ``DLLx1`` lockup latch
+on ``clk`` where it leaves the lane, then its share of the top's ``clk``
+flops. The shares are drawn by height, so that the highest flops follow the
+highest lanes, and within a share the flops of one clock gate follow each
+other. No chain ends on the first stage of a synchronizer. Chain 16 holds the
+78 ``reg_clk`` flops.
+
+========  ===========  ===============================================  ======
+Chain     Clock        Elements in order                                Flops
+========  ===========  ===============================================  ======
+0         ``clk``      two lane chains, lockup latch, 299 top flops     2,455
+1 to 15   ``clk``      two lane chains, lockup latch, 301 top flops     2,457
+16        ``reg_clk``  78 register-port flops                           78
+all                                                                     39,388
+========  ===========  ===============================================  ======
+
+The figures are those of the routed top (commit 0f3cc0b). The 39,388 flops
+are the top's 4,892 and the lanes' 8 x 4,312. The project's scan-shift check
+shifted all 17 chains through their flops without an error, on routed
+databases of both levels built before commits bf20de3 and 0f3cc0b. It has
+not been repeated on the current ones.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``ICGx1`` reached through ``cdu_clock_gate``, with its test
+enable on ``scan_en``, so that every flop shifts with the gates open. In the
+lane and in the stations every gate's enable includes the local reset, so that
+gated registers see their reset (design review, finding R3). Credits,
+``lane_ready`` and the lane resets travel on station flops that are never
+gated.
+
+==============================================  =====
+Gate in the lane                                Count
+==============================================  =====
+Particle queue entries                          4
+Particle register                               1
+Setup pipe                                      1
+Setup slots                                     3
+Plane stage                                     1
+Flush engine                                    1
+Output register                                 1
+Banks, one in each bank's pipe                  9
+all                                             21
+==============================================  =====
+
+The top has 32 gates (routed top, commit 0f3cc0b), 16 on the output FIFO's
+entries, one each on the merge register, the current port, the dispatch
+register, the particle port's head and skid registers and the tile stage, and
+two in each station, one for each bus.
+
+The lane's sign-off left three mutants alive. Two hold a gate's enable or its
+test enable at 1 and one holds the plane stage's gate open during reset. Each
+only clocks registers whose loads are qualified by an ungated valid bit, so no
+output changes (lane sign-off, second run). No test patterns have been
+generated and no fault coverage has been measured at either level.

@@ -1,0 +1,479 @@
+Mestre-CDU integration notes
+============================
+
+Mestre-CDU is integrated as one hard block, the top ``cdu``, of 362.286 x
+359.910 um in ASAP7. Inside it stand eight copies of the hardened lane
+``cdu_lane``, in four pairs on either side of a spine 40.014 um wide, the left
+lane of each pair mirrored. The spine holds the foot logic, the stations of
+both buses and the clock trunk. The block takes ``clk`` at its top-left corner
+and every other signal on its bottom edge within the spine's width, and it is
+fed from a bump array over its whole area. Its behaviour at every port is
+given in the Mestre-CDU interface specification, and the derivation of its
+sizes, clock and grid in the Mestre-CDU design specification, sections
+"Floorplan", "Clock tree", "Power" and "Test and clock gating".
+
+Figures name the run they come from. The lane's views come from the routed
+lane of commit bf20de3, whose second whole sign-off passed every check but
+the record of the run. The top's views come from the routed top of commit
+0f3cc0b, whose whole sign-off is being run now.
+
+Views
+-----
+
+The repository's Makefile includes the lane's and the top's layout rules, so
+every target below is made from the top of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - View
+     - Lane
+     - Top
+     - Target
+   * - Abstract (LEF)
+     - ``build/cdu_lane/cdu_lane.lef``, M1 to M6 blocked over the whole
+       lane, signal pins on M4, supply pins on M6
+     - not written
+     - ``make lane-views``
+   * - Timing (Liberty), SS, TT and FF
+     - ``build/cdu_lane/cdu_lane_ss.lib``, ``_tt.lib`` and ``_ff.lib``, each
+       written in a session with its corner alone and without a driving cell
+       on ``clk``
+     - not written
+     - ``make lane-views``
+   * - Synthesized netlist
+     - ``build/cdu_lane/1_synth.v``
+     - ``build/cdu/1_synth.v``, lanes as black boxes
+     - ``make synth-lane``, ``make synth-top``
+   * - Routed netlist
+     - ``build/cdu_lane/9_final.v``
+     - not written
+     - ``make lane-final``
+   * - Layout (DEF)
+     - ``build/cdu_lane/9_final.def``
+     - ``build/cdu/8_drt.def``
+     - ``make lane-final``, ``make top-route``
+   * - Parasitics (SPEF)
+     - ``build/cdu_lane/8_drt.spef``
+     - ``build/cdu/8_drt.spef``
+     - ``make lane-final``, ``make top-route``
+   * - Constraints (SDC)
+     - ``flow/sdc/cdu_lane.sdc``, and as read for each timing view in
+       ``build/cdu_lane/10_views_ss.sdc``, ``_tt.sdc`` and ``_ff.sdc``
+     - ``flow/sdc/cdu.sdc``
+     - in the sources, ``make lane-views``
+   * - Layout (GDS)
+     - ``build/cdu_lane/9_final.gds``
+     - ``build/cdu/9_final.gds``, with all eight lanes merged
+     - ``make lane-final``, ``make top-gds``
+   * - Bumps and feed points
+     - none
+     - ``build/cdu/bumps.csv`` and ``build/cdu/power_sources.toml``
+     - ``make top-pdn``
+   * - Scan chains
+     - ``build/cdu_lane/4_stitch_chains.rpt``
+     - ``build/cdu/scan_chains.tsv``
+     - ``make lane-stitch``, ``make top-stitch``
+
+The kit's register file ``fakeregfile_128x64`` has no layout, so its cells are
+empty in both GDS files. Its single typical Liberty view serves every corner,
+and the lane's constraints derate it by 10% where the cells get 5%. One set of
+extraction rules serves the slow and the fast corner. Both constraint files
+choose their mode from ``SIGNOFF_MODE`` (``func`` by default, or ``shift``),
+and both set their port delays against the mean clock arrival at the
+registers through a script of the project's sign-off installation,
+``/opt/signoff/sdc.tcl``, which a chip-level timer has to read as well.
+
+The top has no abstract, no timing view and no routed netlist yet. A chip that
+places it as a block needs those three written from the routed top first.
+
+Pins
+----
+
+Every port but ``clk`` lies on the bottom edge of the top, within the spine's
+width, alternately on every other M5 and M7 track (249 pins on M5, 189 on
+M7). ``clk`` is on M7 at the top edge, at x = 3.216 um. The supply pins are
+the M9 straps, 1.6 um wide, one of each rail every 10 um. The places are
+those of the routed top (commit 0f3cc0b), and the order within each group is
+given in the design specification, section "Floorplan".
+
+Budgets count from the mean clock arrival at the top's registers. The
+earliest arrival and departure are 0 ps on every port. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs see 5 fF. In ``shift`` every port of
+``clk`` gets 40% of the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - Pins
+     - x (um)
+     - Clock
+     - Latest, ``func``
+   * - ``p_valid``, ``p_ready``, ``p_data[159:0]``
+     - 161.676 to 176.016
+     - ``clk``
+     - 500 ps in and out
+   * - ``rst_n``
+     - 176.076
+     - none
+     - wire into its synchronizer bounded to 1 ns
+   * - ``test_mode``, ``scan_en``
+     - 176.172 and 176.272
+     - ``clk``
+     - 400 ps, held constant in each mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 176.364 to 179.088
+     - ``clk``
+     - 400 ps
+   * - ``reg_clk`` (the clock), ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_ack``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_rdata[31:0]``
+     - 179.216 to 185.964
+     - ``reg_clk``
+     - 4 ns, 40% of 10 ns, with ``reg_rst_n`` bounded to 1 ns like ``rst_n``
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - 186.060 and 186.156
+     - ``reg_clk``
+     - 4 ns
+   * - ``c_ready``, ``c_valid``, ``c_data[159:0]``
+     - 186.252 to 200.592
+     - ``clk``
+     - 450 ps in and out
+   * - ``clk``
+     - 3.216, top edge
+     - 
+     - 
+
+``c_ready`` is used in the cycle it arrives, unregistered, so its 450 ps
+input budget leaves it about 520 ps inside the block. ``c_data[142]`` to
+``c_data[159]`` are reserved and tied to zero. The lanes' pins face the
+spine, on M4 at each lane's west edge, and their places are listed in the
+design specification, section "Floorplan".
+
+Clock entry and insertion
+-------------------------
+
+``clk`` enters on M7 at the top-left corner and runs along the clock band at
+the top of the block to the spine, down the spine to its middle, and from
+there through a balanced split to one tap for each pair. Each tap drives its
+two lanes' ``clk`` pins and its pair station, and the mid station and the
+foot have branches of their own. All clock buffers are LVT. The top's own
+registers are padded to the lanes' registers, whose clock runs 154 to 233 ps
+inside a lane by the lane's Liberty view. The padding aimed at 477 ps after
+the pin at SS, on the global routes of the routed top (commit 0f3cc0b).
+
+=================================================  =========================  ==============================================
+Figure, SS                                         Value                      Run
+=================================================  =========================  ==============================================
+``clk`` pin to a lane's ``clk`` pin, late          about 270 ps               routed top, commit 0f3cc0b
+Insertion, every flop and bank clock pin           439 to 523 ps              own clock-tree check, routed top built before
+                                                   (limit 600 ps)             commit 0f3cc0b with the lane of bf20de3
+Skew across both levels                            84.2 ps (limit 100 ps)     same run
+Top's own registers                                451 to 508 ps              same run
+Lane's registers' mean after its ``clk`` pin       219 ps                     lane sign-off, second run (commit bf20de3)
+``reg_clk``, 78 flops                              64 to 67 ps, skew 2.6 ps   own clock-tree check
+=================================================  =========================  ==============================================
+
+``reg_clk`` enters on the bottom edge at x = 179.216 um. It is asynchronous to
+``clk`` and runs at 10 ns. The trunk's nets carry a rule of double width and
+spacing, but the routed trunk is at minimum width throughout (design
+specification, section "Clock tree"). The figures above come from routed
+tops whose trunk was built by the same stage.
+
+Power and bumps
+---------------
+
+Bump sites lie on a 20 um grid over the whole block, 17 x 17 of them from
+(17.16, 20) to (337.16, 340) um, with VDD and VSS alternating along rows and
+columns. Bumps of one rail are 40 um apart along a row or a column, 145 on VDD
+and 144 on VSS. Each bump feeds the two nearest M9 straps of its rail, and the
+drop analysis models it as three points 6 um apart on each, 870 points on VDD
+and 864 on VSS. Under M9 lie M8 straps of 1.6 um, M7 straps of 0.544 um over
+the whole block, and M5 and M6 straps with M1 and M2 rails in the spine and
+the band. The M7 straps join each lane's M6 supply pins with 435 to 450 vias a
+rail. The grid is described in the design specification, section "Power".
+
+Each rail's static drop is split into 1% inside a lane and 2% at the top.
+The lane keeps 0.64% (4.51 mV on VSS) and draws 90.0 mW at TT on the basic
+bench run, of which the nine banks are 76.8 mW (lane sign-off, second run).
+The banks' share rests on the register file's Liberty power and the
+specification's 3 mW a bank, and is an estimate. The top's drop and the
+block's power have not been signed off.
+
+Bus plan
+--------
+
+Both buses run in the spine, from register to register, and every lane sees
+the same stations.
+
+==========  =====================================  =====  ==========================================
+Bus         Register                               Stage  Place
+==========  =====================================  =====  ==========================================
+particle    dispatch register (foot)               2      spine, y 2 to 102 um
+particle    mid station                            3      spine, y 160 to 190 um
+particle    pair station k                         4      spine, beside pair k's lane pins
+particle    lane input register                    5      inside the lane, next to its pins
+current     lane output register                   1      inside the lane, next to its pins
+current     pair station k                         2      spine, beside pair k's lane pins
+current     mid station                            3      spine, y 160 to 190 um
+current     merge register (foot)                  4      spine, y 2 to 102 um
+current     ``c_*`` port register (foot)           5      spine, y 2 to 102 um
+==========  =====================================  =====  ==========================================
+
+The particle stages count edges after acceptance at the port and the current
+stages edges after the bank read. Each pair station drives one 95-bit
+particle word to both lanes of its pair, with a valid bit for each, and
+merges the two lanes' current beats. The project's latency check measured
+5 cycles on the particle path against its bound of 7, and 5 on the current
+path against 6, for every lane, on the assembled routed netlists of both
+levels built before commits bf20de3 and 0f3cc0b.
+
+No lane carries a feedthrough. The lane's abstract blocks M1 to M6 over the
+whole lane, and in the routed top all bus wire lies within the spine's x range
+save 50 um of M4 at the lanes' pin shapes.
+
+The routed top of commit 0f3cc0b was measured for these notes. Each data bit
+of both buses was traced from its launching register, through the routed
+layout, to its capturing register or lane pin. The cells met on the way were
+counted by the name that the repair steps give their cells, and the routed
+wire of the nets passed was summed by layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 10 10 24
+
+   * - Stretch
+     - Bits
+     - Repair buffers (most on one bit)
+     - Hold buffers
+     - Wire (mm)
+     - M2 / M3 / M4 / M5 / M6 / M7 (%)
+   * - Dispatch register to mid station
+     - 95
+     - 113 (2)
+     - 0
+     - 14.3
+     - 1 / 22 / 2 / 44 / 2 / 30
+   * - Mid station to the four pair stations
+     - 95
+     - 343 (4)
+     - 14
+     - 30.5
+     - 1 / 31 / 1 / 43 / 1 / 23
+   * - Pair stations to their lanes' pins
+     - 4 x 95
+     - 28 (1)
+     - 16
+     - 22.1
+     - 11 / 17 / 39 / 7 / 22 / 3
+   * - Lanes' pins to pair stations
+     - 8 x 138
+     - 0
+     - 0
+     - 27.8
+     - 7 / 10 / 68 / 8 / 5 / 1
+   * - Pair stations to mid station
+     - 4 x 138
+     - 282 (2)
+     - 6
+     - 41.1
+     - 2 / 33 / 3 / 39 / 1 / 22
+   * - Mid station to merge register
+     - 138
+     - 74 (2)
+     - 17
+     - 14.8
+     - 2 / 33 / 2 / 40 / 1 / 21
+   * - All
+     - 
+     - 840
+     - 53
+     - 150.6
+     - 4 / 25 / 19 / 30 / 5 / 16
+
+Along the spine about 40% of the bus wire is on M5, 22 to 34% on M3 and 21 to
+30% on M7, the three vertical layers, with 6% or less on M2, M4 and M6
+together. The short hops between the pair stations and the lanes' pins run
+mostly on M4, the lanes' pin layer. Of the 840 repair buffers, 581 come from
+setup repair, 153 from slew and load repair and 106 from the cut of wires at
+100 um. They were placed by the repair at placement, after the clock tree and
+on the global routes, and the detailed router adds no cells. The far pairs 0
+and 3 take 280 of the 282 buffers between the pair stations and the mid
+station. Repair also remapped 6 logic cells on the current path.
+
+Not measured were the valid bits, the credits, ``lane_ready`` and the lane
+resets, and the delay of each stretch. The first net after each register also
+carries the scan connection to the next flop, whose wire is counted in the
+table.
+
+Lane port budgets
+-----------------
+
+The lane's own configuration gives every input and every output 600 ps at
+the latest and 0 ps at the earliest in ``func``, and 40% of the 10 ns period
+in ``shift``. Both count from the mean clock arrival at the lane's registers.
+One budget serves every port in all eight places, because every input is
+captured by a register near its pin and every output leaves a register
+(interface specification, section "Lane ports"). The cycle splits as
+follows::
+
+    period at SS                                        1,000 ps
+    input, outside the lane (station, spine, pin)         600 ps
+    input, inside the lane (port buffer to register)      400 ps, less 30 ps uncertainty and setup
+    output, inside the lane (register to pin)           1,000 - 600 - 30 = 370 ps
+    output, outside the lane (pin, spine, station)        600 ps
+
+The mean is a sound reference because the lane's 242 port registers lie
+within 7.7 ps of it (lane sign-off, second run).
+
+===============================================  ==============================  ==============================================
+Check                                            Result                          Run
+===============================================  ==============================  ==============================================
+Lane alone, output setup at SS                   +187 ps                         lane sign-off, second run (commit bf20de3)
+Lane alone, output hold at FF                    +47.8 ps                        same run
+Both levels, eight places, setup, SS ``func``    at least +78.8 ps (u_lane6)     own flat timing check, routed top built before
+                                                                                 commit 0f3cc0b with the lane of bf20de3
+Both levels, eight places, hold, FF ``func``     at least +41.7 ps (u_lane1)     same run
+Both levels, eight places, ``shift``             setup at least +4,794 ps,       same run
+                                                 hold at least +41.7 ps
+===============================================  ==============================  ==============================================
+
+The flat check times the top and every lane together with extracted
+parasitics at both levels, so it confirms the split from both sides at once.
+
+Resets and the register port
+----------------------------
+
+The reset and register-port rules are those of the Mestre-CDU interface
+specification, sections "Clocks and resets", "Resets", "Register handshake"
+and "Where requests meet". ``rst_n`` and ``reg_rst_n`` are active low and
+asynchronous at the pins, and each passes a two-flop synchronizer at the foot
+on its own clock. ``rst_n`` must be held for at least 16 cycles of ``clk`` and
+``reg_rst_n`` for at least 4 cycles of ``reg_clk``. In ``shift``
+``test_mode`` bypasses both synchronizers, and the tester drives each reset as
+a timed input of its clock.
+
+Each lane's ``rst_n`` is synchronous. It comes up the spine through three
+register stages, at the foot, the mid station and the pair station, on flops
+that are never gated. The lane's port register leaves reset with the pin
+(interface specification, section "Lane ports"). After ``rst_n`` each lane
+clears its banks, which takes about 120 cycles, and ``lane_ready`` then shows
+in STATUS.
+
+``reg_clk`` is asynchronous to ``clk``. An access is a four-phase handshake on
+``reg_clk`` of about six cycles. The request and the acknowledge cross through
+two-flop synchronizers, and the payload and the read data are held while the
+other side samples them, with their wires bounded to one ``clk`` period in the
+top's constraints.
+
+Scan chains
+-----------
+
+The block has 17 chains, 0 to 15 on ``clk`` and 16 on ``reg_clk``. They shift
+at 10 ns with ``scan_en`` and ``test_mode`` at 1, and every flop inverts the
+shifted data, since the scan flop ``SDFH`` has only QN. Chain c (0 to 15) runs
+from ``scan_in[c]`` through chains 2(c mod 2) and 2(c mod 2) + 1 of
+``u_lane{c/2}``, 1,078 flops each, then through a ``DLLx1`` lockup latch on
+``clk`` where it leaves the lane, then through 299 (chain 0) or 301 of the
+top's flops to ``scan_out[c]``. Chain 16 holds the 78 ``reg_clk`` flops of the
+register port.
+
+===========  ===========  ======  =========================================
+Chains       Clock        Flops   Run
+===========  ===========  ======  =========================================
+0            ``clk``      2,455   routed top, commit 0f3cc0b
+1 to 15      ``clk``      2,457   same run
+16           ``reg_clk``  78      same run
+all                       39,388  4,892 in the top, 8 x 4,312 in the lanes
+===========  ===========  ======  =========================================
+
+The order of every chain is listed in the chain files named under "Views".
+The project's scan-shift check shifted all 17 chains through their 39,388
+flops without an error, on the routed databases of both levels built before
+commits bf20de3 and 0f3cc0b. Every clock gate opens on ``scan_en``. The lane's
+``test_mode`` pin is not read inside the lane and is kept so that its pins
+match the top's.
+
+Own checks
+----------
+
+The project's own checks run beside the sign-off. Each is a make target, and
+``make checks`` runs them all. The databases marked earlier are the routed
+ones built before commits bf20de3 (lane) and 0f3cc0b (top). None of the
+checks has been repeated on the routed top of commit 0f3cc0b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 30 36
+
+   * - Check
+     - Target
+     - Databases
+     - Result
+   * - Latency
+     - ``check-latency``
+     - both levels routed, earlier
+     - particle 5 cycles (bound 7), current 5 (bound 6), every lane
+   * - Scan shift
+     - ``check-scan``
+     - both levels routed, earlier
+     - 17 chains, 39,388 flops, no error in 34,398 shift cycles
+   * - Four-state reset
+     - ``check-reset``
+     - both levels routed, earlier
+     - no unknown value in 10,438 samples over 400 ``clk`` cycles, all
+       eight lanes ready
+   * - Flat timing
+     - ``check-flat``
+     - top routed before commit 0f3cc0b, lane of bf20de3
+     - boundary setup at least 78.8 ps (SS), hold at least 41.7 ps (FF),
+       register to register 23.5 ps setup (SS) and 9.3 ps hold (FF)
+   * - Clock tree
+     - ``check-clock``
+     - same as flat timing
+     - insertion at most 523.4 ps (limit 600 ps), skew 84.2 ps (limit
+       100 ps), SS
+   * - SLVT share
+     - ``check-slvt``
+     - same as flat timing
+     - 0% of the lane's cells, 4.1% of the top's, 0.3% of the 238,677
+       assembled (limit 25%)
+   * - Lane utilization
+     - ``check-util``
+     - lane routed, earlier
+     - 55.3% (band 50 to 56%)
+   * - Channels
+     - ``check-channels``
+     - top routed before commit 0f3cc0b
+     - 8.64 um between every two stacked lanes (limit 10 um)
+
+What is not signed off
+----------------------
+
+* The top is not signed off. Its whole sign-off is being run now, and no top
+  figure in these notes is a sign-off figure. The layout flow's own timer,
+  with the lanes as their Liberty views, reads +46.7 ps of setup slack at SS
+  and +11.4 ps of hold slack over SS and FF on the routed top of commit
+  0f3cc0b, after 1,782 hold buffers and with no router violation.
+* The own checks above have not been repeated on the current routed
+  databases.
+* The top's static drop against its 2% share and the block's power have not
+  been signed off.
+* The trunk's rule of double width and spacing is not realised in the routed
+  top.
+* The top has no abstract, no timing view and no routed netlist.
+* The register file is a model with no layout and one typical timing view, so
+  the bank paths, the bank power and the drop are estimates.
+* The lane passed every check of its second whole sign-off but the record of
+  the run, which the sign-off requires (run record "Lane sign-off, first two
+  runs").
+* No test patterns have been generated and no fault coverage has been
+  measured.
+
+Status
+------
+
+The README holds the current table of results. The top's whole sign-off is
+being run now, and its figures and misses will be entered there.
