@@ -14,15 +14,16 @@ set_voltage_domain -power VDD -ground VSS
 
 # Grid
 # Rails, M5 and M6 as in the lane wherever there are rows; M7 over everything,
-# crossing the lanes' M6 supply pins; M8 and M9 as the main mesh under the bumps.
+# crossing the lanes' M6 supply pins; M8 and M9 as the main mesh under the bumps,
+# as dense as their 1 um wide-metal spacing allows, since no signal uses them.
 define_pdn_grid -name top -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -31,8 +32,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name lanes -macro -instances {u_lane[0-7]} -halo 0
+# Over the lanes, M7 comes in VDD and VSS pairs every 2.7 um. The drop
+# analysis draws each lane's current from the middle of each of its M6 straps,
+# so one pair straddles the lane's middle, each strap 0.32 um off it.
+set lane_width [expr {[[[ord::get_db] findMaster cdu_lane] getWidth] / double([$block getDbUnitsPerMicron])}]
+set lane_pair_offset [expr {fmod($lane_width / 2 - 0.32, 2.7)}]
+define_pdn_grid -name lanes -macro -instances {u_lane[0-7]} -halo 0 -starts_with POWER
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset $lane_pair_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.08
 
 pdngen
 check_supplies
@@ -69,9 +77,9 @@ foreach lane [lane_instances] {
 
 # Bumps
 # Bump sites on a 20 um grid, VDD and VSS alternating along rows and columns,
-# so that each rail has a bump every 40 um along a row. A site lies midway between
-# two M9 straps of its net, 5 um either side, both under the pad. The sources for
-# the drop analysis are three points on each of those straps under the pad.
+# so that each rail has a bump every 40 um along a row. Three or four M9 straps
+# of its net run under each 16 um pad, and the sources for the drop analysis are
+# three points on each of those straps.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set straps [dict create VDD {} VSS {}]

@@ -2,13 +2,21 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 4_stitch
 
+# Port buffers
+# buffer_ports passes by ports under case analysis, so scan_en and test_mode
+# are buffered with it lifted.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+buffer_ports -inputs -outputs
+set_case_analysis 0 $test_ports
+keep_port_buffers
+
 # Repair and legalize
-# scan_en and test_mode are held by case analysis in func, and would keep all
-# their loads without -case_ports. Nets run the spine's length, and placement
-# estimates let a 300 um one pass that broke the lanes' slew limit once routed,
-# so wires are cut at 100 um.
+# scan_en and test_mode would keep all their loads without -case_ports. Nets run
+# the spine's length, and placement estimates let a 300 um one pass that broke
+# the lanes' slew limit once routed, so wires are cut at 100 um.
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length 100
+repair_design_with_test_ports -case_ports -max_wire_length 100
 repair_timing -setup
 detailed_placement
 check_placement

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 5_dpl 0 {SS FF}
 set block [ord::get_db_block]
+keep_port_buffers
 
 # Trunk geometry
 # From the clk pin at the top-left corner along the clock band to the spine,
@@ -288,9 +289,10 @@ read_constraints 1
 
 # Repair with the tree in place
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length 100
+repair_design_with_test_ports -case_ports -max_wire_length 100
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+repair_shift_hold 1
 # Hold cells push their neighbours aside where the rows are full, so setup is
 # repaired once more behind them.
 repair_timing -setup

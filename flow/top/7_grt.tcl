@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_stage 6_cts 1 {SS FF}
+keep_port_buffers
 
 # Global route
 # Detailed routing starts only from a route with no gcell edge short of
@@ -17,6 +18,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+repair_shift_hold 1
 repair_timing -setup
 detailed_placement
 route_globally -end_incremental

@@ -50,8 +50,8 @@ proc set_wire_values {} {
 
 # Every object that the SDC names must exist. The getters are wrapped while the
 # file is read, so that an empty match stops the stage instead of warning.
-proc read_constraints {{tree_built 0}} {
-  set ::SIGNOFF_MODE func
+proc read_constraints {{tree_built 0} {mode func}} {
+  set ::SIGNOFF_MODE $mode
   set ::clock_tree_built $tree_built
   foreach getter {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $getter sdc_$getter
@@ -71,6 +71,52 @@ proc read_constraints {{tree_built 0}} {
   if {$status} {
     error "reading $::env(SDC_FILE): $message"
   }
+}
+
+# Each switching port keeps the buffer that buffer_ports gave it: the port's
+# net and that buffer are left out of repair, which would take the buffer out
+# or hang hold cells beside it. The marks are kept in the database.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr kept
+  }
+  puts "$kept port buffers kept"
+}
+
+# scan_en and test_mode are held by case analysis, under which repair sees no
+# slew on their nets, so their trees are repaired with it lifted.
+proc repair_design_with_test_ports {args} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
+}
+
+# Hold in scan shift
+# Shift times both resets as inputs into their synchronizers, where func has
+# no hold check, so hold is repaired once more under shift's constraints.
+# Reading adds to what is there, so the resets' exceptions of func go first,
+# and their input delays of shift before func's constraints are read back.
+proc repair_shift_hold {tree_built} {
+  set resets {rst_n clk reg_rst_n reg_clk}
+  foreach {port clock} $resets {
+    unset_path_exceptions -from [get_ports $port]
+  }
+  read_constraints $tree_built shift
+  repair_timing -hold -hold_margin 10
+  foreach {port clock} $resets {
+    unset_input_delay -clock $clock [get_ports $port]
+  }
+  read_constraints $tree_built
 }
 
 # check_setup also lists endpoints whose only bound is a set_max_delay from an
