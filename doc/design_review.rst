@@ -77,7 +77,8 @@ for a layout or sign-off run.
      - serious
      - LVT clock buffers at both levels, about 240 ps to the lane pin and
        210 ps inside.
-     - insertion and skew script on the routed design (not run yet)
+     - own clock-tree check on the routed design with both levels'
+       parasitics: 523 ps insertion and 84.2 ps skew at SS
    * - R9
      - Only three rates exist: 3, 4.5 and 9 points per cycle. P = 3 sits on
        the minimum and other values buy hardware without rate.
@@ -102,19 +103,22 @@ for a layout or sign-off run.
      - About 440 bottom-edge pins spread over 80 um, twice the spine's width.
      - minor
      - Pins stay within the spine's width on M5 and M7 at two-track spacing.
-     - floorplan check script
+     - the top's floorplan stage, which stops when the ports do not fit
+       within the spine's width; 438 pins span 38.9 um
    * - R13
      - Hold buffers on the SRAM inputs, about 10% of the cells, were left out
        of the size, raising utilization from 54% to 55.6%.
      - minor
      - ``wmask`` tied to ones; the padding is counted in the outline.
-     - utilization script on the routed lane (not run yet)
+     - own utilization check and the lane sign-off's placement figure
+       (55.3% routed)
    * - R14
      - At about 2.5 W/mm2 the top's 2% drop share has no margin with bumps
        50 um apart.
      - minor
      - Bumps 40 um apart on each rail and wide M8 and M9 straps.
-     - signoff ir at both levels with the bump sources (not run yet)
+     - signoff ir at both levels with the bump sources: lane 0.64% of its
+       1%; top 3.77% of its 2% in the first run, open
    * - R15
      - Two lanes collide on the shared current bus if the next lane is granted
        while the previous lane's last beats are in flight.
@@ -141,5 +145,7 @@ for a layout or sign-off run.
      - The top sends each lane exactly 384 current credits per flush, each
        backed by a free FIFO entry, so every lane ends its flush holding none
        and none are in flight.
-     - ``cdu_tb:match`` (two flushes in a row with random ``c_ready``);
-       assertion in the top on the credit count at each grant change
+     - ``cdu_tb:match`` (three flushes in a row with random ``c_ready``,
+       every beat checked) and ``cdu_tb:workload`` (a second flush of all
+       eight lanes right after the first); a lane left holding credits would
+       stream before its grant and corrupt the other lane's beats
