@@ -64,3 +64,25 @@ fill, taps or macros.
      - 0
      - 4,199
      - 003_lane_signoff.rst
+   * - 5
+     - 9abffca
+     - cdu
+     - GDS with eight lanes
+     - +46.7
+     - 0
+     - +11.4
+     - 0
+     - 0 router violations
+     - 2,846
+     - 004_top_layout.rst
+   * - 6
+     - 9abffca
+     - cdu
+     - sign-off, FAIL
+     - +64.5
+     - 0
+     - -68.1 (shift)
+     - 0
+     - 2 (V0.M1.AUX.3)
+     - 2,846
+     - 005_top_signoff.rst

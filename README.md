@@ -22,18 +22,18 @@ rest on the register file's single typical view and are estimates.
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | lane setup +34.5 ps, hold +10.0 ps (FF) | lane sign-off, commit bf20de3, run 4 |
-| | | top setup and hold: see open items | top sign-off, run 5 |
+| | | top setup +64.5 ps (SS); hold misses in shift, open | top sign-off, commit 9abffca, run 6 |
 | Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04 | `cdu_tb +test=workload`, commit 599c3e3 |
 | Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15) | `cdu_tb +test=sorted`, commit 599c3e3 |
 | Particle port to lane input register | at most 7 cycles | 5, every lane | own latency check on the assembled netlist, commit 9320191 |
 | Bank read to current port | at most 6 cycles | 5, every lane | same run |
-| Insertion delay to every flop and SRAM | at most 600 ps | 523 ps (SS) | own clock-tree check on the routed top, commit 0f3cc0b |
+| Insertion delay to every flop and SRAM | at most 600 ps | 523 ps (SS) | own clock-tree check on the routed top of run 5, before commit 0f3cc0b |
 | Skew across both levels | at most 100 ps | 84.2 ps (SS) | same run |
 | SLVT share of cells | at most 25% | 0% lane, 4.1% top | own SLVT check |
 | Lane utilization | 53% | 55.3% | lane sign-off placement figure, run 4 |
 | Channels between lanes | at most 10 um | 8.64 um | own channel check on the routed top |
 | Static IR drop, lane share | 1% | 0.64% | lane sign-off, run 4 |
-| Static IR drop, top share | 2% | 3.77% VDD, 3.00% VSS: open | top sign-off, run 5 |
+| Static IR drop, top share | 2% | 3.77% VDD, 3.00% VSS: open | top sign-off, commit 9abffca, run 6 |
 | Lane cells (planned 26,000) | | 24,397 logic cells at P = 9 | lane sign-off size figure |
 | Top cells (planned 14,000) | | 11,688 | top synthesis |
 
@@ -51,7 +51,12 @@ Open items (each has a row in `signoff/pending` with its figure):
 - Top hold in shift mode on the two reset synchronizers' first stages.
 
 The flow's own checks and their latest results are listed in
-`doc/integration.rst`. RTL freeze is not declared yet.
+`doc/integration.rst`.
+
+**RTL freeze** is declared at commit 101ae0e. Both benches reach the coverage
+bar (lane 100% of lines and branches, top 100% of lines and 99.2% of
+branches) and coverage runs in CI. A later change to rtl/ needs a reason from
+a report, a review finding or a failing test, named in its commit.
 
 ## Using the repository
 
