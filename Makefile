@@ -125,3 +125,24 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 	  tail -n 30 $$log | sed "s/^/  $*: /"; \
 	  echo "fail $* ($$(( $$(date +%s) - start )) s), log in $$log" | tee $(CI_DIR)/$*.result; \
 	fi
+
+# Hand-off views
+# The lane's abstract, timing views, netlist, parasitics, constraints and GDS,
+# and the top's netlist, parasitics, constraints and the assembled GDS, in one
+# folder for chip integration.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(LANE_BUILD)/cdu_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/cdu_lane_$(corner).lib) \
+    $(LANE_BUILD)/9_final.gds $(TOP_BUILD)/9_final.gds
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cdu_lane $(HANDOFF)/cdu
+	cp $(LANE_BUILD)/cdu_lane.lef $(LANE_BUILD)/cdu_lane_ss.lib $(LANE_BUILD)/cdu_lane_tt.lib $(LANE_BUILD)/cdu_lane_ff.lib \
+	  $(HANDOFF)/cdu_lane/
+	cp $(LANE_BUILD)/9_final.v $(HANDOFF)/cdu_lane/cdu_lane.v
+	cp $(LANE_BUILD)/8_drt.spef $(HANDOFF)/cdu_lane/cdu_lane.spef
+	cp $(LANE_BUILD)/9_final.gds $(HANDOFF)/cdu_lane/cdu_lane.gds
+	cp $(LANE_SDC) $(HANDOFF)/cdu_lane/cdu_lane.sdc
+	cp $(TOP_BUILD)/8_drt.v $(HANDOFF)/cdu/cdu.v
+	cp $(TOP_BUILD)/8_drt.spef $(HANDOFF)/cdu/cdu.spef
+	cp $(TOP_BUILD)/9_final.gds $(HANDOFF)/cdu/cdu.gds
+	cp $(TOP_SDC) $(HANDOFF)/cdu/cdu.sdc
+	@ls -l $(HANDOFF)/cdu_lane $(HANDOFF)/cdu

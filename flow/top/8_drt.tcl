@@ -40,6 +40,7 @@ check_constraints
 # Extraction drops the router's patches, so the layout is written first.
 write_db $build_dir/8_drt.odb
 write_def $build_dir/8_drt.def
+write_verilog $build_dir/8_drt.v
 
 # The timer takes the extracted values only through a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
