@@ -9,9 +9,11 @@ check_constraints
 time_scan_paths
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# Wires from M2 up, as in global route: an M1 wire run over a pin crosses the
+# cell's V0 cuts, which the cell views don't show (V0.M1.AUX.3).
 set violations_file $build_dir/8_drt_violations.rpt
 file delete -force $violations_file
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -output_drc $violations_file
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -output_drc $violations_file
 
 set violations 0
 if {[file exists $violations_file]} {
