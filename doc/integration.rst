@@ -400,75 +400,59 @@ Own checks
 ----------
 
 The project's own checks run beside the sign-off. Each is a make target, and
-``make checks`` runs them all. The databases marked earlier are the routed
-ones built before commits bf20de3 (lane) and 0f3cc0b (top). None of the
-checks has been repeated on the routed top of commit 0f3cc0b.
+``make checks`` runs them all in about a minute and a half. The results below
+are from the routed lane and top of commit bb2ff2e (``make checks``, after
+``make lane-final lane-views top-gds``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 30 36
+   :widths: 18 16 66
 
    * - Check
      - Target
-     - Databases
      - Result
    * - Latency
      - ``check-latency``
-     - both levels routed, earlier
      - particle 5 cycles (bound 7), current 5 (bound 6), every lane
    * - Scan shift
      - ``check-scan``
-     - both levels routed, earlier
      - 17 chains, 39,388 flops, no error in 34,398 shift cycles
    * - Four-state reset
      - ``check-reset``
-     - both levels routed, earlier
      - no unknown value in 10,438 samples over 400 ``clk`` cycles, all
        eight lanes ready
    * - Flat timing
      - ``check-flat``
-     - top routed before commit 0f3cc0b, lane of bf20de3
-     - boundary setup at least 78.8 ps (SS), hold at least 41.7 ps (FF),
-       register to register 23.5 ps setup (SS) and 9.3 ps hold (FF)
+     - boundary setup at least 76.7 ps (SS), hold at least 37.1 ps (FF),
+       register to register 21.6 ps setup (SS) and 10.1 ps hold (FF), in
+       both modes
    * - Clock tree
      - ``check-clock``
-     - same as flat timing
-     - insertion at most 523.4 ps (limit 600 ps), skew 84.2 ps (limit
+     - insertion at most 527.6 ps (limit 600 ps), skew 85.1 ps (limit
        100 ps), SS
    * - SLVT share
      - ``check-slvt``
-     - same as flat timing
-     - 0% of the lane's cells, 4.1% of the top's, 0.3% of the 238,677
+     - 0% of the lane's cells, 5.9% of the top's, 0.4% of the 238,660
        assembled (limit 25%)
    * - Lane utilization
      - ``check-util``
-     - lane routed, earlier
      - 55.3% (band 50 to 56%)
    * - Channels
      - ``check-channels``
-     - top routed before commit 0f3cc0b
      - 8.64 um between every two stacked lanes (limit 10 um)
 
 What is not signed off
 ----------------------
 
-* The top is not signed off. Its whole sign-off is being run now, and no top
-  figure in these notes is a sign-off figure. The layout flow's own timer,
-  with the lanes as their Liberty views, reads +46.7 ps of setup slack at SS
-  and +11.4 ps of hold slack over SS and FF on the routed top of commit
-  0f3cc0b, after 1,782 hold buffers and with no router violation.
-* The own checks above have not been repeated on the current routed
-  databases.
-* The top's static drop against its 2% share and the block's power have not
-  been signed off.
+* The top's sign-off result stands in the README. Its rerun on the layouts of
+  commit bb2ff2e is the one that counts.
 * The trunk's rule of double width and spacing is not realised in the routed
   top.
-* The top has no abstract, no timing view and no routed netlist.
+* The top has no abstract or timing view of its own.
 * The register file is a model with no layout and one typical timing view, so
   the bank paths, the bank power and the drop are estimates.
-* The lane passed every check of its second whole sign-off but the record of
-  the run, which the sign-off requires (run record "Lane sign-off, first two
-  runs").
+* The sign-off's DRC samples windows of the die. The lane's full GDS was
+  checked for rule V0.M1.AUX.3 alone, not for every rule.
 * No test patterns have been generated and no fault coverage has been
   measured.
 
