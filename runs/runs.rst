@@ -86,3 +86,25 @@ fill, taps or macros.
      - 2 (V0.M1.AUX.3)
      - 2,846
      - 005_top_signoff.rst
+   * - 7
+     - bb2ff2e
+     - cdu_lane
+     - sign-off, PASS
+     - +31.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,199
+     - 006_final_signoffs.rst
+   * - 8
+     - bb2ff2e
+     - cdu
+     - sign-off, 28 of 29 pass
+     - +55.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,844
+     - 006_final_signoffs.rst

@@ -1,4 +1,21 @@
 name,figure,value
+cdu,bench_cycles,12208
+cdu,bench_lane_points_per_cycle,9.041
+cdu,bench_sorted_busy_lane_points_per_cycle,9.147
+cdu,bench_sorted_lane_points_per_cycle,1.143
+cdu,cell_area_um2,2843.49
+cdu,core_area_um2,127289
+cdu,die_area_um2,130390
+cdu,excepted_endpoints,300
+cdu,exceptions,14
+cdu,hold_slack_ns,0.012001
+cdu,max_delays_ns,1
+cdu,period_ns,1
+cdu,power_mw,725.822
+cdu,setup_slack_ns,0.055148
+cdu,synth_cells,11680
+cdu,timed_endpoints,21684
+cdu,wire_length_um,257105
 cdu_lane,bench_cycles,3274
 cdu_lane,bench_lane_cycles_per_particle,9
 cdu_lane,cell_area_um2,4199.33
