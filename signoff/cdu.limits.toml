@@ -57,3 +57,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_points_per_cycle"   # FIGURE lane_points_per_cycle, from the sustained workload
 min = 3.0                      # nine planned; three to nine accepted
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 134000                   # eight lanes at their 53% outline (158.976 x 82.08 um) beside a 40 um
+                               # spine, channels under 10 um, a 10 um clock band: 362.3 x 368.6 um

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13100                    # 53% utilization: 6,510 um2 of cells, scan twins, hold padding and nine
+                               # banks need a 12,384 um2 core, 158.976 x 82.08 um with margins on the grid
