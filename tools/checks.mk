@@ -200,6 +200,7 @@ SLVT_WORK = $(CHECK_BUILD)/slvt_share
 SLVT_TOP_DB ?= $(TOP_DB)
 SLVT_LANE_DB ?= $(LANE_DB)
 UTIL_LANE_DB ?= $(LANE_DB)
+UTIL_FLOORPLAN_DB ?= $(BUILD)/cdu_lane/2_floorplan.odb
 CHANNELS_TOP_DB ?= $(call latest,cdu,$(LAYOUT_STAGES) 4_gpl 3_scan 3_pdn 2_floorplan)
 
 # tcl_check(check, script, variables)
@@ -223,12 +224,16 @@ run-slvt:
 	$(call tcl_check,slvt_share,$(CHECKS)/slvt_share.tcl,LANE_COUNTS=$(RUN_WORK)/lane.counts TOP_COUNTS=$(RUN_WORK)/top.counts)
 
 check-util:
+	$(call need,lane_utilization,$(UTIL_FLOORPLAN_DB),(lane floorplan))
 	$(call need,lane_utilization,$(UTIL_LANE_DB),(placed lane))
-	@$(SUBMAKE) run-util RUN_WORK=$(CHECK_BUILD)/lane_utilization RUN_DB=$(UTIL_LANE_DB)
+	@$(SUBMAKE) run-util RUN_WORK=$(CHECK_BUILD)/lane_utilization RUN_DB=$(UTIL_FLOORPLAN_DB)
 
 run-util:
 	@mkdir -p $(RUN_WORK)
-	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,DATABASE=$(RUN_DB))
+	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,\
+	  DATABASE=$(UTIL_LANE_DB) ROUTED_FIGURE=$(RUN_WORK)/routed.txt)
+	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,\
+	  DATABASE=$(RUN_DB) ROUTED_FIGURE_FILE=$(RUN_WORK)/routed.txt SETTINGS=flow/lane/floorplan_settings.tcl)
 
 check-channels:
 	$(call need,channels,$(CHANNELS_TOP_DB),(top from its floorplan on))
@@ -307,7 +312,7 @@ checks-selftest:
 	  $(SUBMAKE) run-slvt RUN_WORK=$(SELFTEST_WORK)/slvt RUN_TOP_DB=$(SLVT_TOP_DB) \
 	    RUN_LANE_DB=$(SELFTEST_WORK)/slvt_lane.odb)
 	$(call expect_failure,lane_utilization,checks_util_extra_srams,\
-	  $(call mutate_database,checks_util_extra_srams,$(UTIL_LANE_DB),$(SELFTEST_WORK)/util_lane.odb) && \
+	  $(call mutate_database,checks_util_extra_srams,$(UTIL_FLOORPLAN_DB),$(SELFTEST_WORK)/util_lane.odb) && \
 	  $(SUBMAKE) run-util RUN_WORK=$(SELFTEST_WORK)/util RUN_DB=$(SELFTEST_WORK)/util_lane.odb)
 	$(call expect_failure,channels,checks_channels_lifted_pair,\
 	  $(call mutate_database,checks_channels_lifted_pair,$(CHANNELS_TOP_DB),$(SELFTEST_WORK)/channels_top.odb) && \
