@@ -46,9 +46,13 @@ proc um {value} {
 
 # Trunk buffers
 # LVT, as every clock buffer. Each is fixed where it is put and kept out of
-# repair, and its net gets twice the width and spacing.
+# repair, and its net gets double spacing. The kit's width tables allow no
+# wire of twice the least width, and the router draws such a rule at the least
+# width without its spacing. The next allowed width, five times the least, left
+# a violation that 64 rounds of detailed routing did not clear and made the
+# trunk slower, so the trunk keeps the least width.
 set trunk_cell BUFx16f_ASAP7_75t_L
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets [list [[$block findBTerm clk] getNet]]
 
 proc trunk_buffer {name x y args} {
@@ -114,10 +118,26 @@ lappend taps [trunk_buffer clk_station_mid $spine_x $centre_y(u_station_mid) -lo
 lappend taps [trunk_buffer clk_foot $spine_x $centre_y(u_foot) -load_pins [pins_of foot]]
 
 # The taps' nets are built by the tree builder; the nets above them are ours.
+# insert_buffer -net leaves the loads on the named net and puts its new net
+# ahead of the buffer, so the trunk's nets are taken from its buffers' pins
+# once all of them stand.
+set tap_names {}
+foreach net $taps {
+  lappend tap_names [$net getName]
+}
+set trunk_nets {}
+foreach name [array names trunk_cell_name] {
+  set inst [$block findInst $trunk_cell_name($name)]
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {[$net getName] in $tap_names || $net in $trunk_nets} continue
+    lappend trunk_nets $net
+  }
+}
 foreach net $trunk_nets {
-  if {$net in $taps} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+puts "[llength $trunk_nets] trunk nets with the rule clock_trunk"
 detailed_placement
 
 # Leaf trees
@@ -241,12 +261,30 @@ for {set round 0} {$round < 20} {incr round} {
   if {!$padded} break
   reroute_pads
 }
+# A leaf's pad drives its registers with the cell of the leaf's buffer, which
+# the tree builder sized for that load. A small pad cell there drove 40 and
+# more clock pins and broke the slew limit at TT. Padded ahead of the leaf's
+# buffer instead, a leaf that shares its buffer's input with other branches
+# delays them too.
+proc leaf_pad_cell {pin} {
+  global pad_cell
+  set master $pad_cell
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set name [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match BUF* $name]} {
+      set master $name
+    }
+  }
+  return $master
+}
+
 for {set round 0} {$round < 20} {incr round} {
   set padded 0
   dict for {leaf pins} $leaves {
     if {$target - [late_latency $pins] > $tolerance} {
       set box [[$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] getBBox]
-      insert_buffer -buffer_cell $pad_cell -load_pins $pins -buffer_name clk_pad -net_name clk_pad \
+      set cell [leaf_pad_cell [lindex $pins 0]]
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clk_pad -net_name clk_pad \
         -location [list [um [$box xMin]] [um [$box yMin]]]
       incr padded
     }
