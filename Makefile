@@ -126,23 +126,130 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 	  echo "fail $* ($$(( $$(date +%s) - start )) s), log in $$log" | tee $(CI_DIR)/$*.result; \
 	fi
 
+# Sign-off of both levels
+# Rebuilds both levels to GDS, runs the whole sign-off of the lane and then of
+# the top, each into a folder of its own, and then every own check on the same
+# layouts. It ends with one line for each and fails if any of them does. Runs
+# stay pinned at SIGNOFF_JOBS and THREADS. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
+SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
+SIGNOFF_LEVELS = cdu_lane cdu
+OWN_CHECKS = check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
+	@echo "signoff: building both levels to GDS"
+	@$(MAKE) --no-print-directory lane-final lane-views top-gds THREADS=$(THREADS) > $(SIGNOFF_OUT)/build.log 2>&1 \
+	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict, see $(SIGNOFF_OUT)/$$level.log}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
+	  verdict=$$(grep -h -E '^[a-z_]+: (PASS|FAIL)' $(SIGNOFF_OUT)/$$check.log | tail -n 1); \
+	  echo "$$check: $${verdict:-no verdict, see $(SIGNOFF_OUT)/$$check.log}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in *": PASS"*) ;; *) status=1;; esac; \
+	done; \
+	echo; cat $(SIGNOFF_SUMMARY); \
+	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own check pass"; \
+	else echo "signoff: FAIL"; fi; \
+	exit $$status
+
 # Hand-off views
-# The lane's abstract, timing views, netlist, parasitics, constraints and GDS,
-# and the top's netlist, parasitics, constraints and the assembled GDS, in one
-# folder for chip integration.
+# Each level's database, abstract, timing views of SS, TT and FF, routed
+# netlist, parasitics, constraints of each mode and GDS, in one folder for chip
+# integration, with a manifest. The platform has one set of extraction rules,
+# so one SPEF serves every corner. Each constraint file is read back in a
+# fresh session of the open timer, and the top's timing views are compared
+# with flat timing at a few port arcs.
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(LANE_BUILD)/cdu_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/cdu_lane_$(corner).lib) \
-    $(LANE_BUILD)/9_final.gds $(TOP_BUILD)/9_final.gds
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cdu_lane $(HANDOFF)/cdu
-	cp $(LANE_BUILD)/cdu_lane.lef $(LANE_BUILD)/cdu_lane_ss.lib $(LANE_BUILD)/cdu_lane_tt.lib $(LANE_BUILD)/cdu_lane_ff.lib \
-	  $(HANDOFF)/cdu_lane/
-	cp $(LANE_BUILD)/9_final.v $(HANDOFF)/cdu_lane/cdu_lane.v
-	cp $(LANE_BUILD)/8_drt.spef $(HANDOFF)/cdu_lane/cdu_lane.spef
-	cp $(LANE_BUILD)/9_final.gds $(HANDOFF)/cdu_lane/cdu_lane.gds
-	cp $(LANE_SDC) $(HANDOFF)/cdu_lane/cdu_lane.sdc
-	cp $(TOP_BUILD)/8_drt.v $(HANDOFF)/cdu/cdu.v
-	cp $(TOP_BUILD)/8_drt.spef $(HANDOFF)/cdu/cdu.spef
-	cp $(TOP_BUILD)/9_final.gds $(HANDOFF)/cdu/cdu.gds
-	cp $(TOP_SDC) $(HANDOFF)/cdu/cdu.sdc
-	@ls -l $(HANDOFF)/cdu_lane $(HANDOFF)/cdu
+HANDOFF_CHECKS = $(HANDOFF)/checks
+HANDOFF_LEVELS = cdu_lane cdu
+
+# Built file and hand-off name of each view
+handoff.cdu_lane = 9_final.odb:cdu_lane.odb cdu_lane.lef:cdu_lane.lef \
+  $(foreach corner,ss tt ff,cdu_lane_$(corner).lib:cdu_lane_$(corner).lib) \
+  9_final.v:cdu_lane.v 8_drt.spef:cdu_lane.spef \
+  $(foreach mode,func shift,cdu_lane_$(mode).sdc:cdu_lane_$(mode).sdc) 9_final.gds:cdu_lane.gds
+handoff.cdu = 8_drt.odb:cdu.odb cdu.lef:cdu.lef \
+  $(foreach corner,ss tt ff,cdu_$(corner).lib:cdu_$(corner).lib) \
+  8_drt.v:cdu.v 8_drt.spef:cdu.spef \
+  $(foreach mode,func shift,cdu_$(mode).sdc:cdu_$(mode).sdc) 9_final.gds:cdu.gds
+handoff_build.cdu_lane = $(LANE_BUILD)
+handoff_build.cdu = $(TOP_BUILD)
+handoff_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(handoff.$(level)), \
+  $(handoff_build.$(level))/$(word 1,$(subst :, ,$(view))):$(HANDOFF)/$(level)/$(word 2,$(subst :, ,$(view)))))
+
+# Views that a fresh session reads beside each level's netlist
+handoff_lefs.cdu_lane = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)
+handoff_libs.cdu_lane = $(call cell_libs,SS,$(ALL_VTS)) $(SRAM_LIB)
+handoff_lefs.cdu = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane/cdu_lane.lef
+handoff_libs.cdu = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane/cdu_lane_ss.lib
+
+# handoff_sdc(level, mode) reads one constraint file back, without the
+# sign-off installation.
+define handoff_sdc
+	@env LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+	  LEFS="$(handoff_lefs.$(1))" LIBS="$(handoff_libs.$(1))" \
+	  $(OPENROAD) checks/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log; echo "handoff: $(1)_$(2).sdc does not read cleanly"; exit 1; }
+	@grep -h '^handoff_sdc: PASS' $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log
+endef
+
+# handoff_arcs(side, corner) times the top's port arcs from one side.
+define handoff_arcs
+	@env SIDE=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(HANDOFF_CHECKS) \
+	  OUTPUT=$(HANDOFF_CHECKS)/arcs_$(1)_$(2).txt \
+	  TOP_LEF=$(HANDOFF)/cdu/cdu.lef TOP_LIB=$(HANDOFF)/cdu/cdu_$(2).lib \
+	  TOP_NETLIST=$(HANDOFF)/cdu/cdu.v TOP_SPEF=$(HANDOFF)/cdu/cdu.spef \
+	  LANE_NETLIST=$(HANDOFF)/cdu_lane/cdu_lane.v LANE_SPEF=$(HANDOFF)/cdu_lane/cdu_lane.spef \
+	  $(PNR) checks/liberty_arcs.tcl > $(HANDOFF_CHECKS)/arcs_$(1)_$(2).log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_CHECKS)/arcs_$(1)_$(2).log; echo "handoff: $(1) arcs at $(2) not measured"; exit 1; }
+endef
+
+.PHONY: handoff handoff-manifest
+handoff: $(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	@for pair in $(handoff_pairs); do \
+	  built=$${pair%%:*}; \
+	  test -s $$built || { echo "handoff: $$built is missing or empty"; exit 1; }; \
+	  cp $$built $${pair#*:} || exit 1; \
+	done
+	$(call handoff_sdc,cdu_lane,func)
+	$(call handoff_sdc,cdu_lane,shift)
+	$(call handoff_sdc,cdu,func)
+	$(call handoff_sdc,cdu,shift)
+	$(call handoff_arcs,liberty,ss)
+	$(call handoff_arcs,flat,ss)
+	$(call handoff_arcs,liberty,tt)
+	$(call handoff_arcs,flat,tt)
+	$(call handoff_arcs,liberty,ff)
+	$(call handoff_arcs,flat,ff)
+	@awk -f checks/liberty_arcs.awk $(HANDOFF_CHECKS)/arcs_liberty_*.txt $(HANDOFF_CHECKS)/arcs_flat_*.txt \
+	  > $(HANDOFF_CHECKS)/liberty_arcs.txt || { cat $(HANDOFF_CHECKS)/liberty_arcs.txt; exit 1; }
+	@cat $(HANDOFF_CHECKS)/liberty_arcs.txt
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# The manifest lists every view with its size, and fails on one that is
+# missing or empty.
+handoff-manifest:
+	@{ echo "Mestre-CDU hand-off of $$(git describe --always --dirty)"; \
+	  echo "Each level has one SPEF for SS, TT and FF, because the platform has one set of extraction rules."; \
+	  echo; \
+	  for pair in $(handoff_pairs); do \
+	    file=$${pair#*:}; \
+	    test -s $$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
+	    printf '%12d  %s\n' $$(stat -c %s $$file) $${file#$(HANDOFF)/}; \
+	  done; } > $(HANDOFF)/manifest.txt.new || { rm -f $(HANDOFF)/manifest.txt.new; exit 1; }
+	@mv $(HANDOFF)/manifest.txt.new $(HANDOFF)/manifest.txt
+	@cat $(HANDOFF)/manifest.txt

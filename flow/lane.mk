@@ -2,7 +2,7 @@
 #
 #   make lane-dpl            to placement
 #   make lane-final          to the routed and filled lane, with its GDS
-#   make lane-views          abstract and timing views, one corner a session
+#   make lane-views          abstract, timing views and constraints, one corner or mode a session
 #
 # PNR, OPENROAD and KLAYOUT come from tools/tools.mk.
 
@@ -45,7 +45,8 @@ lane-cts: $(LANE_BUILD)/6_cts.odb
 lane-grt: $(LANE_BUILD)/7_grt.odb
 lane-drt: $(LANE_BUILD)/8_drt.odb
 lane-final: $(LANE_BUILD)/9_final.gds
-lane-views: $(LANE_BUILD)/cdu_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/cdu_lane_$(corner).lib)
+lane-views: $(LANE_BUILD)/cdu_lane.lef $(foreach corner,ss tt ff,$(LANE_BUILD)/cdu_lane_$(corner).lib) \
+  $(foreach mode,func shift,$(LANE_BUILD)/cdu_lane_$(mode).sdc)
 
 $(eval $(call stage_inputs,$(LANE_BUILD)/2_floorplan.odb,$(LANE_BUILD)/1_synth.v $(LANE_FLOW)/2_floorplan.tcl $(LANE_FLOW)/floorplan_settings.tcl $(lane_common)))
 $(LANE_BUILD)/2_floorplan.odb:
@@ -107,6 +108,14 @@ $(LANE_BUILD)/cdu_lane_%.lib:
 
 $(LANE_BUILD)/cdu_lane_%.lib: lane_environment += VIEW_CORNER=$*
 $(LANE_BUILD)/cdu_lane.lef: lane_environment += VIEW_CORNER=abstract
+
+# Constraints of each mode for hand-off, with the mean clock arrival resolved
+# on the routed lane
+$(foreach mode,func shift,$(eval $(call stage_inputs,$(LANE_BUILD)/cdu_lane_$(mode).sdc,$(LANE_BUILD)/9_final.odb $(LANE_BUILD)/8_drt.spef $(LANE_FLOW)/10_constraints.tcl $(lane_common))))
+$(LANE_BUILD)/cdu_lane_%.sdc:
+	$(call lane_stage,10_constraints,10_constraints_$*)
+
+$(LANE_BUILD)/cdu_lane_%.sdc: lane_environment += VIEW_MODE=$*
 
 # Placement picture without the supply grid
 $(LANE_BUILD)/%_cells.png: $(LANE_BUILD)/%.def $(LANE_FLOW)/picture.tcl

@@ -109,15 +109,65 @@ $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_stream.inputs
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/9_final_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/9_final_gds.log; rm -f $@; exit 1; }
 
+# Views
+# The abstract once, and each corner's timing view and each mode's constraints
+# in a session of their own, from the routed top with the lanes' views.
+LANE_LIB_TT ?= build/cdu_lane/cdu_lane_tt.lib
+top_views = $(TOP_BUILD)/cdu.lef $(foreach corner,ss tt ff,$(TOP_BUILD)/cdu_$(corner).lib) \
+  $(foreach mode,func shift,$(TOP_BUILD)/cdu_$(mode).sdc)
+top_view_inputs = $(TOP_BUILD)/8_drt.odb $(TOP_BUILD)/8_drt.spef $(TOP_FLOW)/9_views.tcl $(top_common) $(LANE_LIB_TT)
+
+# top_view(view) runs the views script for one view, with a log of its own.
+define top_view
+	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top views $(1)"
+	@start=$$(date +%s); \
+	$(top_environment) VIEW=$(1) LANE_LIB_TT=$(LANE_LIB_TT) $(PNR) $(TOP_FLOW)/9_views.tcl \
+	  > $(TOP_BUILD)/logs/9_views_$(1).log 2>&1; \
+	status=$$?; \
+	echo "9_views_$(1) took $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/9_views_$(1).log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(TOP_BUILD)/logs/9_views_$(1).log; exit $$status; fi
+endef
+
+.PHONY: top-views
+top-views: $(top_views)
+
+$(foreach view,$(top_views),$(eval $(call stage_inputs,$(view),$(top_view_inputs))))
+$(TOP_BUILD)/cdu.lef:
+	$(call top_view,abstract)
+
+$(TOP_BUILD)/cdu_%.lib:
+	$(call top_view,$*)
+
+$(TOP_BUILD)/cdu_%.sdc:
+	$(call top_view,$*)
+
 # Pictures of the top leave the power grid out, which would hide the cells.
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(top_environment) STAGE=$* \
 	  $(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/$*_picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/$*_picture.log; exit 1; }
 
-# Small picture of the routed top for the README, committed as doc/layout.png
-.PHONY: readme-picture
-readme-picture: $(TOP_BUILD)/8_drt.def $(TOP_FLOW)/picture.tcl
-	@env QT_QPA_PLATFORM=offscreen $(top_environment) STAGE=8_drt PICTURE=doc/layout.png PICTURE_WIDTH=560 \
-	  $(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/readme_picture.log 2>&1 \
-	  || { tail -n 20 $(TOP_BUILD)/logs/readme_picture.log; exit 1; }
+# Pictures for the README (doc/layout.png) and the design specification (doc/lane.png)
+# They are drawn from the GDS already in the build folder and never remake it,
+# because each picture names the run whose layout it shows.
+PICTURE_BUILD ?= build/pictures
+BANK_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: readme-picture plan-picture
+readme-picture:
+	@test -f $(TOP_BUILD)/9_final.gds || { echo "$(TOP_BUILD)/9_final.gds is missing (make top-gds)"; exit 1; }
+	@mkdir -p $(PICTURE_BUILD)
+	@env QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(TOP_FLOW)/assembled_picture.py \
+	  -rd gds_file=$(TOP_BUILD)/9_final.gds -rd bank_lef=$(BANK_LEF) -rd picture=doc/layout.png -rd width=560 \
+	  > $(PICTURE_BUILD)/readme_picture.log 2>&1 \
+	  || { tail -n 20 $(PICTURE_BUILD)/readme_picture.log; exit 1; }
+
+plan-picture:
+	@test -f $(LANE_GDS) || { echo "$(LANE_GDS) is missing (make lane-final)"; exit 1; }
+	@mkdir -p $(PICTURE_BUILD)
+	@env QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lane/lane_picture.py \
+	  -rd gds_file=$(LANE_GDS) -rd bank_lef=$(BANK_LEF) -rd picture=doc/lane.png -rd width=560 \
+	  > $(PICTURE_BUILD)/plan_picture.log 2>&1 \
+	  || { tail -n 20 $(PICTURE_BUILD)/plan_picture.log; exit 1; }
