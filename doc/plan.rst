@@ -412,6 +412,13 @@ route, where vias dropped onto a pin landed too near the bank's supply stripes
 logic fills the band of 43.08 um below the banks and the 27.6 um west of the
 first channel, where the ports are.
 
+.. image:: lane.png
+   :alt: The routed lane, with its nine banks in a row along the top and the logic below and west of them
+
+The picture shows the routed lane of run 9 as placed at R0, with its pin edge
+on the left, the banks in blue and the logic cells in red (drawn by
+``make plan-picture``).
+
 Lane pins
 ~~~~~~~~~
 
