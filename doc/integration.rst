@@ -31,25 +31,30 @@ every target below is made from the top of the repository.
      - Lane
      - Top
      - Target
+   * - Database
+     - ``build/cdu_lane/9_final.odb``
+     - ``build/cdu/8_drt.odb``
+     - ``make lane-final``, ``make top-route``
    * - Abstract (LEF)
      - ``build/cdu_lane/cdu_lane.lef``, M1 to M6 blocked over the whole
        lane, signal pins on M4, supply pins on M6
-     - not written
-     - ``make lane-views``
+     - ``build/cdu/cdu.lef``, M1 to M9 blocked over the whole block, signal
+       pins on M5 and M7, supply pins on M9
+     - ``make lane-views``, ``make top-views``
    * - Timing (Liberty), SS, TT and FF
      - ``build/cdu_lane/cdu_lane_ss.lib``, ``_tt.lib`` and ``_ff.lib``, each
-       written in a session with its corner alone and without a driving cell
-       on ``clk``
-     - not written
-     - ``make lane-views``
+       written in a session with its corner alone and without driving cells
+     - ``build/cdu/cdu_ss.lib``, ``_tt.lib`` and ``_ff.lib``, written alike,
+       with the lanes' views of the same corner
+     - ``make lane-views``, ``make top-views``
    * - Synthesized netlist
      - ``build/cdu_lane/1_synth.v``
      - ``build/cdu/1_synth.v``, lanes as black boxes
      - ``make synth-lane``, ``make synth-top``
    * - Routed netlist
      - ``build/cdu_lane/9_final.v``
-     - not written
-     - ``make lane-final``
+     - ``build/cdu/8_drt.v``
+     - ``make lane-final``, ``make top-route``
    * - Layout (DEF)
      - ``build/cdu_lane/9_final.def``
      - ``build/cdu/8_drt.def``
@@ -59,10 +64,11 @@ every target below is made from the top of the repository.
      - ``build/cdu/8_drt.spef``
      - ``make lane-final``, ``make top-route``
    * - Constraints (SDC)
-     - ``flow/sdc/cdu_lane.sdc``, and as read for each timing view in
-       ``build/cdu_lane/10_views_ss.sdc``, ``_tt.sdc`` and ``_ff.sdc``
-     - ``flow/sdc/cdu.sdc``
-     - in the sources, ``make lane-views``
+     - ``flow/sdc/cdu_lane.sdc``, and resolved for each mode in
+       ``build/cdu_lane/cdu_lane_func.sdc`` and ``_shift.sdc``
+     - ``flow/sdc/cdu.sdc``, and resolved for each mode in
+       ``build/cdu/cdu_func.sdc`` and ``_shift.sdc``
+     - in the sources, ``make lane-views``, ``make top-views``
    * - Layout (GDS)
      - ``build/cdu_lane/9_final.gds``
      - ``build/cdu/9_final.gds``, with all eight lanes merged
@@ -78,15 +84,127 @@ every target below is made from the top of the repository.
 
 The kit's register file ``fakeregfile_128x64`` has no layout, so its cells are
 empty in both GDS files. Its single typical Liberty view serves every corner,
-and the lane's constraints derate it by 10% where the cells get 5%. One set of
-extraction rules serves the slow and the fast corner. Both constraint files
-choose their mode from ``SIGNOFF_MODE`` (``func`` by default, or ``shift``),
-and both set their port delays against the mean clock arrival at the
-registers through a script of the project's sign-off installation,
-``/opt/signoff/sdc.tcl``, which a chip-level timer has to read as well.
+and the lane's constraints derate it by 10% where the cells get 5%. The
+platform has one set of extraction rules, so each level has one SPEF, and it
+serves SS, TT and FF alike. Both constraint files in the sources choose their
+mode from ``SIGNOFF_MODE`` (``func`` by default, or ``shift``), and both set
+their port delays against the mean clock arrival at the registers through a
+script of the project's sign-off installation. The resolved files in the
+build folders need neither, as described under "Hand-off".
 
-The top has no abstract, no timing view and no routed netlist yet. A chip that
-places it as a block needs those three written from the routed top first.
+Hand-off
+--------
+
+``make handoff`` makes every view of both levels that is out of date, copies
+them into ``build/handoff/cdu_lane/`` and ``build/handoff/cdu/`` under the
+level's name, and lists each file with its size in
+``build/handoff/manifest.txt``. It stops when a view is missing or empty.
+
+==============================================  ==========================================
+File (``LEVEL`` is ``cdu_lane`` or ``cdu``)     Content
+==============================================  ==========================================
+``LEVEL.odb``                                   database of the routed and filled level
+``LEVEL.lef``                                   abstract
+``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing views
+``LEVEL.v``                                     routed netlist
+``LEVEL.spef``                                  parasitics, for every corner
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         constraints of each mode
+``LEVEL.gds``                                   layout, the top's with all eight lanes
+==============================================  ==========================================
+
+The top's timing views are written as the lane's are. Each corner has a
+session of its own, in which the lanes are read by their view of that corner,
+the ports get no driving cell, and ``scan_en`` is freed so that the scan
+ports keep their arcs.
+
+The hand-off constraints are written by the timer, one session for each mode,
+after the source file has been read on the routed level with its parasitics
+at SS, TT and FF together. The mean clock arrival is thereby resolved into a
+reference register on every port delay, the one nearest the mean at all three
+corners:
+
+==========  ===========  ===========================================================
+Level       Clock        Reference pin
+==========  ===========  ===========================================================
+cdu_lane    ``clk``      ``cur_data[119]$_DFF_P_/CLK``
+cdu         ``clk``      ``u_foot.u_current_path.g_entry[8].stored[106]$_DFF_P_/CLK``
+cdu         ``reg_clk``  ``u_foot.u_register_port.held_write_data[5]$_DFFE_PP_/CLK``
+==========  ===========  ===========================================================
+
+The files keep the ports' ``BUFx4_ASAP7_75t_R`` drivers, the 5 fF loads, the
+derates and the case analysis of their mode. They name no library, so they
+can be read at any corner. ``make handoff`` reads each one back in a fresh
+session of the open timer, with the hand-off netlist, abstracts, SS Liberty
+and SPEF and without the sign-off installation. The check fails on a
+``source`` line, on a call of the mean-arrival script, on any warning while
+the file is read, and on a loaded net without parasitics. Given
+``flow/sdc/cdu_lane.sdc`` itself, it fails on the source line, and given the
+lane's SPEF with one net taken out, it fails on that net's seven loads.
+
+The figures here and in the next section come from ``make handoff`` after
+commit baed00f, on a routed top whose clock-tree stage had changes not yet
+committed. The slacks are those of the fresh session at SS.
+
+======================  ===================  ==================  ==========================
+File                    Worst setup, SS      Worst hold, SS      Drivers without parasitics
+======================  ===================  ==================  ==========================
+``cdu_lane_func.sdc``   22.9 ps              30.3 ps             23
+``cdu_lane_shift.sdc``  9,108.9 ps           50.1 ps             23
+``cdu_func.sdc``        53.5 ps              33.4 ps             6
+``cdu_shift.sdc``       712.9 ps             33.4 ps             6
+======================  ===================  ==================  ==========================
+
+None of those drivers has a load. They are the unused second outputs of adder
+cells, and in the lane also five inverters that repair left without a load.
+
+Two things in the timing views need care at the chip level. The delay arcs of
+both levels' views carry no derate, while their checks already hold the 5%
+of the constraints. The chip's timer must therefore derate the block's delay
+arcs by 5% as it does its cells, and leave the checks alone. The model writer
+also leaves out exceptions that end on a pin, so the top's views give
+``rst_n`` and ``reg_rst_n`` a setup and hold check against their clocks. In
+the block's own constraints both are asynchronous, with their wire into the
+synchronizer bounded to 1 ns and no hold check, and the chip should constrain
+them the same way. ``c_data[142]`` to ``c_data[159]`` are tied to zero and
+have no arc.
+
+Top timing view against flat timing
+-----------------------------------
+
+``make handoff`` also times five port arcs of the top twice at each corner,
+from the top's Liberty view as a single cell and flat from both levels'
+hand-off netlists and parasitics, the lane's once for each of its eight
+places. Each corner and side has a session of its own. Both sides use the
+same probe constraints: ports driven without slew and meeting the clock edge
+at the pin, 5 fF on outputs, propagated clocks and the case analysis of
+``func``. The flat side carries the constraints' derates. A check then reads
+as the time before the edge at the clock pin, and a delay as the time after
+it. The full table, TT included, is written to
+``build/handoff/checks/liberty_arcs.txt``.
+
+=========================================  ======  ========  ========  ==========  =====================
+Arc                                        Corner  Liberty   Flat      Difference  With 5% on delay arcs
+=========================================  ======  ========  ========  ==========  =====================
+``p_data[0]`` setup to ``clk``             SS      -96.6 ps  -96.6 ps  0.0 ps      0.0 ps
+``c_ready`` setup to ``clk``               SS      -23.8 ps  -23.8 ps  0.0 ps      0.0 ps
+``clk`` to ``c_data[0]``, latest           SS      670.6 ps  703.8 ps  -33.2 ps    +0.3 ps
+``reg_wdata[0]`` setup to ``reg_clk``      SS      90.3 ps   90.3 ps   0.0 ps      0.0 ps
+``reg_clk`` to ``reg_rdata[0]``, latest    SS      231.3 ps  242.5 ps  -11.2 ps    +0.4 ps
+``p_data[0]`` hold to ``clk``              FF      202.6 ps  202.6 ps  0.0 ps      0.0 ps
+``c_ready`` hold to ``clk``                FF      191.5 ps  191.5 ps  0.0 ps      0.0 ps
+``clk`` to ``c_data[0]``, earliest         FF      364.1 ps  346.1 ps  +18.0 ps    -0.2 ps
+``reg_wdata[0]`` hold to ``reg_clk``       FF      -1.9 ps   -1.8 ps   -0.1 ps     -0.1 ps
+``reg_clk`` to ``reg_rdata[0]``, earliest  FF      110.6 ps  105.2 ps  +5.4 ps     -0.1 ps
+=========================================  ======  ========  ========  ==========  =====================
+
+The checks agree to within 0.1 ps at every corner. The delay arcs differ by
+the 5% derate that the view leaves out of them, and with 5% on cell delays the
+Liberty side lands within 0.4 ps of flat. The lane's views behave in the same
+way. Its SS view, written once more outside the flow with the derates removed,
+kept its delay arcs and changed its checks. These five ports start or end at
+the foot's registers, so no lane lies on their paths, and the comparison tests
+the top's model, not the lanes' views. Paths through the lanes are covered by
+the flat timing check under "Own checks".
 
 Pins
 ----
@@ -448,7 +566,6 @@ What is not signed off
   commit bb2ff2e is the one that counts.
 * The trunk's rule of double width and spacing is not realised in the routed
   top.
-* The top has no abstract or timing view of its own.
 * The register file is a model with no layout and one typical timing view, so
   the bank paths, the bank power and the drop are estimates.
 * The sign-off's DRC samples windows of the die. The lane's full GDS was
