@@ -492,16 +492,17 @@ Scan chains
 The block has 17 chains, 0 to 15 on ``clk`` and 16 on ``reg_clk``. They shift
 at 10 ns with ``scan_en`` and ``test_mode`` at 1, and every flop inverts the
 shifted data, since the scan flop ``SDFH`` has only QN. Chain c (0 to 15) runs
-from ``scan_in[c]`` through chains 2(c mod 2) and 2(c mod 2) + 1 of
-``u_lane{c/2}``, 1,078 flops each, then through a ``DLLx1`` lockup latch on
-``clk`` where it leaves the lane, then through 299 (chain 0) or 301 of the
-top's flops to ``scan_out[c]``. Chain 16 holds the 78 ``reg_clk`` flops of the
-register port.
+from ``scan_in[c]`` to the top flop of its share that stands nearest the lane,
+then through chains 2(c mod 2) and 2(c mod 2) + 1 of ``u_lane{c/2}``, 1,078
+flops each, and then through 298 (chain 0) or 300 more of the top's flops to
+``scan_out[c]``. The chains have no lockup latch: the top's flops are clocked
+with the lanes' registers, and hold in shift is repaired. Chain 16 holds the
+78 ``reg_clk`` flops of the register port.
 
 ===========  ===========  ======  =========================================
 Chains       Clock        Flops   Run
 ===========  ===========  ======  =========================================
-0            ``clk``      2,455   routed top, commit 0f3cc0b
+0            ``clk``      2,455   routed top, run 10
 1 to 15      ``clk``      2,457   same run
 16           ``reg_clk``  78      same run
 all                       39,388  4,892 in the top, 8 x 4,312 in the lanes

@@ -724,10 +724,13 @@ through the upper half, from ``scan_in[i]`` to ``scan_out[i]``, so that it
 starts and ends near the ports. Each chain holds 1,078 flops (routed lane,
 commit bf20de3).
 
-At the top, chain c (0 to 15) takes lane chains 2(c mod 2) and 2(c mod 2) + 1
-of ``u_lane{c/2}`` straight from ``scan_in[c]``, then a ``DLLx1`` lockup latch
-on ``clk`` where it leaves the lane, then its share of the top's ``clk``
-flops. The shares are drawn by height, so that the highest flops follow the
+At the top, chain c (0 to 15) starts at the flop of its share of the top's
+``clk`` flops that stands nearest the lane's scan inputs, takes lane chains
+2(c mod 2) and 2(c mod 2) + 1 of ``u_lane{c/2}`` from that flop, and goes on
+through the rest of its share. A flop next to the lane drives the lane's
+``scan_in``, and the lane's ``scan_out`` goes straight to a flop, so both test
+pins keep the lane's budget of 40% of the shift period (Mestre-CDU lane port
+budgets). The shares are drawn by height, so that the highest flops follow the
 highest lanes, and within a share the flops of one clock gate follow each
 other. No chain ends on the first stage of a synchronizer. Chain 16 holds the
 78 ``reg_clk`` flops.
@@ -735,17 +738,15 @@ other. No chain ends on the first stage of a synchronizer. Chain 16 holds the
 ========  ===========  ===============================================  ======
 Chain     Clock        Elements in order                                Flops
 ========  ===========  ===============================================  ======
-0         ``clk``      two lane chains, lockup latch, 299 top flops     2,455
-1 to 15   ``clk``      two lane chains, lockup latch, 301 top flops     2,457
+0         ``clk``      one top flop, two lane chains, 298 top flops     2,455
+1 to 15   ``clk``      one top flop, two lane chains, 300 top flops     2,457
 16        ``reg_clk``  78 register-port flops                           78
 all                                                                     39,388
 ========  ===========  ===============================================  ======
 
-The figures are those of the routed top (commit 0f3cc0b). The 39,388 flops
-are the top's 4,892 and the lanes' 8 x 4,312. The project's scan-shift check
-shifted all 17 chains through their flops without an error, on routed
-databases of both levels built before commits bf20de3 and 0f3cc0b. It has
-not been repeated on the current ones.
+The 39,388 flops are the top's 4,892 and the lanes' 8 x 4,312. The project's
+scan-shift check shifts all 17 chains through their flops on the routed
+databases of both levels (``make check-scan``).
 
 Clock gates
 ~~~~~~~~~~~

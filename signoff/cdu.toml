@@ -22,12 +22,7 @@ lib = { slow = "build/cdu_lane/cdu_lane_ss.lib", typical = "build/cdu_lane/cdu_l
 hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the seventeen chains, with their lockup latches, are stitched after global placement; the RTL ties the lanes' scan inputs low, and the chains drive them"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "negative-level lockup latches where a scan chain leaves a lane and returns to the top's flops"
+reason = "scan flops are swapped after the floorplan and the seventeen chains are stitched after global placement; the RTL ties the lanes' scan inputs low, and the chains drive them"
 
 [[allow]]
 what = "constant_output"

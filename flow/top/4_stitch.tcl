@@ -137,16 +137,25 @@ proc end_at_port {net port} {
 }
 
 # Chains 0 to 15 on clk
-# Chain c takes two chains of u_lane{c/2}, straight from its scan input, then a
-# lockup latch where it leaves the lane, then its share of the top's clk flops,
-# drawn by height so that the highest flops follow the highest lanes.
+# Chain c starts at the flop of its share of the top's clk flops that stands
+# nearest the lane's scan inputs, takes two chains of u_lane{c/2} from it, and
+# goes on through the rest of the share. The shares are drawn by height, so
+# that the highest flops follow the highest lanes. A flop next to the lane, and
+# not the scan port at the foot, drives the lane's scan input, and the lane's
+# scan output goes straight to a flop, so that both test pins keep the lane's
+# budgets of 40% of the shift period.
 set ordered [serpentine $clk_flops]
 set chains 16
 set share [expr {([llength $ordered] + $chains - 1) / $chains}]
-set clock_net [[$block findBTerm clk] getNet]
-set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set record [open $build_dir/scan_chains.tsv w]
 puts $record "chain\tposition\telement\tkind"
+
+proc distance {inst point} {
+  lassign [centre $inst] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
 # Chains from the highest lanes take the first, highest shares.
 for {set rank 0} {$rank < $chains} {incr rank} {
   set chain [expr {$chains - 1 - $rank}]
@@ -154,27 +163,31 @@ for {set rank 0} {$rank < $chains} {incr rank} {
   set first_lane_chain [expr {2 * ($chain % 2)}]
   set position 0
 
+  set flops [lrange $ordered [expr {$rank * $share}] [expr {($rank + 1) * $share - 1}]]
+  set flops [keep_end_off_synchronizer [by_clock_gate $flops]]
+  set pin [[$lane findITerm "scan_in\[$first_lane_chain\]"] getBBox]
+  set pin_point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set head [lindex $flops 0]
+  foreach name [lrange $flops 0 end-1] {
+    if {[distance [$block findInst $name] $pin_point] < [distance [$block findInst $head] $pin_point]} {
+      set head $name
+    }
+  }
+  set rest [lsearch -all -inline -exact -not $flops $head]
+
   set net [port_net "scan_in\[$chain\]"]
+  set inst [$block findInst $head]
+  drive_input [$inst findITerm SI] $net
+  set net [[$inst findITerm QN] getNet]
+  puts $record "$chain\t[incr position]\t$head\tflop"
+
   foreach lane_chain [list $first_lane_chain [expr {$first_lane_chain + 1}]] {
     drive_input [$lane findITerm "scan_in\[$lane_chain\]"] $net
     puts $record "$chain\t[incr position]\t[$lane getName]/scan_in\[$lane_chain\]\tlane"
     set net [output_net [$lane findITerm "scan_out\[$lane_chain\]"] "scan_[$lane getName]_$lane_chain"]
   }
 
-  set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
-  [$latch findITerm D] connect $net
-  [$latch findITerm CLK] connect $clock_net
-  set net [odb::dbNet_create $block scan_lockup_${chain}_q]
-  [$latch findITerm Q] connect $net
-  set pin [[$lane findITerm "scan_out\[[expr {$first_lane_chain + 1}]\]"] getBBox]
-  set x [expr {[$lane getOrient] eq "MY" ? [$pin xMax] + 1000 : [$pin xMin] - 2000}]
-  $latch setLocation $x [$pin yMin]
-  $latch setPlacementStatus PLACED
-  puts $record "$chain\t[incr position]\t[$latch getName]\tlockup"
-
-  set flops [lrange $ordered [expr {$rank * $share}] [expr {($rank + 1) * $share - 1}]]
-  set flops [keep_end_off_synchronizer [by_clock_gate $flops]]
-  foreach name $flops {
+  foreach name $rest {
     set inst [$block findInst $name]
     drive_input [$inst findITerm SI] $net
     set net [[$inst findITerm QN] getNet]
@@ -223,7 +236,6 @@ global_connect
 check_supplies
 check_constraints
 
-# The latches are legalized with the rest at detailed placement.
 puts "[llength $clk_flops] clk flops in chains 0 to 15 (up to $share each), [llength $reg_flops] reg_clk flops in chain 16"
 
 write_db $build_dir/4_stitch.odb
