@@ -14,6 +14,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/reports.mk
 -include model/Makefile.inc
 -include flow/lane.mk
 -include flow/top.mk
