@@ -166,9 +166,14 @@ reports-selftest: report-views
 	  $(call report_copy,$(REPORT_BUDGET_WORK),lost_figures) && rm $(REPORT_SELFTEST)/lost_figures/FF_shift.tsv && \
 	  $(PYTHON) $(REPORT_SCRIPTS)/report_tables.py port-budgets --work $(REPORT_SELFTEST)/lost_figures \
 	    --docs $(REPORT_SELFTEST)/lost_figures/docs --target port-budgets)
+	$(call report_expect,bus_plan_lane_feedthrough,bus_plan,lane pins pass without a register,\
+	  env DATABASE=$(REPORT_LANE_DB) OUTPUT=$(REPORT_SELFTEST)/feedthrough_lane.odb \
+	    $(REPORT_PNR) tests/cases/reports_lane_feedthrough/mutate.tcl && \
+	  env STEP=lane DATABASE=$(REPORT_SELFTEST)/feedthrough_lane.odb OUTPUT=$(REPORT_SELFTEST)/feedthrough_lane.tsv \
+	    $(REPORT_PNR) $(REPORT_SCRIPTS)/bus_plan.tcl)
 	@missed=$$(cat $(REPORT_SELFTEST)/missed | xargs); \
 	if [ -n "$$missed" ]; then echo "reports-selftest: FAIL, not seen to fail as expected: $$missed"; exit 1; fi; \
-	echo "reports-selftest: PASS, both reports failed on all 6 bad inputs"
+	echo "reports-selftest: PASS, both reports failed on all 7 bad inputs"
 
 # One flat session at SS in func on the views named, for the self-test
 .PHONY: report-heavy-session
