@@ -184,8 +184,7 @@ What was not measured
 * Crosstalk and noise were not analysed.
 * Wire that a net shares between a bus bit and its scan connection is counted
   with the bus.
-* ``make reports-selftest`` shows both reports failing on heavy top wires and
-  on missing or changed records. The check that no lane pin reaches another
-  without a register failed, as it should, on a copy of the lane whose
-  ``lane_ready`` pin was moved onto the ``part_valid`` net, but that case is
-  not part of the self-test.
+* ``make reports-selftest`` shows both reports failing on heavy top wires
+  and on missing or changed records, and the check that no lane pin reaches
+  another without a register failing on a copy of the lane whose
+  ``lane_ready`` pin was moved onto the ``part_valid`` net.
