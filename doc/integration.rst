@@ -324,142 +324,30 @@ Bus plan
 --------
 
 Both buses run in the spine, from register to register, and every lane sees
-the same stations.
-
-==========  =====================================  =====  ==========================================
-Bus         Register                               Stage  Place
-==========  =====================================  =====  ==========================================
-particle    dispatch register (foot)               2      spine, y 2 to 102 um
-particle    mid station                            3      spine, y 160 to 190 um
-particle    pair station k                         4      spine, beside pair k's lane pins
-particle    lane input register                    5      inside the lane, next to its pins
-current     lane output register                   1      inside the lane, next to its pins
-current     pair station k                         2      spine, beside pair k's lane pins
-current     mid station                            3      spine, y 160 to 190 um
-current     merge register (foot)                  4      spine, y 2 to 102 um
-current     ``c_*`` port register (foot)           5      spine, y 2 to 102 um
-==========  =====================================  =====  ==========================================
-
-The particle stages count edges after acceptance at the port and the current
-stages edges after the bank read. Each pair station drives one 95-bit
-particle word to both lanes of its pair, with a valid bit for each, and
-merges the two lanes' current beats. The project's latency check measured
-5 cycles on the particle path against its bound of 7, and 5 on the current
-path against 6, for every lane, on the assembled routed netlists of both
-levels built before commits bf20de3 and 0f3cc0b.
-
-No lane carries a feedthrough. The lane's abstract blocks M1 to M6 over the
-whole lane, and in the routed top all bus wire lies within the spine's x range
-save 50 um of M4 at the lanes' pin shapes.
-
-The routed top of commit 0f3cc0b was measured for these notes. Each data bit
-of both buses was traced from its launching register, through the routed
-layout, to its capturing register or lane pin. The cells met on the way were
-counted by the name that the repair steps give their cells, and the routed
-wire of the nets passed was summed by layer.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 16 10 10 24
-
-   * - Stretch
-     - Bits
-     - Repair buffers (most on one bit)
-     - Hold buffers
-     - Wire (mm)
-     - M2 / M3 / M4 / M5 / M6 / M7 (%)
-   * - Dispatch register to mid station
-     - 95
-     - 113 (2)
-     - 0
-     - 14.3
-     - 1 / 22 / 2 / 44 / 2 / 30
-   * - Mid station to the four pair stations
-     - 95
-     - 343 (4)
-     - 14
-     - 30.5
-     - 1 / 31 / 1 / 43 / 1 / 23
-   * - Pair stations to their lanes' pins
-     - 4 x 95
-     - 28 (1)
-     - 16
-     - 22.1
-     - 11 / 17 / 39 / 7 / 22 / 3
-   * - Lanes' pins to pair stations
-     - 8 x 138
-     - 0
-     - 0
-     - 27.8
-     - 7 / 10 / 68 / 8 / 5 / 1
-   * - Pair stations to mid station
-     - 4 x 138
-     - 282 (2)
-     - 6
-     - 41.1
-     - 2 / 33 / 3 / 39 / 1 / 22
-   * - Mid station to merge register
-     - 138
-     - 74 (2)
-     - 17
-     - 14.8
-     - 2 / 33 / 2 / 40 / 1 / 21
-   * - All
-     - 
-     - 840
-     - 53
-     - 150.6
-     - 4 / 25 / 19 / 30 / 5 / 16
-
-Along the spine about 40% of the bus wire is on M5, 22 to 34% on M3 and 21 to
-30% on M7, the three vertical layers, with 6% or less on M2, M4 and M6
-together. The short hops between the pair stations and the lanes' pins run
-mostly on M4, the lanes' pin layer. Of the 840 repair buffers, 581 come from
-setup repair, 153 from slew and load repair and 106 from the cut of wires at
-100 um. They were placed by the repair at placement, after the clock tree and
-on the global routes, and the detailed router adds no cells. The far pairs 0
-and 3 take 280 of the 282 buffers between the pair stations and the mid
-station. Repair also remapped 6 logic cells on the current path.
-
-Not measured were the valid bits, the credits, ``lane_ready`` and the lane
-resets, and the delay of each stretch. The first net after each register also
-carries the scan connection to the next flop, whose wire is counted in the
-table.
+the same stations: the particle bus from the dispatch register at the foot
+through the mid station and the pair station into the lane's input register,
+and the current bus back the same way into the merge register and the ``c_*``
+port register. The Mestre-CDU bus plan gives each station's place and stage,
+the layers and repeaters of each stretch, the timing of every stretch at SS and
+FF including the valid bits, credits, ``lane_ready`` and the lane resets, and
+the reason no lane carries a feedthrough. Its tables are written by ``make
+bus-plan`` from the routed layouts. On the closing layouts every lane takes 5
+cycles from the particle port to its input register (bound 7) and 5 from the
+bank read to the current port (bound 6), counted on the assembled netlist.
 
 Lane port budgets
 -----------------
 
-The lane's own configuration gives every input and every output 600 ps at
-the latest and 0 ps at the earliest in ``func``, and 40% of the 10 ns period
-in ``shift``. Both count from the mean clock arrival at the lane's registers.
+The lane's own configuration gives every input and every output 600 ps at the
+latest and 0 ps at the earliest in ``func``, and 40% of the 10 ns period in
+``shift``, both counted from the mean clock arrival at the lane's registers.
 One budget serves every port in all eight places, because every input is
 captured by a register near its pin and every output leaves a register
-(interface specification, section "Lane ports"). The cycle splits as
-follows::
-
-    period at SS                                        1,000 ps
-    input, outside the lane (station, spine, pin)         600 ps
-    input, inside the lane (port buffer to register)      400 ps, less 30 ps uncertainty and setup
-    output, inside the lane (register to pin)           1,000 - 600 - 30 = 370 ps
-    output, outside the lane (pin, spine, station)        600 ps
-
-The mean is a sound reference because the lane's 242 port registers lie
-within 7.7 ps of it (lane sign-off, second run).
-
-===============================================  ==============================  ==============================================
-Check                                            Result                          Run
-===============================================  ==============================  ==============================================
-Lane alone, output setup at SS                   +187 ps                         lane sign-off, second run (commit bf20de3)
-Lane alone, output hold at FF                    +47.8 ps                        same run
-Both levels, eight places, setup, SS ``func``    at least +78.8 ps (u_lane6)     own flat timing check, routed top built before
-                                                                                 commit 0f3cc0b with the lane of bf20de3
-Both levels, eight places, hold, FF ``func``     at least +41.7 ps (u_lane1)     same run
-Both levels, eight places, ``shift``             setup at least +4,794 ps,       same run
-                                                 hold at least +41.7 ps
-===============================================  ==============================  ==============================================
-
-The flat check times the top and every lane together with extracted
-parasitics at both levels, so it confirms the split from both sides at once.
+(interface specification, section "Lane ports"). The Mestre-CDU lane port
+budgets derive the split and confirm it by flat timing of the top with all
+eight lanes, with extracted parasitics at both levels, at SS and FF in both
+modes, with a table for each position (``make port-budgets``). Every port
+group keeps its budget at every position.
 
 Resets and the register port
 ----------------------------
