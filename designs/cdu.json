@@ -67,7 +67,8 @@
       "+test=regrst +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=idle +verilator+rand+reset+2",
-      "+test=clear"
+      "+test=clear",
+      "+test=backlog"
     ]
   },
   "spec": "doc/plan.rst",

@@ -331,12 +331,20 @@ module cdu_lane_tb;
     while (!(sent == word_total && credited == sent && received == beat_total && lane_ready)) begin
       @(posedge clk);
     end
-    // Nothing more may come out.
+    // Nothing more may come out, and no gated clock may pulse.
+    @(negedge clk);
+`ifdef CDU_RULES
+    cdu_clock_gating::idle = 1'b1;
+`endif
     while (quiet < 100) begin
       @(posedge clk);
       quiet++;
       if (!lane_ready) fail("lane_ready fell with no work");
     end
+    @(negedge clk);
+`ifdef CDU_RULES
+    cdu_clock_gating::idle = 1'b0;
+`endif
   endtask
 
   // Cycles per particle from the part_credit returns, over the longest run of particles

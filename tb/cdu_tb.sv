@@ -1227,6 +1227,32 @@ module cdu_tb;
     abandon_on_reg_reset = 1'b1;
     reg_wr(AddrControl, 32'h0);
     expect_reg(AddrControl, '1, 32'h0, "CONTROL at the end");
+
+    // A read raised during rst_n waits there over several reg_clk edges, and
+    // must still be performed as a read, whatever reg_wdata holds.
+    reg_wr(AddrTile + 8'd5, 32'h8123_4567);
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] address;
+      logic [31:0] expected;
+
+      address = round == 0 ? AddrControl : AddrTile + 8'd5;
+      expected = round == 0 ? 32'h0 : 32'h0123_4567;
+      reg_wait_idle();
+      assert_rst();
+      while (rst_low_edges < 4) @(posedge clk);
+      @(negedge reg_clk);
+      reg_start(1'b0, address, 32'hffff_ffff);
+      fork
+        reg_finish(value, done);
+        begin
+          repeat (3) @(posedge reg_clk);
+          hold_rst();
+        end
+      join
+      if (!done || value !== expected)
+        fail($sformatf("read of %h held through rst_n gives %h, expected %h", address, value, expected));
+      expect_reg(address, '1, expected, "register after a read held through rst_n");
+    end
   endtask
 
   // resets: both resets, alone and together, at each cycle of a write
@@ -1473,6 +1499,128 @@ module cdu_tb;
     expect_reg(AddrStatus, 32'h3ff, 32'h2ff, "STATUS after the flush");
   endtask
 
+  // backlog: each lane's flush command waits at the head of its full queue,
+  // once in each of the four entries, while the lane still deposits the
+  // particles ahead of it. Nothing is presented from the FLUSH request until
+  // the flush takes the port, then four words queue behind the command. The
+  // queued particles carry no charge, and the workload closes the run, so its
+  // one flush must still come out exactly.
+  logic [159:0] lane_sample [8];
+  int           lane_words [8];
+
+  function automatic logic [159:0] zero_charge(int lane);
+    return {16'h0, lane_sample[lane][143:0]};
+  endfunction
+
+  task automatic queue_word(logic [159:0] word);
+    int lane;
+    lane = particle_lane(word);
+    if (lane >= 0) lane_words[lane]++;
+    feed[feed_count] = word;
+    feed_count++;
+  endtask
+
+  task automatic flush_with_backlog(logic [7:0] mask, int behind);
+    logic [31:0] value;
+    bit done;
+    int waited;
+
+    feed_limit = feed_count;
+    feed_on = 1'b1;
+    while (accepted < feed_count) @(posedge clk);
+    while (!p_ready) @(posedge clk);
+    @(negedge reg_clk);
+    reg_start(1'b1, AddrFlush, 32'(mask));
+    for (int lane = 0; lane < 8; lane++) if (mask[lane]) lane_words[lane]++;
+
+    waited = 0;
+    while (p_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("p_ready still high 200 cycles after the FLUSH request");
+        finish_run();
+      end
+    end
+    for (int k = 0; k < behind; k++)
+      for (int lane = 0; lane < 8; lane++)
+        if (mask[lane]) queue_word(zero_charge(lane));
+    feed_limit = feed_count;
+    reg_finish(value, done);
+    last_mask = mask;
+
+    while (accepted < feed_count) @(posedge clk);
+    wait_beats(expect_total);
+    wait_flush_idle();
+  endtask
+
+  task automatic run_backlog();
+    int pad;
+
+    load_case("workload", 1'b1);
+    reset_both();
+    restart_feed();
+    expect_clear();
+    beat_mode = BeatExpect;
+    c_ready_mode = 0;
+    configure(1'b1);
+
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_sample[lane] = '1;
+      lane_words[lane] = 0;
+      for (int i = op_total; i >= 1; i--)
+        if (ops[i][167:160] == 8'h00 && particle_lane(ops[i][159:0]) == lane) lane_sample[lane] = ops[i][159:0];
+      if (&lane_sample[lane]) begin
+        fail($sformatf("the workload has no particle for lane %0d", lane));
+        finish_run();
+      end
+    end
+
+    // Twelve particles keep the lane busy, and the pad puts the command in the entry.
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        pad = ((entry - lane_words[lane] - 12) % 4 + 4) % 4;
+        for (int k = 0; k < pad + 12; k++) queue_word(zero_charge(lane));
+        if (lane_words[lane] % 4 != entry) fail($sformatf("lane %0d: command would take entry %0d", lane, lane_words[lane] % 4));
+        expect_empty_flush(8'(1 << lane));
+        flush_with_backlog(8'(1 << lane), 4);
+      end
+      $display("backlog: lane %0d flushed from each queue entry, %0d beats so far", lane, beat_index);
+    end
+
+    for (int i = 1; i <= op_total; i++)
+      if (ops[i][167:160] == 8'h00) queue_word(ops[i][159:0]);
+    expect_file();
+    flush_with_backlog(8'hff, 0);
+
+    if (beat_index != expect_total) fail($sformatf("%0d beats of %0d", beat_index, expect_total));
+    expect_reg(AddrDropped, '1, cfg[9], "DROPPED after the backlog runs");
+    expect_reg(AddrStatus, 32'h3ff, 32'h2ff, "STATUS after the backlog runs");
+  endtask
+
+  // With no work left, no gated clock may pulse.
+  task automatic check_idle_clocks();
+    logic [31:0] value;
+
+    feed_on = 1'b0;
+    reg_rd(AddrStatus, value);
+    if (value[9:0] !== 10'h2ff) begin
+      fail($sformatf("STATUS %h at the end, not idle", value));
+      return;
+    end
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    if (p_valid || c_valid) fail("port traffic at the end");
+`ifdef CDU_RULES
+    cdu_clock_gating::idle = 1'b1;
+`endif
+    repeat (64) @(posedge clk);
+    @(negedge clk);
+`ifdef CDU_RULES
+    cdu_clock_gating::idle = 1'b0;
+`endif
+  endtask
+
   initial begin
     void'($urandom(seed));
     for (int lane = 0; lane < 8; lane++) tile_shadow[lane] = '0;
@@ -1495,8 +1643,10 @@ module cdu_tb;
       "resets": run_resets();
       "idle": run_idle();
       "clear": run_clear();
+      "backlog": run_backlog();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    check_idle_clocks();
     finish_run();
   end
 

@@ -3,6 +3,8 @@
 // Top with one broken port promise, chosen by +fault=N
 //
 // The real top is compiled as cdu_true from a renamed copy of rtl/cdu.sv.
+// Fault 10 breaks an internal rule of a lane instead, which tb/cdu_lane_rules.sv
+// checks inside the top as well.
 module cdu (
   input  logic         clk,
   input  logic         reg_clk,
@@ -38,6 +40,7 @@ module cdu (
   logic         reg_ack_seen = 1'b0;
   int           reg_edges = 0;
   bit           spare_sent = 1'b0;
+  int           lane3_up = 0;
 
   cdu_true u_true (
     .clk       (clk),
@@ -68,6 +71,14 @@ module cdu (
     reg_edges <= reg_edges + 1;
     reg_ack_seen <= true_reg_ack;
     if (fault == 3 && reg_edges > 300 && !reg_req && !true_reg_ack && !reg_ack_seen) spare_sent <= 1'b1;
+  end
+
+  // 10: twenty current credits into lane 3 while it clears after reset
+  always @(posedge clk) lane3_up <= u_true.u_lane3.reset_n === 1'b1 ? lane3_up + 1 : 0;
+
+  always @(negedge clk) begin
+    if (fault == 10 && lane3_up == 20) force u_true.u_lane3.cur_credit = 1'b1;
+    if (fault == 10 && lane3_up == 40) release u_true.u_lane3.cur_credit;
   end
 
   always_comb begin

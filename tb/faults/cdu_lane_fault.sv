@@ -3,6 +3,9 @@
 // Lane with one broken port promise, chosen by +fault=N
 //
 // The real lane is compiled as cdu_lane_true from a renamed copy of rtl/cdu_lane.sv.
+// Faults 9 to 15 break one internal rule each, which tb/cdu_lane_rules.sv
+// checks: 9 and 10 by the words and credits sent in, the others by forcing one
+// internal signal of the real lane for one cycle.
 module cdu_lane (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,6 +34,11 @@ module cdu_lane (
   longint       edges = 0;
   int           credits_in = 0;
   bit           spare_sent = 1'b0;
+  int           since_reset = 0;
+  logic         word_burst;
+  logic         credit_burst;
+  bit           forcing = 1'b0;
+  bit           forced = 1'b0;
 
   initial for (int i = 0; i < 40; i++) begin
     delayed_valid[i] = 1'b0;
@@ -40,12 +48,12 @@ module cdu_lane (
   cdu_lane_true u_true (
     .clk        (clk),
     .rst_n      (rst_n),
-    .part_valid (fault == 8 ? delayed_valid[39] : part_valid),
-    .part_data  (fault == 8 ? delayed_data[39] : part_data),
+    .part_valid (fault == 8 ? delayed_valid[39] : part_valid || word_burst),
+    .part_data  (fault == 8 ? delayed_data[39] : (word_burst ? 95'd1 : part_data)),
     .part_credit(true_part_credit),
     .cur_valid  (true_cur_valid),
     .cur_data   (true_cur_data),
-    .cur_credit (cur_credit && !(fault == 7 && credits_in == 100)),
+    .cur_credit ((cur_credit && !(fault == 7 && credits_in == 100)) || credit_burst),
     .lane_ready (true_lane_ready),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -62,6 +70,54 @@ module cdu_lane (
     for (int i = 1; i < 40; i++) begin
       delayed_valid[i] <= delayed_valid[i - 1];
       delayed_data[i] <= delayed_data[i - 1];
+    end
+  end
+
+  // 9: eight flush commands in a row, with no particle credit, into the four-entry queue
+  // 10: twenty current credits in a row while no flush runs
+  always @(posedge clk) since_reset <= rst_n ? since_reset + 1 : 0;
+  assign word_burst = fault == 9 && rst_n && since_reset >= 10 && since_reset < 18;
+  assign credit_burst = fault == 10 && rst_n && since_reset >= 10 && since_reset < 30;
+
+  // 11: a pop of the empty queue; 12: a flush beat beside a deposit; 13: a
+  // release of an empty slot; 14: a row landing in a full slot; 15: a plane
+  // operation during the clear after reset
+  always @(negedge clk) begin
+    if (forcing) begin
+      case (fault)
+        11: release u_true.u_fifo.pop;
+        12: release u_true.u_plane.beat_issue;
+        13: release u_true.u_setup.slot_release;
+        14: release u_true.u_setup.slot_full;
+        15: release u_true.u_plane.op_valid;
+        default: ;
+      endcase
+      forcing = 1'b0;
+    end else if (!forced && rst_n && since_reset > 20) begin
+      case (fault)
+        11: if (u_true.u_fifo.count == 3'd0) begin
+          force u_true.u_fifo.pop = 1'b1;
+          forcing = 1'b1;
+        end
+        12: if (u_true.u_plane.deposit_issue) begin
+          force u_true.u_plane.beat_issue = 1'b1;
+          forcing = 1'b1;
+        end
+        13: if (!u_true.u_setup.slot_full[0]) begin
+          force u_true.u_setup.slot_release = 3'b001;
+          forcing = 1'b1;
+        end
+        14: if (u_true.u_setup.product_valid) begin
+          force u_true.u_setup.slot_full = 3'b111;
+          forcing = 1'b1;
+        end
+        15: if (!u_true.clear_done) begin
+          force u_true.u_plane.op_valid = 9'h001;
+          forcing = 1'b1;
+        end
+        default: ;
+      endcase
+      forced = forcing;
     end
   end
 

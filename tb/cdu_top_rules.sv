@@ -1,0 +1,36 @@
+`timescale 1ns/1ps
+
+// Clock-gating rules of the top
+bind cdu_station cdu_clock_gate_rule #(.GATES(2), .GROUP("station (0 particle bus, 1 current bus)")) u_gating_rule (
+  .clk(clk), .reset_n(reset_out_n), .scan_en(scan_en),
+  .condition({(|cur_valid_in) || cur_valid_out || !reset_out_n,
+              (|part_valid_in) || (|part_valid_out) || !reset_out_n}),
+  .gated_clk({cur_clock, part_clock})
+);
+
+bind cdu_particle_port cdu_clock_gate_rule #(.GATES(2), .GROUP("particle port (0 head, 1 skid)")) u_gating_rule (
+  .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
+  .condition({p_valid && p_ready && head_valid && !(head_valid && head_ready),
+              (!head_valid || (head_valid && head_ready)) && (skid_valid || (p_valid && p_ready))}),
+  .gated_clk({skid_clock, head_clock})
+);
+
+bind cdu_tile_stage cdu_clock_gate_rule #(.GROUP("tile stage")) u_gating_rule (
+  .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
+  .condition(in_valid && (!out_valid || out_ready)),
+  .gated_clk(stage_clock)
+);
+
+bind cdu_dispatch cdu_clock_gate_rule #(.GROUP("dispatch register")) u_gating_rule (
+  .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
+  .condition(particle_dispatch || command_dispatch),
+  .gated_clk(dispatch_clock)
+);
+
+bind cdu_current_path cdu_clock_gate_rule #(.GATES(18), .GROUP("current path (0 merge, 1 port, 2 to 17 FIFO entries)")) u_gating_rule (
+  .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
+  .condition({{16{merge_valid}} & write_position,
+              (!c_valid || c_ready) && (merge_valid || !fifo_empty),
+              bus_valid}),
+  .gated_clk({entry_clock, port_clock, merge_clock})
+);
