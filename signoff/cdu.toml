@@ -33,3 +33,14 @@ reason = "reserved bits of the current beat's address, zero by the interface spe
 what = "unread_input"
 names = ["reg_wdata[30]"]
 reason = "no register has a writable bit 30 (TILE uses bits 29:0 and 31), so the register port's capture flop for it is removed by synthesis"
+
+# Internal rules
+# The lane's internal assertions and the clock-gating rules are bound into the
+# design's modules, which the main bench must not do, so they run as a second
+# bench with every run of the first.
+[[extra_bench]]
+top = "cdu_tb"
+files = ["tb/cdu_clock_gating_rules.sv", "tb/cdu_lane_rules.sv", "tb/cdu_top_rules.sv", "tb/cdu_tb.sv"]
+defines = ["CDU_RULES"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=sorted", "+test=match +seed=2", "+test=r5", "+test=rst +seed=4", "+test=regrst +seed=6", "+test=resets +seed=7 +verilator+rand+reset+2", "+test=idle +verilator+rand+reset+2", "+test=clear", "+test=backlog"]
