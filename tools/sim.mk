@@ -25,11 +25,17 @@ SIM_ONLY ?=
 SIM_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_MACRO_MODELS = rtl/fakeregfile_128x64.sv
 
+# The internal rules are bound into the design, which the sign-off's main
+# bench may not do, so they come in here and in the sign-off's extra benches.
+SIM_RULES.cdu_lane = tb/cdu_clock_gating_rules.sv tb/cdu_lane_rules.sv
+SIM_RULES.cdu = $(SIM_RULES.cdu_lane) tb/cdu_top_rules.sv
+
 $(SIM_OUT)/%.f: designs/%.json $(SIM_MACRO_MODELS) FORCE
 	@mkdir -p $(@D)
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' $< $(SIM_MACRO_MODELS) > $@
+	  print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' $< $(SIM_MACRO_MODELS) $(SIM_RULES.$*) > $@
 	@echo "-v $(SIM_CELL_MODELS)" >> $@
+	@echo "+define+CDU_RULES" >> $@
 
 # sim_bench(design, bench top, design top)
 define sim_bench
@@ -78,6 +84,13 @@ SIM_FAULTS = \
   cdu_lane:6:basic:beat.0:.got \
   cdu_lane:7:basic:watchdog \
   cdu_lane:8:same_cell:neither.9.nor.18 \
+  cdu_lane:9:basic:overflow:.a.word.pushed \
+  cdu_lane:10:basic:credit_limit:.the.flush.engine.holds \
+  cdu_lane:11:basic:underflow:.a.pop \
+  cdu_lane:12:basic:exclusive_issue:.a.deposit \
+  cdu_lane:13:basic:release_full:.slot.0.released \
+  cdu_lane:14:basic:land_empty:.a.row.landed \
+  cdu_lane:15:basic:clear_alone:.plane.operations \
   cdu:0:match:BENCH.PASS \
   cdu:1:match:changed.while.c_ready.was.low \
   cdu:2:rst:p_ready.high.while.CONTROL.ENABLE \
@@ -87,7 +100,8 @@ SIM_FAULTS = \
   cdu:6:match:p_ready.high.while.CONTROL.ENABLE \
   cdu:7:rst:beyond.the.0.expected \
   cdu:8:workload:neither.9.nor.4.5 \
-  cdu:9:r5:matches.no.split
+  cdu:9:r5:matches.no.split \
+  cdu:10:match:credit_limit:.the.flush.engine.holds
 
 $(SIM_OUT)/faults/%.f: designs/%.json $(SIM_MACRO_MODELS) FORCE
 	@mkdir -p $(@D)
@@ -95,8 +109,9 @@ $(SIM_OUT)/faults/%.f: designs/%.json $(SIM_MACRO_MODELS) FORCE
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  files = [sys.argv[2] if f == "rtl/" + sys.argv[3] + ".sv" else f for f in d["files"]]; \
 	  print("\n".join(files + sys.argv[4:] + ["tb/faults/" + sys.argv[3] + "_fault.sv"] + d["bench"]["files"]))' \
-	  $< $(@D)/$*_true.sv $* $(SIM_MACRO_MODELS) > $@
+	  $< $(@D)/$*_true.sv $* $(SIM_MACRO_MODELS) $(SIM_RULES.$*) > $@
 	@echo "-v $(SIM_CELL_MODELS)" >> $@
+	@echo "+define+CDU_RULES" >> $@
 
 .PHONY: sim-faults
 sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
