@@ -782,3 +782,87 @@ test enable at 1 and one holds the plane stage's gate open during reset. Each
 only clocks registers whose loads are qualified by an ungated valid bit, so no
 output changes (lane sign-off, second run). No test patterns have been
 generated and no fault coverage has been measured at either level.
+
+Gating conditions
+~~~~~~~~~~~~~~~~~
+
+A gate passes the clock edge that ends a cycle when its group's condition
+below holds during that cycle. The conditions use the owner's own signal
+names, and "reset" means the owner's synchronous reset (``reset_n``, or
+``reset_out_n`` in a station) is low. The gate's test enable is ``scan_en``,
+which opens every gate while it is 1. In functional mode, with ``scan_en`` at
+0, a gated clock never pulses at the end of a cycle where its condition is
+false.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Group
+     - Owner
+     - Clock runs when
+   * - Queue entry i
+     - ``cdu_lane_fifo``
+     - ``push`` with ``write_pointer`` equal to i, or reset
+   * - Particle register
+     - ``cdu_lane_setup``
+     - the setup takes the head particle (``pop``), or reset
+   * - Setup pipe
+     - ``cdu_lane_setup``
+     - a row issues (``issue``) or the operand registers hold one
+       (``term_valid``), or reset
+   * - Setup slot a
+     - ``cdu_lane_setup``
+     - a row of component a lands (``product_valid`` with ``product_slot``
+       equal to a), or reset
+   * - Plane stage
+     - ``cdu_lane_plane``
+     - a plane or a flush beat issues (``deposit_issue``, ``beat_issue``), or
+       the operands move on to the products (``operand_valid``), or reset
+   * - Flush engine
+     - ``cdu_lane_flush``
+     - ``start``, ``running`` or ``draining``, or reset
+   * - Output register
+     - ``cdu_lane``
+     - a beat leaves the flush pipe (``beat_valid``), or reset
+   * - Bank pipe
+     - ``cdu_lane_bank``
+     - an operation is presented or in any stage (``op_valid``,
+       ``read_valid``, ``add_valid``, ``write_valid``), or reset
+   * - Output FIFO entry k
+     - ``cdu_current_path``
+     - a beat is in the merge register (``merge_valid``) and k is the write
+       position
+   * - Merge register
+     - ``cdu_current_path``
+     - a beat is on the current bus (``bus_valid``)
+   * - Current port register
+     - ``cdu_current_path``
+     - the port is free (``c_valid`` low or ``c_ready`` high) and a beat
+       waits in the merge register or the FIFO
+   * - Dispatch register
+     - ``cdu_dispatch``
+     - a particle or a flush command is dispatched
+   * - Particle port head
+     - ``cdu_particle_port``
+     - the head is empty or moves on, and a word comes from the skid register
+       or the port
+   * - Particle port skid
+     - ``cdu_particle_port``
+     - the port takes a word while the head holds one that does not move on
+   * - Tile stage
+     - ``cdu_tile_stage``
+     - a word enters the stage (``in_valid`` with ``in_ready``)
+   * - Station particle bus
+     - ``cdu_station``
+     - a particle word enters or leaves (``part_valid_in``,
+       ``part_valid_out``), or reset
+   * - Station current bus
+     - ``cdu_station``
+     - a beat enters or leaves (``cur_valid_in``, ``cur_valid_out``), or
+       reset
+
+It follows that an idle design clocks no gated register at all. A lane is
+idle when ``lane_ready`` is high and no word or credit arrives, and the top is
+idle when STATUS reads 0x2ff (every lane ready, no flush busy, the particle
+path empty), ``p_valid`` is low and ``c_valid`` is low.
