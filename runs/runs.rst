@@ -108,3 +108,14 @@ fill, taps or macros.
      - 0
      - 2,844
      - 006_final_signoffs.rst
+   * - 9
+     - 023cfd6
+     - cdu (clock tree on)
+     - sign-off, clocks, slack, electrical and routing
+     - +55.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - n/a
+     - 008_top_clock_tree.rst
