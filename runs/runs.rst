@@ -119,3 +119,14 @@ fill, taps or macros.
      - 0
      - n/a
      - 008_top_clock_tree.rst
+   * - 10
+     - 4919c5e
+     - cdu_lane and cdu
+     - whole sign-off of both levels and every own check, PASS
+     - lane +31.9, top +67.2
+     - 0
+     - lane +9.2, top +10.0
+     - 0
+     - 0
+     - lane 4,199
+     - 009_closing_run.rst

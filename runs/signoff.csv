@@ -1,22 +1,22 @@
 name,figure,value
-cdu,bench_cycles,12208
+cdu,bench_cycles,12392
 cdu,bench_lane_points_per_cycle,9.041
 cdu,bench_sorted_busy_lane_points_per_cycle,9.147
 cdu,bench_sorted_lane_points_per_cycle,1.143
-cdu,cell_area_um2,2843.49
+cdu,cell_area_um2,2951.52
 cdu,core_area_um2,127289
 cdu,die_area_um2,130390
 cdu,excepted_endpoints,300
 cdu,exceptions,14
-cdu,hold_slack_ns,0.012001
+cdu,hold_slack_ns,0.010034
 cdu,max_delays_ns,1
 cdu,period_ns,1
-cdu,power_mw,725.822
-cdu,setup_slack_ns,0.055148
+cdu,power_mw,726.587
+cdu,setup_slack_ns,0.067183
 cdu,synth_cells,11680
-cdu,timed_endpoints,21684
-cdu,wire_length_um,257105
-cdu_lane,bench_cycles,3274
+cdu,timed_endpoints,21652
+cdu,wire_length_um,275185
+cdu_lane,bench_cycles,3275
 cdu_lane,bench_lane_cycles_per_particle,9
 cdu_lane,cell_area_um2,4199.33
 cdu_lane,core_area_um2,12227.6
@@ -25,7 +25,7 @@ cdu_lane,excepted_endpoints,0
 cdu_lane,exceptions,2
 cdu_lane,hold_slack_ns,0.009222
 cdu_lane,period_ns,1
-cdu_lane,power_mw,90.084
+cdu_lane,power_mw,90.0822
 cdu_lane,setup_slack_ns,0.031949
 cdu_lane,synth_cells,24403
 cdu_lane,timed_endpoints,19012

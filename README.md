@@ -8,55 +8,78 @@ the lane that owns its tile, and merges the lanes' tiles on a flush. A lane
 adds a particle's 81 Esirkepov current values into its tile in nine cycles.
 About 240,000 cells are placed in all.
 
-![Routed top: eight lanes beside the spine, clock band along the top](doc/layout.png)
+![Assembled layout: eight lanes with nine banks each, beside the spine](doc/layout.png)
 
-The picture is the routed top with the lanes as abstracts, drawn by
-`make readme-picture` (flow/top/picture.tcl).
+The picture is the assembled layout of the closing run, the routed top with
+its eight lanes merged, drawn by `make readme-picture`. Banks are blue, logic
+cells red, decaps and fillers grey, and the M1 to M3 wiring is pale. The kit's
+register file has no layout, so each bank is drawn as its LEF outline.
 
 ## Targets and results
 
-Each figure names the commit and run that gave it (runs/runs.rst lists the
-runs). The layouts of both levels are those of commit bb2ff2e. SRAM paths and
-power rest on the register file's single typical view and are estimates.
+The figures come from the closing run, `make signoff` on a clean checkout of
+commit 4919c5e (run 10 in runs/runs.rst, record runs/009_closing_run.rst),
+unless the row names another run. SRAM paths and power rest on the register
+file's single typical view and are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | lane setup +31.9 ps, hold +9.2 ps (FF) | lane sign-off, run 7 |
-| | | top setup +55.1 ps, hold +12.0 ps, both modes, all corners | top sign-off, run 8 |
-| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04 | `cdu_tb +test=workload`, top sign-off, run 8 |
-| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15) | `cdu_tb +test=sorted`, run 8 |
-| Particle port to lane input register | at most 7 cycles | 5, every lane | own latency check on the assembled netlist, bb2ff2e |
+| Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | lane setup +31.9 ps, hold +9.2 ps (FF) | lane sign-off, run 10 |
+| | | top setup +67.2 ps, hold +10.0 ps, both modes, all corners | top sign-off, run 10 |
+| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04 | `cdu_tb +test=workload`, top sign-off, run 10 |
+| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15) | `cdu_tb +test=sorted`, run 10 |
+| Particle port to lane input register | at most 7 cycles | 5, every lane | own latency check on the assembled netlist, run 10 |
 | Bank read to current port | at most 6 cycles | 5, every lane | same |
-| Insertion delay to every flop and SRAM | at most 600 ps | 527.6 ps (SS) | own clock-tree check, both levels' parasitics, bb2ff2e |
-| Skew across both levels | at most 100 ps | 85.1 ps (SS) | same |
-| Flat timing across the lane boundary, eight positions | no negative slack | setup +76.7 ps (SS), hold +37.1 ps (FF) | own flat timing check, bb2ff2e |
-| SLVT share of cells | at most 25% | 0% lane, 5.9% top, 0.4% assembled | own SLVT check, bb2ff2e |
-| Lane utilization | 53% | 55.3% | lane sign-off placement figure, run 7 |
-| Channels between lanes | at most 10 um | 8.64 um | own channel check, bb2ff2e |
-| Static IR drop, lane share | 1% | 0.64% | lane sign-off, run 7 |
-| Static IR drop, top share | 2% | 1.50% (worst rail) | top sign-off, run 8 |
-| Coverage, lines and branches | 90% | lane 100/100%, top 100/99.2% | sign-off coverage, runs 7 and 8 |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 28 and 18 | sign-off mutants |
+| Insertion delay to every flop and SRAM | at most 600 ps | 522.3 ps (SS) | own clock-tree check, both levels' parasitics, run 10 |
+| Skew across both levels | at most 100 ps | 81.0 ps (SS) | same |
+| Clock-pin slew | at most 60 ps | lane 33.5 ps, top 33.1 ps (TT) | sign-off clocks, run 10 |
+| Flat timing across the lane boundary, eight positions | no negative slack | boundary setup +219.1 ps (SS), hold +35.1 ps (FF); register to register +21.6 and +10.1 ps | own flat timing check, run 10 |
+| Lane port budgets, eight positions, both modes | within budget | every group within budget, least margin +78.5 ps late (SS), +10.9 ps early (FF) | `make port-budgets`, layouts of run 10 |
+| SLVT share of cells | at most 25% | 0% lane, 5.4% top, 0.4% assembled | own SLVT check, run 10 |
+| Lane utilization at the floorplan | 53% | 53.5% (routed 55.3%) | own utilization check, run 10 |
+| Lane outline (goal) | at most 13,100 um2 | 12,705 um2 | lane sign-off goals, run 10 |
+| Top outline (goal) | at most 134,000 um2 | 130,390 um2 | top sign-off goals, run 10 |
+| Channels between lanes | at most 10 um | 8.64 um | own channel check, run 10 |
+| Static IR drop, lane share | 1% | 0.64% | lane sign-off, run 10 |
+| Static IR drop, top share | 2% | 1.50% (worst rail) | top sign-off, run 10 |
+| Coverage, lines and branches | 90% | lane 100/100%, top 100/99.2% | sign-off coverage, run 10 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 20, top 30 and 19 | sign-off mutants, run 10 |
 | Lane cells (planned 26,000) | | 24,397 logic cells at P = 9 | lane sign-off size figure |
-| Top cells (planned 14,000) | | 11,680 | top sign-off size figure |
+| Top cells (planned 14,000) | | 11,644 logic cells | top sign-off size figure |
 
 ## Status
 
-The lane `cdu_lane` gives **SIGNOFF PASS** (run 7). The top `cdu` passes 28 checks of its whole sign-off (run 8), including levels, DRC, LVS, IR drop, slack in both modes at every corner, equivalence and crossings, and fails one: clock-pin slew at TT is 64.5 ps on 222 of 4,908 top clock pins against the 60 ps limit. The subsystem is therefore **not signed off** yet.
+The closing run (run 10, commit 4919c5e) gives **SIGNOFF PASS** at both
+levels, `cdu_lane` and `cdu`, and every own check passes on the same layouts
+(scan shift, four-state reset, both latency bounds, flat timing, insertion and
+skew, SLVT share, utilization, channels). `signoff/pending` is empty. The
+release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the
+release commit, follows and is recorded in runs/.
 
-Open items stand in `signoff/pending` with their figures. Every project
-check that the sign-off does not make (scan shift, four-state reset, both
-latency bounds, flat timing, insertion and skew, SLVT share, utilization,
-channels) passes on the final layouts; `doc/integration.rst` lists them.
+**RTL freeze** is declared at commit 101ae0e and the RTL has not changed
+since. Both benches reach the coverage bar, and benches, coverage and mutants
+run in CI.
 
-**RTL freeze** is declared at commit 101ae0e. Both benches reach the coverage
-bar and coverage runs in CI. A later change to rtl/ needs a reason from a
-report, a review finding or a failing test, named in its commit.
+Open items and known weaknesses:
 
-Known weaknesses: seven mutants survive (three in the lane, four at the top),
-each a clock-gate enable held open or a change that legal stimulus cannot
-show; they are listed in the run records. The sign-off's DRC samples windows,
-so rules were not checked over the whole die. No test patterns exist yet.
+* The plan's clock trunk has twice the width and spacing. The kit's width
+  tables allow no wire of twice the least width, and the next allowed width,
+  five times, did not route clean, so the trunk carries double spacing at the
+  least width (runs/008_top_clock_tree.rst).
+* The clock takes 267 ps from the pin to a lane's `clk` pin against the plan's
+  240 ps; the total insertion stays under its limit.
+* The weakest margins are the lane's hold at FF (+9.2 ps), the flat
+  register-to-register hold (+10.1 ps), the skew (81.0 of 100 ps) and the
+  insertion (522.3 of 600 ps).
+* The four clock-gate mutants of the lane and the top are caught only by the
+  bound rule files, which run as an extra bench; an extra bench does not count
+  at a release, where the main benches alone catch lane 28 of 30 and 19 of 20,
+  top 29 of 30 and 19 of 20. Mutant 93 of the top can't be shown at the ports
+  and has a proof instead (runs/007_mutants.rst).
+* The register file has typical views only, so bank paths, power and drop are
+  estimates. The sign-off's DRC checks 36 windows or a fifth of the die, not
+  the whole of it. Each level has one SPEF for every corner, since the platform
+  has one set of extraction rules. No test patterns exist yet.
 
 ## Using the repository
 
@@ -70,12 +93,16 @@ want results to survive a fresh checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches with coverage and mutants at both levels, the lane through placement, equivalence, early sign-off at both levels and the floorplan check |
-| `make` | both levels through placement |
-| `make lane-final lane-views` | the lane to GDS, LEF and Liberty for SS, TT and FF |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off of the lane and then of the top, and every own check, with one line for each (about an hour; `SIGNOFF_FLAGS=--record` or `--release`) |
+| `make handoff` | database, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode and GDS of both levels, in `build/handoff` |
+| `make bus-plan port-budgets` | the bus plan's and the port budgets' tables in doc/generated, from the routed layouts |
+| `make checks` | the project's own checks on the current layouts |
+| `make lane-final lane-views` | the lane to GDS, LEF, Liberty and constraints |
 | `make top-gds` | the top routed and assembled with eight lanes |
 | `make model-check` | the reference model's proofs and self-test |
-| `signoff run signoff/cdu_lane.toml` | the lane's whole sign-off (then `signoff/cdu.toml`) |
 
 Documents: the design specification (doc/plan.rst), the interface
-specification (doc/interface.rst), the design review (doc/design_review.rst)
-and the integration notes (doc/integration.rst). Run records are in runs/.
+specification (doc/interface.rst), the design review (doc/design_review.rst),
+the bus plan (doc/bus_plan.rst), the lane port budgets
+(doc/port_budgets.rst) and the integration notes (doc/integration.rst). Run
+records are in runs/.
