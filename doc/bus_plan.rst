@@ -12,7 +12,7 @@ same stations, so all eight lanes see the same latency. Particle credits,
 current credits, ``lane_ready`` and the lane resets travel beside the buses on
 station flops that are never clock-gated.
 
-Figures from run 9 (layouts of commit ecdbcef).
+Figures from the layouts of the closing run (run 10, commit 4919c5e).
 
 Every table below is written by ``make bus-plan`` from the routed top and the
 routed lane, and a rerun on other layouts writes them again. The comment at

@@ -415,7 +415,7 @@ first channel, where the ports are.
 .. image:: lane.png
    :alt: The routed lane, with its nine banks in a row along the top and the logic below and west of them
 
-The picture shows the routed lane of run 9 as placed at R0, with its pin edge
+The picture shows the routed lane of run 10 as placed at R0, with its pin edge
 on the left, the banks in blue and the logic cells in red (drawn by
 ``make plan-picture``).
 

@@ -11,7 +11,7 @@ edge once, between a register in the spine and a register in the lane. The
 budgets count from the mean clock arrival at the lane's registers, in both
 the lane's own timing and the flat timing below.
 
-Figures from run 9 (layouts of commit ecdbcef).
+Figures from the layouts of the closing run (run 10, commit 4919c5e).
 
 Budgets
 -------
