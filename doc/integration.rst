@@ -12,10 +12,10 @@ given in the Mestre-CDU interface specification, and the derivation of its
 sizes, clock and grid in the Mestre-CDU design specification, sections
 "Floorplan", "Clock tree", "Power" and "Test and clock gating".
 
-Figures name the run they come from. The lane's views come from the routed
-lane of commit bf20de3, whose second whole sign-off passed every check but
-the record of the run. The top's views come from the routed top of commit
-0f3cc0b, whose whole sign-off is being run now.
+Figures name the run they come from. The views of both levels come from the
+routed layouts of commit 4919c5e. The whole sign-off of both levels and every
+own check were run on those layouts by ``make signoff`` (the closing run, run
+10), and both levels give SIGNOFF PASS (section "Status").
 
 Views
 -----
@@ -121,14 +121,14 @@ The hand-off constraints are written by the timer, one session for each mode,
 after the source file has been read on the routed level with its parasitics
 at SS, TT and FF together. The mean clock arrival is thereby resolved into a
 reference register on every port delay, the one nearest the mean at all three
-corners:
+corners, as below.
 
 ==========  ===========  ===========================================================
 Level       Clock        Reference pin
 ==========  ===========  ===========================================================
 cdu_lane    ``clk``      ``cur_data[119]$_DFF_P_/CLK``
-cdu         ``clk``      ``u_foot.u_current_path.g_entry[8].stored[106]$_DFF_P_/CLK``
-cdu         ``reg_clk``  ``u_foot.u_register_port.held_write_data[5]$_DFFE_PP_/CLK``
+cdu         ``clk``      ``u_foot.u_current_path.g_entry[8].stored[100]$_DFF_P_/CLK``
+cdu         ``reg_clk``  ``u_foot.u_register_port.held_write_data[26]$_DFFE_PP_/CLK``
 ==========  ===========  ===========================================================
 
 The files keep the ports' ``BUFx4_ASAP7_75t_R`` drivers, the 5 fF loads, the
@@ -137,25 +137,27 @@ can be read at any corner. ``make handoff`` reads each one back in a fresh
 session of the open timer, with the hand-off netlist, abstracts, SS Liberty
 and SPEF and without the sign-off installation. The check fails on a
 ``source`` line, on a call of the mean-arrival script, on any warning while
-the file is read, and on a loaded net without parasitics. Given
-``flow/sdc/cdu_lane.sdc`` itself, it fails on the source line, and given the
-lane's SPEF with one net taken out, it fails on that net's seven loads.
+the file is read, and on a loaded net without parasitics. When the check was
+written, it failed given ``flow/sdc/cdu_lane.sdc`` itself, on the source line,
+and given the lane's SPEF with one net taken out, on that net's seven loads.
+Those two trials were not repeated on the closing views.
 
-The figures here and in the next section come from ``make handoff`` after
-commit baed00f, on a routed top whose clock-tree stage had changes not yet
-committed. The slacks are those of the fresh session at SS.
+The figures here and in the next section come from ``make handoff`` at commit
+4919c5e, on the layouts of the closing run. The slacks are those of the fresh
+session at SS.
 
 ======================  ===================  ==================  ==========================
 File                    Worst setup, SS      Worst hold, SS      Drivers without parasitics
 ======================  ===================  ==================  ==========================
 ``cdu_lane_func.sdc``   22.9 ps              30.3 ps             23
 ``cdu_lane_shift.sdc``  9,108.9 ps           50.1 ps             23
-``cdu_func.sdc``        53.5 ps              33.4 ps             6
-``cdu_shift.sdc``       712.9 ps             33.4 ps             6
+``cdu_func.sdc``        48.0 ps              33.5 ps             9
+``cdu_shift.sdc``       691.9 ps             33.5 ps             9
 ======================  ===================  ==================  ==========================
 
-None of those drivers has a load. They are the unused second outputs of adder
-cells, and in the lane also five inverters that repair left without a load.
+None of those drivers has a load, since the check fails on any that has one.
+Among them are unused carry outputs of adder cells at both levels and, in the
+lane, five inverters that repair left without a load.
 
 Two things in the timing views need care at the chip level. The delay arcs of
 both levels' views carry no derate, while their checks already hold the 5%
@@ -175,36 +177,38 @@ Top timing view against flat timing
 from the top's Liberty view as a single cell and flat from both levels'
 hand-off netlists and parasitics, the lane's once for each of its eight
 places. Each corner and side has a session of its own. Both sides use the
-same probe constraints: ports driven without slew and meeting the clock edge
-at the pin, 5 fF on outputs, propagated clocks and the case analysis of
+same probe constraints, with ports driven without slew and meeting the clock
+edge at the pin, 5 fF on outputs, propagated clocks and the case analysis of
 ``func``. The flat side carries the constraints' derates. A check then reads
 as the time before the edge at the clock pin, and a delay as the time after
 it. The full table, TT included, is written to
 ``build/handoff/checks/liberty_arcs.txt``.
 
-=========================================  ======  ========  ========  ==========  =====================
-Arc                                        Corner  Liberty   Flat      Difference  With 5% on delay arcs
-=========================================  ======  ========  ========  ==========  =====================
-``p_data[0]`` setup to ``clk``             SS      -96.6 ps  -96.6 ps  0.0 ps      0.0 ps
-``c_ready`` setup to ``clk``               SS      -23.8 ps  -23.8 ps  0.0 ps      0.0 ps
-``clk`` to ``c_data[0]``, latest           SS      670.6 ps  703.8 ps  -33.2 ps    +0.3 ps
-``reg_wdata[0]`` setup to ``reg_clk``      SS      90.3 ps   90.3 ps   0.0 ps      0.0 ps
-``reg_clk`` to ``reg_rdata[0]``, latest    SS      231.3 ps  242.5 ps  -11.2 ps    +0.4 ps
-``p_data[0]`` hold to ``clk``              FF      202.6 ps  202.6 ps  0.0 ps      0.0 ps
-``c_ready`` hold to ``clk``                FF      191.5 ps  191.5 ps  0.0 ps      0.0 ps
-``clk`` to ``c_data[0]``, earliest         FF      364.1 ps  346.1 ps  +18.0 ps    -0.2 ps
-``reg_wdata[0]`` hold to ``reg_clk``       FF      -1.9 ps   -1.8 ps   -0.1 ps     -0.1 ps
-``reg_clk`` to ``reg_rdata[0]``, earliest  FF      110.6 ps  105.2 ps  +5.4 ps     -0.1 ps
-=========================================  ======  ========  ========  ==========  =====================
+=========================================  ======  =========  =========  ==========  =====================
+Arc                                        Corner  Liberty    Flat       Difference  With 5% on delay arcs
+=========================================  ======  =========  =========  ==========  =====================
+``p_data[0]`` setup to ``clk``             SS      -126.6 ps  -126.6 ps  0.0 ps      0.0 ps
+``c_ready`` setup to ``clk``               SS      -48.5 ps   -48.5 ps   0.0 ps      0.0 ps
+``clk`` to ``c_data[0]``, latest           SS      669.4 ps   702.4 ps   -33.0 ps    +0.5 ps
+``reg_wdata[0]`` setup to ``reg_clk``      SS      76.0 ps    76.0 ps    0.0 ps      0.0 ps
+``reg_clk`` to ``reg_rdata[0]``, latest    SS      219.3 ps   230.1 ps   -10.8 ps    +0.1 ps
+``p_data[0]`` hold to ``clk``              FF      208.3 ps   208.3 ps   0.0 ps      0.0 ps
+``c_ready`` hold to ``clk``                FF      205.2 ps   205.2 ps   0.0 ps      0.0 ps
+``clk`` to ``c_data[0]``, earliest         FF      364.6 ps   346.6 ps   +18.0 ps    -0.2 ps
+``reg_wdata[0]`` hold to ``reg_clk``       FF      1.6 ps     1.6 ps     0.0 ps      0.0 ps
+``reg_clk`` to ``reg_rdata[0]``, earliest  FF      105.2 ps   100.0 ps   +5.2 ps     0.0 ps
+=========================================  ======  =========  =========  ==========  =====================
 
-The checks agree to within 0.1 ps at every corner. The delay arcs differ by
-the 5% derate that the view leaves out of them, and with 5% on cell delays the
-Liberty side lands within 0.4 ps of flat. The lane's views behave in the same
-way. Its SS view, written once more outside the flow with the derates removed,
-kept its delay arcs and changed its checks. These five ports start or end at
-the foot's registers, so no lane lies on their paths, and the comparison tests
-the top's model, not the lanes' views. Paths through the lanes are covered by
-the flat timing check under "Own checks".
+The checks agree exactly, to the table's 0.1 ps, at every corner. The delay
+arcs differ by the 5% derate that the view leaves out of them, and with 5% on
+cell delays the Liberty side lands within 0.5 ps of flat. On an earlier lane
+layout the lane's views were seen to behave in the same way. Its SS view,
+written once more outside the flow with the derates removed, kept its delay
+arcs and changed its checks. That trial was not repeated on the closing lane.
+These five ports start or end at the foot's registers, so no lane lies on
+their paths, and the comparison tests the top's model, not the lanes' views.
+Paths through the lanes are covered by the flat timing check under "Own
+checks".
 
 Pins
 ----
@@ -212,9 +216,9 @@ Pins
 Every port but ``clk`` lies on the bottom edge of the top, within the spine's
 width, alternately on every other M5 and M7 track (249 pins on M5, 189 on
 M7). ``clk`` is on M7 at the top edge, at x = 3.216 um. The supply pins are
-the M9 straps, 1.6 um wide, one of each rail every 10 um. The places are
-those of the routed top (commit 0f3cc0b), and the order within each group is
-given in the design specification, section "Floorplan".
+the M9 straps, 1.5 um wide, one of each rail every 5 um. The places are those
+of the routed top of commit 4919c5e, and the order within each group is given
+in the design specification, section "Floorplan".
 
 Budgets count from the mean clock arrival at the top's registers. The
 earliest arrival and departure are 0 ps on every port. Inputs are driven by a
@@ -278,27 +282,45 @@ the top of the block to the spine, down the spine to its middle, and from
 there through a balanced split to one tap for each pair. Each tap drives its
 two lanes' ``clk`` pins and its pair station, and the mid station and the
 foot have branches of their own. All clock buffers are LVT. The top's own
-registers are padded to the lanes' registers, whose clock runs 154 to 233 ps
-inside a lane by the lane's Liberty view. The padding aimed at 477 ps after
-the pin at SS, on the global routes of the routed top (commit 0f3cc0b).
+registers are padded to the lanes' registers, whose clock runs 155 to 236 ps
+inside a lane by the lane's SS Liberty view at a sharp edge. On the closing
+layouts the padding aimed at 503 ps after the pin at SS, by the clock-tree
+stage's estimate of the wires, and took 165 buffers. A leaf's pad buffer takes
+the cell of the leaf's own buffer, so that the leaf keeps the drive the tree
+builder gave it (run record "Top clock tree: leaf slew and the trunk rule",
+section "Clock-pin slew at TT").
 
-=================================================  =========================  ==============================================
-Figure, SS                                         Value                      Run
-=================================================  =========================  ==============================================
-``clk`` pin to a lane's ``clk`` pin, late          about 270 ps               routed top, commit 0f3cc0b
-Insertion, every flop and bank clock pin           439 to 523 ps              own clock-tree check, routed top built before
-                                                   (limit 600 ps)             commit 0f3cc0b with the lane of bf20de3
-Skew across both levels                            84.2 ps (limit 100 ps)     same run
-Top's own registers                                451 to 508 ps              same run
-Lane's registers' mean after its ``clk`` pin       219 ps                     lane sign-off, second run (commit bf20de3)
-``reg_clk``, 78 flops                              64 to 67 ps, skew 2.6 ps   own clock-tree check
-=================================================  =========================  ==============================================
+=================================================  ==============================  ==============================================
+Figure, SS unless named                            Value                           Run
+=================================================  ==============================  ==============================================
+``clk`` pin to a lane's ``clk`` pin, late          268 ps (planned 240 ps)         routed top of commit 4919c5e, flow's timing
+                                                                                   after detailed routing
+Insertion, every flop and bank clock pin           at most 522.3 ps (limit         closing run (run 10, commit 4919c5e), own
+                                                   600 ps)                         clock-tree check
+Skew across both levels                            81.0 ps (limit 100 ps)          same run
+Insertion and skew across both levels, FF          at most 327.6 ps, skew 51.4 ps  same run
+Top's registers' mean arrival                      445 ps                          top sign-off, closing run
+Top's port registers from that mean                at most 25.2 ps (limit 50 ps),  same run
+                                                   528 registers
+Top's clock-pin slew, TT                           33.1 ps (limit 60 ps), 4,892    same run
+                                                   pins
+Lane's registers' mean after its ``clk`` pin       221 ps                          lane sign-off, closing run
+Lane's clock-pin slew, TT                          33.5 ps (limit 60 ps)           same run
+``reg_clk``, mean arrival                          61.0 ps, port registers within  top sign-off, closing run
+                                                   1.2 ps of it
+=================================================  ==============================  ==============================================
 
 ``reg_clk`` enters on the bottom edge at x = 179.216 um. It is asynchronous to
-``clk`` and runs at 10 ns. The trunk's nets carry a rule of double width and
-spacing, but the routed trunk is at minimum width throughout (design
-specification, section "Clock tree"). The figures above come from routed
-tops whose trunk was built by the same stage.
+``clk`` and runs at 10 ns.
+
+The trunk's 13 nets carry a rule of double spacing at the least width. The
+kit's width tables allow no wire of twice the least width, and the next
+allowed width, five times the least, did not route clean in a trial (run
+record "Top clock tree: leaf slew and the trunk rule", section "Trunk rule").
+The router keeps the rule's spacing everywhere but at the pins, where 17 um of
+the trunk's wire is written as taper (closing layouts, ``make top-route``).
+The delay from the ``clk`` pin to a lane's ``clk`` pin stays above the plan's
+240 ps, and the insertion still meets its limit with 78 ps to spare.
 
 Power and bumps
 ---------------
@@ -306,34 +328,49 @@ Power and bumps
 Bump sites lie on a 20 um grid over the whole block, 17 x 17 of them from
 (17.16, 20) to (337.16, 340) um, with VDD and VSS alternating along rows and
 columns. Bumps of one rail are 40 um apart along a row or a column, 145 on VDD
-and 144 on VSS. Each bump feeds the two nearest M9 straps of its rail, and the
-drop analysis models it as three points 6 um apart on each, 870 points on VDD
-and 864 on VSS. Under M9 lie M8 straps of 1.6 um, M7 straps of 0.544 um over
-the whole block, and M5 and M6 straps with M1 and M2 rails in the spine and
-the band. The M7 straps join each lane's M6 supply pins with 435 to 450 vias a
-rail. The grid is described in the design specification, section "Power".
+and 144 on VSS. Each bump feeds the M9 straps of its rail that run within
+8 um of its centre, four under a VDD bump and three under a VSS bump, and the
+drop analysis models it as three points 6 um apart on each, 1,740 points on
+VDD and 1,296 on VSS. Under M9 lie M8 straps of 1.6 um, M7 straps of 0.544 um
+over the whole block, and M5 and M6 straps with M1 and M2 rails in the spine
+and the band. The M7 straps join each lane's M6 supply pins with 885 vias a
+rail. These figures are those of the top's grid stage on the closing layouts
+(``make top-pdn``), and the grid is described in the design specification,
+section "Power".
 
-Each rail's static drop is split into 1% inside a lane and 2% at the top.
-The lane keeps 0.64% (4.51 mV on VSS) and draws 90.0 mW at TT on the basic
-bench run, of which the nine banks are 76.8 mW (lane sign-off, second run).
-The banks' share rests on the register file's Liberty power and the
-specification's 3 mW a bank, and is an estimate. The top's drop and the
-block's power have not been signed off.
+Each rail's static drop is split into 1% inside a lane and 2% at the top. In
+the closing run both levels pass their share.
+
+=======================  ===================================  ====================================
+Figure                   Lane                                 Top
+=======================  ===================================  ====================================
+Static drop, VDD         0.64%, 4.46 mV (limit 1%)            1.31%, 9.18 mV (limit 2%)
+Static drop, VSS         0.64%, 4.51 mV (limit 1%)            1.50%, 10.5 mV (limit 2%)
+Power, TT                90.1 mW on the basic bench run       726.6 mW on the workload run
+Of it                    76.9 mW in the nine banks            720.7 mW in the eight lanes, each
+                                                              counted at its own run's 90.1 mW
+=======================  ===================================  ====================================
+
+The drop is static, with ideal supplies at the lane's M6 pins and at the top's
+feed points. The banks' share rests on the register file's Liberty power and
+the specification's 3 mW a bank, and is an estimate, and so is every figure
+that contains it.
 
 Bus plan
 --------
 
 Both buses run in the spine, from register to register, and every lane sees
-the same stations: the particle bus from the dispatch register at the foot
-through the mid station and the pair station into the lane's input register,
-and the current bus back the same way into the merge register and the ``c_*``
-port register. The Mestre-CDU bus plan gives each station's place and stage,
+the same stations. The particle bus runs from the dispatch register at the
+foot through the mid station and the pair station into the lane's input
+register, and the current bus runs back the same way into the merge register
+and the ``c_*`` port register. The Mestre-CDU bus plan gives each station's place and stage,
 the layers and repeaters of each stretch, the timing of every stretch at SS and
 FF including the valid bits, credits, ``lane_ready`` and the lane resets, and
 the reason no lane carries a feedthrough. Its tables are written by ``make
-bus-plan`` from the routed layouts. On the closing layouts every lane takes 5
-cycles from the particle port to its input register (bound 7) and 5 from the
-bank read to the current port (bound 6), counted on the assembled netlist.
+bus-plan`` from the routed layouts, and they were written from the closing
+layouts. In the closing run every lane takes 5 cycles from the particle port
+to its input register (bound 7) and 5 from the bank read to the current port
+(bound 6), counted on the assembled netlist by the own latency check.
 
 Lane port budgets
 -----------------
@@ -346,8 +383,8 @@ captured by a register near its pin and every output leaves a register
 (interface specification, section "Lane ports"). The Mestre-CDU lane port
 budgets derive the split and confirm it by flat timing of the top with all
 eight lanes, with extracted parasitics at both levels, at SS and FF in both
-modes, with a table for each position (``make port-budgets``). Every port
-group keeps its budget at every position.
+modes, with a table for each position (``make port-budgets``, written from the
+closing layouts). Every port group keeps its budget at every position.
 
 Resets and the register port
 ----------------------------
@@ -383,14 +420,19 @@ shifted data, since the scan flop ``SDFH`` has only QN. Chain c (0 to 15) runs
 from ``scan_in[c]`` to the top flop of its share that stands nearest the lane,
 then through chains 2(c mod 2) and 2(c mod 2) + 1 of ``u_lane{c/2}``, 1,078
 flops each, and then through 298 (chain 0) or 300 more of the top's flops to
-``scan_out[c]``. The chains have no lockup latch: the top's flops are clocked
-with the lanes' registers, and hold in shift is repaired. Chain 16 holds the
-78 ``reg_clk`` flops of the register port.
+``scan_out[c]``. A flop beside the lane drives the lane's ``scan_in``, and the
+lane's ``scan_out`` goes straight into a flop, so both test pins keep the
+lane's budget of 40% of the shift period (Mestre-CDU lane port budgets,
+section "Test ports"). The chains have no lockup latches. The top's flops are
+clocked with the lanes' registers, and hold in ``shift`` passes at every
+corner in the closing run. Chain 16 holds the 78 ``reg_clk`` flops of the
+register port. The stitching is described in the design specification,
+section "Scan".
 
 ===========  ===========  ======  =========================================
 Chains       Clock        Flops   Run
 ===========  ===========  ======  =========================================
-0            ``clk``      2,455   routed top, run 10
+0            ``clk``      2,455   ``make top-stitch``, commit 4919c5e
 1 to 15      ``clk``      2,457   same run
 16           ``reg_clk``  78      same run
 all                       39,388  4,892 in the top, 8 x 4,312 in the lanes
@@ -398,18 +440,19 @@ all                       39,388  4,892 in the top, 8 x 4,312 in the lanes
 
 The order of every chain is listed in the chain files named under "Views".
 The project's scan-shift check shifted all 17 chains through their 39,388
-flops without an error, on the routed databases of both levels built before
-commits bf20de3 and 0f3cc0b. Every clock gate opens on ``scan_en``. The lane's
-``test_mode`` pin is not read inside the lane and is kept so that its pins
-match the top's.
+flops in 34,398 shift cycles without an error, on the routed databases of
+both levels (closing run, run 10, commit 4919c5e). Every clock gate opens on
+``scan_en``. The lane's ``test_mode`` pin is not read inside the lane and is
+kept so that its pins match the top's. No test patterns have been generated.
 
 Own checks
 ----------
 
 The project's own checks run beside the sign-off. Each is a make target, and
-``make checks`` runs them all in about a minute and a half. The results below
-are from the routed lane and top of commit bb2ff2e (``make checks``, after
-``make lane-final lane-views top-gds``).
+``make checks`` runs them all in about a minute and a half. ``make signoff``
+runs every one of them after the sign-off of both levels, on the same
+layouts. The results below are those of the closing run (run 10, commit
+4919c5e), and every check passes.
 
 .. list-table::
    :header-rows: 1
@@ -426,44 +469,92 @@ are from the routed lane and top of commit bb2ff2e (``make checks``, after
      - 17 chains, 39,388 flops, no error in 34,398 shift cycles
    * - Four-state reset
      - ``check-reset``
-     - no unknown value in 10,438 samples over 400 ``clk`` cycles, all
-       eight lanes ready
+     - no unknown value in 10,438 samples over 400 ``clk`` and 38
+       ``reg_clk`` cycles, all eight lanes ready
    * - Flat timing
      - ``check-flat``
-     - boundary setup at least 76.7 ps (SS), hold at least 37.1 ps (FF),
+     - boundary setup at least 219.1 ps (SS), hold at least 35.1 ps (FF),
        register to register 21.6 ps setup (SS) and 10.1 ps hold (FF), in
        both modes
    * - Clock tree
      - ``check-clock``
-     - insertion at most 527.6 ps (limit 600 ps), skew 85.1 ps (limit
-       100 ps), SS
+     - insertion at most 522.3 ps (limit 600 ps) and skew 81.0 ps (limit
+       100 ps) at SS, 327.6 ps and 51.4 ps at FF
    * - SLVT share
      - ``check-slvt``
-     - 0% of the lane's cells, 5.9% of the top's, 0.4% of the 238,660
+     - 0% of the lane's cells, 5.4% of the top's, 0.4% of the 239,802
        assembled (limit 25%)
    * - Lane utilization
      - ``check-util``
-     - 55.3% (band 50 to 56%)
+     - 53.5% at the floorplan (band 52 to 54%), 55.3% routed
    * - Channels
      - ``check-channels``
      - 8.64 um between every two stacked lanes (limit 10 um)
 
+Sign-off
+--------
+
+``make signoff`` rebuilds both levels to GDS, runs the whole sign-off of the
+lane and then of the top, and then every own check. The closing run made it
+from a clean checkout of commit 4919c5e and without the release bars.
+
+==================================  ===============================  ===============================
+Figure                              Lane                             Top
+==================================  ===============================  ===============================
+Verdict                             SIGNOFF PASS, 27 checks          SIGNOFF PASS, 28 checks
+Setup, SS, ``func``                 +31.9 ps                         +67.2 ps
+Hold, FF, both modes                +9.2 ps                          +10.0 ps
+Setup, SS, ``shift``                +5,765.8 ps                      +701.7 ps
+Static drop, worst rail             0.64% (limit 1%)                 1.50% (limit 2%)
+Coverage, lines                     250 of 250                       466 of 466
+Coverage, branches                  147 of 147                       236 of 238
+Mutants caught, own bench alone     28 of 30, control 19 of 20       29 of 30, control 19 of 20
+Mutants caught, with extra bench    30 of 30, control 20 of 20       30 of 30, control 19 of 20
+DRC, judged markers                 0, in 36 of 128 windows          0, in 267 of 1,332 windows
+Routing, LVS, equivalence           pass                             pass
+==================================  ===============================  ===============================
+
+The top's sign-off times the lanes by their Liberty views, and the own flat
+timing check covers the paths through them. The top's two uncovered branches
+are both in the foot.
+
 What is not signed off
 ----------------------
 
-* The top's sign-off result stands in the README. Its rerun on the layouts of
-  commit bb2ff2e is the one that counts.
-* The trunk's rule of double width and spacing is not realised in the routed
-  top.
+* The trunk's rule of twice the least width is not realizable in the kit,
+  whose width tables allow no such wire (run record "Top clock tree: leaf
+  slew and the trunk rule", section "Trunk rule"). The trunk carries double
+  spacing at the least width instead. The sign-off's routing check held the
+  rule's nets to the kit's spacing, not to the rule's.
+* The delay from the ``clk`` pin to a lane's ``clk`` pin is 268 ps, above the
+  plan's 240 ps. The insertion stays within its limit (522.3 ps against
+  600 ps).
 * The register file is a model with no layout and one typical timing view, so
   the bank paths, the bank power and the drop are estimates.
-* The sign-off's DRC samples windows of the die. The lane's full GDS was
-  checked for rule V0.M1.AUX.3 alone, not for every rule.
+* The sign-off's DRC checks sampled windows, 36 of the lane's 128 and 267 of
+  the top's 1,332, about a fifth of the top's die. Markers in rules that the
+  kit's stock blocks break too are not judged (11 rules in the lane, 14 at
+  the top). No GDS was checked over its whole area in the closing run.
 * No test patterns have been generated and no fault coverage has been
   measured.
+* Each level has one SPEF, because the platform has one set of extraction
+  rules, and it serves SS, TT and FF alike.
+* Mutants 7, 13 and 104 of the lane and 21 of the top, clock gates held open,
+  are caught only by the extra bench with the clock-gating rules, which does
+  not count at a release. Mutant 93 of the top is caught by neither bench and
+  is proved unobservable instead (run record "Surviving mutants of both
+  levels").
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device, and at the top it did not look
+  inside the lanes.
+* Equivalence was checked with ``scan_en`` at 0 and without the scan outputs.
+  The scan path is covered by the own scan-shift check. In the lane's check
+  of the RTL against the netlist, 401 of 14,391 compare points rest on 20,000
+  random cycles rather than a proof.
 
 Status
 ------
 
-The README holds the current table of results. The top's whole sign-off is
-being run now, and its figures and misses will be entered there.
+Both levels give SIGNOFF PASS in the closing run (run 10, commit 4919c5e),
+the lane with 27 checks and the top with 28, and every own check passes on
+the same layouts. The items under "What is not signed off" remain open.
