@@ -1,26 +1,14 @@
 #!/usr/bin/env python3
 """Proof that the bank's read_valid needs no reset inside a lane.
 
-Without its reset, read_valid follows op_valid through rst_n, so a bank can
-leave reset with one operation in its pipe. In every reset cycle but the first
-the lane presents a clear of word 0, so that operation only zeroes word 0
-ahead of the real clear, and a stale read in the first reset cycle only
-refreshes the read register. This script checks that claim with the model in
-checks/bank_read_reset.sv: a lane whose bank 6 runs the mutated bank beside
-the real one, from a start of zeros and under rst_n pulses of at least 16
-cycles. The setup's outputs, the plane's products and the queue's data are cut
-to free inputs, which can only add behaviour, and clock gates are replaced by
-the enables of the registers behind them.
-
     checks/bank_read_reset.py --work build/mutants/proof93
     checks/bank_read_reset.py --work build/mutants/proof93_check --change no_forwarding --tasks bmc
 
-The proof is by induction (task prove, over --induction cycles), helped by
-the invariants in the model, which are proved with it (--without-invariants
-leaves them out, and the induction then fails). Task reach shows that the
-cases the proof is about happen within --depth cycles, one bounded run each.
---change no_forwarding drops the copy's distance-one forwarding instead, a
-change that the lane shows, so task bmc must then fail on the comparison.
+The model (checks/bank_read_reset.sv) starts from zeros, with rst_n low for
+at least 16 cycles at a time. The setup's outputs, the plane's products and the
+queue's data are free inputs, and each clock gate becomes the enable of the
+registers behind it. The second command drops the copy's distance-one
+forwarding, which the lane does show, and must fail.
 """
 
 import argparse

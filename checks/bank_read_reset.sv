@@ -1,11 +1,9 @@
 // Proof model: a lane whose bank 6 runs a mutated copy beside the real bank
-//
-// checks/bank_read_reset.py builds cdu_lane_paired, a copy of cdu_lane whose
-// banks are this pair, and cdu_lane_bank_mutant, a copy of the bank with one
-// change. The lane is driven by the real bank, and the copy sees the same
-// inputs. If in every cycle the copy's outputs agree with the real bank's
-// wherever the lane takes them, a lane built with the copy behaves exactly as
-// the real one.
+
+// The lane is driven by the real bank and the copy sees the same inputs. If
+// the copy's outputs agree with the real bank's wherever the lane takes them,
+// a lane built with the copy behaves as the real one. The lane and bank
+// copies (cdu_lane_paired, cdu_lane_bank_mutant) are written by the script.
 module cdu_lane_bank_pair #(
   parameter bit SHADOW = 1'b0
 ) (
@@ -209,8 +207,19 @@ module bank_read_reset_proof (
   end
 
   // A bounded run finds the first cycle of one case faster than a cover does.
+  // Word 0 apart needs a reset after the first clear, which the search finds
+  // sooner with the reset request fixed at cycle 135 and no flush traffic.
 `ifdef REACH
-  always_comb assert (!reached[`REACH]);
+  logic [7:0] cycle = 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (cycle != 8'd255) cycle <= cycle + 8'd1;
+  end
+
+  always_comb begin
+    assert (!reached[`REACH]);
+    if (`REACH == 4) assume (reset_request == (cycle == 8'd135) && !part_valid && !cur_credit);
+  end
 `endif
 
 endmodule

@@ -777,11 +777,11 @@ entries, one each on the merge register, the current port, the dispatch
 register, the particle port's head and skid registers and the tile stage, and
 two in each station, one for each bus.
 
-The lane's sign-off left three mutants alive. Two hold a gate's enable or its
-test enable at 1 and one holds the plane stage's gate open during reset. Each
-only clocks registers whose loads are qualified by an ungated valid bit, so no
-output changes (lane sign-off, second run). No test patterns have been
-generated and no fault coverage has been measured at either level.
+A gate held open only clocks registers whose loads are qualified by an
+ungated valid bit, so no output changes. Such faults are caught by the
+clock-gating rules below, which the testbench checks at every gate. No test
+patterns have been generated and no fault coverage has been measured at
+either level.
 
 Gating conditions
 ~~~~~~~~~~~~~~~~~

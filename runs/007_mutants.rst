@@ -9,8 +9,9 @@ The rules that watch the clock gates are bound into the design's modules,
 which the sign-off does not allow in the design's own bench. A first run with
 them there failed its ``design`` check, which counted every ``bind`` as the
 bench reaching inside the design (11 places at the lane and 16 at the top).
-They therefore run in a second bench of the same top, an ``[[extra_bench]]`` in each sign-off configuration, which
-adds ``tb/cdu_clock_gating_rules.sv``, ``tb/cdu_lane_rules.sv`` and at the top
+They therefore run in a second bench of the same top, an
+``[[extra_bench]]`` in each sign-off configuration, which adds
+``tb/cdu_clock_gating_rules.sv``, ``tb/cdu_lane_rules.sv`` and at the top
 ``tb/cdu_top_rules.sv`` to the bench and defines ``CDU_RULES``. The new tests
 of the top (mutants 12 and 95) are in the design's own bench.
 
@@ -70,17 +71,13 @@ the extra bench it caught all four, for example::
 
 The rules bound into the owner modules were checked on planted faults with
 ``checks/clock_gating_faults.py``. It plants twelve gates held open (enable
-or test enable at 1, one per group kind, seven in the lane and five at the
-top), builds each level's bench with Verilator and runs one test. All twelve
-stop on their group's rule, and both levels pass with no fault::
+or test enable at 1, seven in the lane and five at the top), builds each
+level's bench with the rules in Verilator and runs one test. All twelve stop
+on their group's rule, and both levels pass with no fault::
 
     pass bank_test_enable: stopped: bank pipe 0 pulsed with its condition false, in cdu_lane_tb.dut.g_bank[0]...
     pass setup_pipe: stopped: setup (0 particle register, 1 pipe, 2 to 4 slots) 1 pulsed with its condition false, ...
-    clock gating faults: 13 passed, 1 failed
-
-The one failure was the script's expected text for the queue fault (entry 1
-stops first, because the bench sends a word in the first cycle after reset).
-With the text corrected that fault passes.
+    clock gating faults: 14 passed, 0 failed
 
 Queue entry loaded without a push (12, top)
 -------------------------------------------
@@ -165,8 +162,8 @@ registers that the lane does not take). SymbiYosys proves the invariants
 together with the comparison::
 
     bank_read_reset: prove: 4 clock gates absorbed into the enables of 97 registers
-      prove: PASS
     SBY [proof_prove] summary: successful proof by k-induction.
+      prove: PASS
 
 The first induction attempt failed on a case the invariants had left out, a
 new reset starting in the first cycle after the last one ended, where the
@@ -178,20 +175,25 @@ proof. To show that the cases the proof is about do happen, the script runs
 one bounded search for each, in the model without the invariants, and
 reports the first cycle that reaches it. Cover statements in the solver did
 not get past cycle 60 in 17 minutes, so each case is asserted never to
-happen and the bounded run's failure gives the cycle::
+happen and the bounded run's failure gives the cycle. The search for word 0
+apart did not get past cycle 135 in 16 minutes when left free, so it fixes
+the reset request at cycle 135 and sends no flush, which only narrows the
+search::
 
     reach0: the copy's valid bits apart from the real bank's reached in cycle 1
     reach1: a beat from bank 6 reached in cycle 137
     reach2: a reset after the first clear reached in cycle 126
     reach3: a nonzero sum in a beat after the first clear reached in cycle 137
-    REACH4
+    reach4: word 0 of the copy apart from the real bank's reached in cycle 155
+    bank_read_reset: PASS change read_reset, tasks prove,reach
 
 As a check on the model, dropping the copy's distance-one forwarding, which
 the lane does show, fails the comparison of a beat (``bank_read_reset.sv``
-line 108) at cycle 138 of a bounded run::
+line 106) at cycle 138 of a bounded run::
 
+      bmc: FAIL, first failing assertion in cycle 138
     bank_read_reset: FAIL change no_forwarding, tasks bmc
-    SBY [proof_bmc] summary: failed assertion ... bank_read_reset.sv:108.23-108.111 step 138
+    SBY [proof_bmc] summary: failed assertion ... checks/bank_read_reset.sv:106.23-106.111 step 138
 
 The proof covers bank 6 of one lane. Every bank and lane is the same module,
 so it stands for the mutant in ``u_lane0``.
@@ -212,5 +214,5 @@ Not covered
 * The output register's rule is bound into the flush engine and reaches the
   gate as ``u_output_gate`` upward, because the fault runs replace
   ``cdu_lane`` with a wrapper.
-* The #93 proof cuts the setup and the plane's products, so it says nothing
+* The proof for mutant 93 cuts the setup and the plane's products, so it says nothing
   about them, and it takes the clock gates as ideal enables.

@@ -66,7 +66,7 @@ Open items and known weaknesses:
   tables allow no wire of twice the least width, and the next allowed width,
   five times, did not route clean, so the trunk carries double spacing at the
   least width (runs/008_top_clock_tree.rst).
-* The clock takes 267 ps from the pin to a lane's `clk` pin against the plan's
+* The clock takes about 268 ps from the pin to a lane's `clk` pin against the plan's
   240 ps; the total insertion stays under its limit.
 * The weakest margins are the lane's hold at FF (+9.2 ps), the flat
   register-to-register hold (+10.1 ps), the skew (81.0 of 100 ps) and the
