@@ -557,4 +557,7 @@ Status
 
 Both levels give SIGNOFF PASS in the closing run (run 10, commit 4919c5e),
 the lane with 27 checks and the top with 28, and every own check passes on
-the same layouts. The items under "What is not signed off" remain open.
+the same layouts. Release 1.0 is commit 6a679de: a clean checkout of it,
+rebuilt and signed off with the release bars, passed at both levels (lane 29
+checks, top 30, with ``lock`` and ``record``) and in every own check (run 11).
+The items under "What is not signed off" remain open.

@@ -130,3 +130,14 @@ fill, taps or macros.
      - 0
      - lane 4,199
      - 009_closing_run.rst
+   * - 11
+     - 6a679de
+     - cdu_lane and cdu
+     - release 1.0, whole sign-off with the release bars and every own check, PASS
+     - lane +31.9, top +67.2
+     - 0
+     - lane +9.2, top +10.0
+     - 0
+     - 0
+     - lane 4,199
+     - 010_release.rst

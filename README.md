@@ -19,7 +19,8 @@ register file has no layout, so each bank is drawn as its LEF outline.
 
 The figures come from the closing run, `make signoff` on a clean checkout of
 commit 4919c5e (run 10 in runs/runs.rst, record runs/009_closing_run.rst),
-unless the row names another run. SRAM paths and power rest on the register
+which the release run (run 11, commit 6a679de) repeated, unless the row names
+another run. SRAM paths and power rest on the register
 file's single typical view and are estimates.
 
 | Target | Limit | Measured | Where |
@@ -49,12 +50,15 @@ file's single typical view and are estimates.
 
 ## Status
 
-The closing run (run 10, commit 4919c5e) gives **SIGNOFF PASS** at both
-levels, `cdu_lane` and `cdu`, and every own check passes on the same layouts
-(scan shift, four-state reset, both latency bounds, flat timing, insertion and
-skew, SLVT share, utilization, channels). `signoff/pending` is empty. The
-release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the
-release commit, follows and is recorded in runs/.
+**Release 1.0 is commit 6a679de.** `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of that commit rebuilt both levels to GDS and gave
+**SIGNOFF PASS** at `cdu_lane` and at `cdu` with the release bars, and every
+own check passed on the same layouts (scan shift, four-state reset, both
+latency bounds, flat timing, insertion and skew, SLVT share, utilization,
+channels). That is run 11 (runs/010_release.rst); the figures above come from
+the closing run (run 10, commit 4919c5e), whose layouts and figures run 11
+repeated. `signoff/pending` is empty, so the subsystem is signed off at its
+targets, with the open items below.
 
 **RTL freeze** is declared at commit 101ae0e and the RTL has not changed
 since. Both benches reach the coverage bar, and benches, coverage and mutants
@@ -77,8 +81,8 @@ Open items and known weaknesses:
   top 29 of 30 and 19 of 20. Mutant 93 of the top can't be shown at the ports
   and has a proof instead (runs/007_mutants.rst).
 * The register file has typical views only, so bank paths, power and drop are
-  estimates. The sign-off's DRC checks 36 windows or a fifth of the die, not
-  the whole of it. Each level has one SPEF for every corner, since the platform
+  estimates. The sign-off's DRC checks sampled windows (36 of the lane's 128,
+  267 of the top's 1,332), not the whole die. Each level has one SPEF for every corner, since the platform
   has one set of extraction rules. No test patterns exist yet.
 
 ## Using the repository
