@@ -18,6 +18,8 @@ include tools/tools.mk
 -include model/Makefile.inc
 -include flow/lane.mk
 -include flow/top.mk
+-include flow/eco1.mk
+-include tools/eco1_sim.mk
 
 # Goals of the layout
 # Placement once the stage scripts exist, synthesis before.

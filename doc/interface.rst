@@ -162,13 +162,14 @@ and ignore writes. Fields not listed read zero.
 =======  ========  ======  ======================================================
 Address  Name      Access  Fields
 =======  ========  ======  ======================================================
-0x00     ID        RO      0x43445501
+0x00     ID        RO      0x43445502 (release 1.1)
 0x01     CONTROL   RW      bit 0 ENABLE: particle port enabled (reset 0)
 0x02     FLUSH     RW      bits 7:0 MASK (write starts a flush); bit 31 BUSY (RO)
 0x03     STATUS    RO      bits 7:0 lane_ready of each lane; bit 8 flush busy;
                            bit 9 particle path empty (no accepted particle in
                            the port register, skid buffer or stages 1 and 2)
-0x04     DROPPED   RW      dropped-particle count, wraps; any write clears it
+0x04     DROPPED   RW      dropped-particle count, stops at 0xFFFFFFFF; any
+                           write clears it
 0x08+k   TILEk     RW      bits 9:0 tile x, 19:10 tile y, 29:20 tile z,
                            bit 31 VALID (reset 0), k = 0 to 7
 =======  ========  ======  ======================================================
@@ -179,7 +180,13 @@ takes effect for every particle dispatched or dropped after the write,
 including one already waiting at stage 2 for a particle credit. The host
 should change TILE registers only while the particle path is empty (STATUS
 bit 9). A particle dropped at the clock edge of a DROPPED write is counted
-after the clear.
+after the clear, so DROPPED then reads 1.
+
+DROPPED counts up by one for each dropped particle and stays at 0xFFFFFFFF
+once it gets there, so a count read seldom is never mistaken for a small one.
+Further drops leave it at 0xFFFFFFFF, and a write clears it as at any other
+value. Release 1.0 read 0x43445501 at ID, and its DROPPED wrapped from
+0xFFFFFFFF to 0.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
