@@ -129,23 +129,40 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 	  echo "fail $* ($$(( $$(date +%s) - start )) s), log in $$log" | tee $(CI_DIR)/$*.result; \
 	fi
 
-# Sign-off of both levels
-# Rebuilds both levels to GDS, runs the whole sign-off of the lane and then of
-# the top, each into a folder of its own, and then every own check on the same
-# layouts. It ends with one line for each and fails if any of them does. Runs
+# Sign-off of every level
+# Rebuilds both levels to GDS and applies the release 1.1 ECO to the routed
+# top, runs the whole sign-off of the lane, the top and the ECO'd top, each
+# into a folder of its own, then every own check on release 1.0's layouts and
+# those that the ECO can touch on the ECO'd top. It ends with one line for each and fails if any of them does. Runs
 # stay pinned at SIGNOFF_JOBS and THREADS. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
-SIGNOFF_LEVELS = cdu_lane cdu
+SIGNOFF_LEVELS = cdu_lane cdu cdu_eco1
 OWN_CHECKS = check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
+ECO1_OWN_CHECKS = check-scan check-reset check-latency check-flat check-clock
+
+# The own checks read each level's latest database by its folder's name, so
+# the ECO'd top is shown to them in a folder of its own beside the lane.
+ECO1_VIEW = $(BUILD)/eco1_view
+
+.PHONY: eco1-view eco1-checks
+eco1-view: $(BUILD)/cdu_eco1/6_fill.odb
+	@rm -rf $(ECO1_VIEW) && mkdir -p $(ECO1_VIEW)/cdu
+	@ln -s $(abspath $(BUILD)/cdu_eco1/6_fill.odb) $(ECO1_VIEW)/cdu/8_drt.odb
+	@ln -s $(abspath $(LANE_BUILD)) $(ECO1_VIEW)/cdu_lane
+
+eco1-checks: eco1-view
+	@status=0; for check in $(ECO1_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1 || status=1; \
+	done; exit $$status
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
 	@echo "signoff: building both levels to GDS"
-	@$(MAKE) --no-print-directory lane-final lane-views top-gds THREADS=$(THREADS) > $(SIGNOFF_OUT)/build.log 2>&1 \
+	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view THREADS=$(THREADS) > $(SIGNOFF_OUT)/build.log 2>&1 \
 	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -163,8 +180,16 @@ signoff:
 	  echo "$$check: $${verdict:-no verdict, see $(SIGNOFF_OUT)/$$check.log}" >> $(SIGNOFF_SUMMARY); \
 	  case "$$verdict" in *": PASS"*) ;; *) status=1;; esac; \
 	done; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  echo "signoff: $$check of the ECO'd top"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1 \
+	    > $(SIGNOFF_OUT)/eco1_$$check.log 2>&1 || status=1; \
+	  verdict=$$(grep -h -E '^[a-z_]+: (PASS|FAIL)' $(SIGNOFF_OUT)/eco1_$$check.log | tail -n 1); \
+	  echo "eco1 $$check: $${verdict:-no verdict, see $(SIGNOFF_OUT)/eco1_$$check.log}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in *": PASS"*) ;; *) status=1;; esac; \
+	done; \
 	echo; cat $(SIGNOFF_SUMMARY); \
-	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own check pass"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and every own check pass"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
 
