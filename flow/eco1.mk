@@ -144,3 +144,27 @@ $(ECO1_BUILD)/9_final.gds: $(ECO1_BUILD)/9_stream.inputs
 
 .PHONY: eco1-gds
 eco1-gds: $(ECO1_BUILD)/9_final.gds $(ECO1_BUILD)/7_rcx.odb
+
+# Touched paths before and after
+# One session a corner and mode, on release 1.0's routed top and on the ECO'd
+# one, each with its own extracted parasitics.
+ECO1_PATHS = $(ECO1_BUILD)/paths.txt
+
+$(ECO1_PATHS): $(ECO1_BUILD)/7_rcx.odb $(ECO1_FLOW)/paths.tcl
+	@rm -f $@.new
+	@for side in release eco; do \
+	  if [ $$side = release ]; then database=$(TOP_BUILD)/8_drt.odb; spef=$(TOP_BUILD)/8_drt.spef; \
+	  else database=$(ECO1_BUILD)/6_fill.odb; spef=$(ECO1_BUILD)/9_eco.spef; fi; \
+	  for corner in SS FF; do for mode in func shift; do \
+	    $(eco1_environment) DATABASE=$$database SPEF=$$spef CORNER=$$corner MODE=$$mode \
+	      REPORT=$(ECO1_BUILD)/paths_$$side.part $(PNR) $(ECO1_FLOW)/paths.tcl \
+	      > $(ECO1_BUILD)/logs/paths_$${side}_$${corner}_$${mode}.log 2>&1 \
+	      || { tail -n 10 $(ECO1_BUILD)/logs/paths_$${side}_$${corner}_$${mode}.log; exit 1; }; \
+	    sed "s/^/$$side  /" $(ECO1_BUILD)/paths_$$side.part >> $@.new; \
+	  done; done; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_PATHS)
