@@ -332,6 +332,19 @@ a credit outside its own grant, and two lanes never drive the current bus at
 once. The credit loop is about 12 cycles, which the 16 entries cover, so a
 granted lane streams one beat per cycle while ``c_ready`` is high.
 
+Registers
+~~~~~~~~~
+
+The registers live in ``cdu_registers`` at the foot, in ``clk``, and are read
+through the register port's read-data register. Their map and fields are in
+the interface specification, section Registers. Release 1.1 changed two of
+them. DROPPED stops at 0xFFFFFFFF instead of wrapping to 0: the count keeps
+its value when it is all ones, a write still loads it with the drop of that
+edge, so a drop at the clearing edge reads 1. ID reads 0x43445502 (0x43445501
+in release 1.0). The change was made as an ECO on release 1.0's routed top
+(integration notes, section Release 1.1), so the RTL of release 1.0 stays as
+it was and the change is kept as a patch.
+
 Floorplan
 ---------
 
