@@ -16,6 +16,23 @@ cdu,setup_slack_ns,0.067183
 cdu,synth_cells,11680
 cdu,timed_endpoints,21652
 cdu,wire_length_um,275185
+cdu_eco1,bench_cycles,12392
+cdu_eco1,bench_lane_points_per_cycle,9.041
+cdu_eco1,bench_sorted_busy_lane_points_per_cycle,9.147
+cdu_eco1,bench_sorted_lane_points_per_cycle,1.143
+cdu_eco1,cell_area_um2,2956.97
+cdu_eco1,core_area_um2,127289
+cdu_eco1,die_area_um2,130390
+cdu_eco1,excepted_endpoints,300
+cdu_eco1,exceptions,14
+cdu_eco1,hold_slack_ns,0.010008
+cdu_eco1,max_delays_ns,1
+cdu_eco1,period_ns,1
+cdu_eco1,power_mw,726.597
+cdu_eco1,setup_slack_ns,0.051403
+cdu_eco1,synth_cells,11762
+cdu_eco1,timed_endpoints,21652
+cdu_eco1,wire_length_um,277217
 cdu_lane,bench_cycles,3275
 cdu_lane,bench_lane_cycles_per_particle,9
 cdu_lane,cell_area_um2,4199.33

@@ -107,7 +107,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin 220
 repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_* [$inst getName]]} {
+  if {![$inst isDoNotTouch] && ![string match eco1_* [$inst getName]]} {
     lappend new_cells $inst
   }
 }
