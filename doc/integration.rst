@@ -92,6 +92,35 @@ their port delays against the mean clock arrival at the registers through a
 script of the project's sign-off installation. The resolved files in the
 build folders need neither, as described under "Hand-off".
 
+Release 1.1
+-----------
+
+Release 1.1 changes two registers of the top and nothing at its boundary.
+DROPPED stops at 0xFFFFFFFF, and ID reads 0x43445502 (interface
+specification, section Registers). The change was made as an ECO on release
+1.0's routed top, and the sign-off's frozen check holds the ports, pins, pin
+order, outline, clock tree and the place of every kept cell to release 1.0's
+(runs/011_eco1.rst). The lane did not change, so its views serve both
+releases.
+
+======================================  ==========================================
+Step                                    Command and result
+======================================  ==========================================
+Patched RTL, bench and model            ``make eco1-tree`` (``build/cdu_eco1/tree``)
+Synthesis of the patched top            ``make eco1-synth``
+Cone, placement, route, fill, SPEF      ``make eco1-gds`` (``build/cdu_eco1``)
+Assembled GDS                           ``build/cdu_eco1/9_final.gds``
+Routed DEF, netlist and parasitics      ``9_eco.def``, ``9_eco.v``, ``9_eco.spef``
+Touched paths before and after          ``make eco1-paths`` (``paths.txt``)
+Sign-off                                ``signoff/cdu_eco1.toml``
+======================================  ==========================================
+
+No port path runs through the new cells.
+Its worst setup slack at SS in ``func`` is +51.4 ps (run 13), against
++67.2 ps for release 1.0. Hand-off views (LEF, Liberty and mode SDCs) of the
+ECO'd top have not been written yet, so release 1.0's top views stand for its
+boundary.
+
 Hand-off
 --------
 

@@ -141,3 +141,25 @@ fill, taps or macros.
      - 0
      - lane 4,199
      - 010_release.rst
+   * - 12
+     - before 66b9e94
+     - cdu_eco1
+     - ECO routed, 1.0's synthesis constraints, flow's timer
+     - -254.7
+     - n/a
+     - +9.6
+     - 0
+     - 0 router violations
+     - n/a
+     - 011_eco1.rst
+   * - 13
+     - c913b23
+     - cdu_eco1
+     - whole sign-off of the ECO'd top, PASS
+     - +51.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,957
+     - 011_eco1.rst
