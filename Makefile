@@ -53,12 +53,16 @@ equiv-top: $(TOP_BUILD)/equiv_synth/verdict.txt
 
 # Sign-off checks
 # Each run has a folder of its own, so that runs side by side never share one.
-.PHONY: bench-lane bench-top early-lane early-top
+.PHONY: bench-lane bench-top bench-eco1 early-lane early-top
 bench-lane:
 	$(SIGNOFF) run signoff/cdu_lane.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane.bench
 
 bench-top:
 	$(SIGNOFF) run signoff/cdu.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu.bench
+
+# The ECO'd top's bench runs on the patched tree.
+bench-eco1: eco1-tree
+	$(SIGNOFF) run signoff/cdu_eco1.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_eco1.bench
 
 early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/cdu_lane.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane.early
@@ -90,12 +94,13 @@ check-tools:
 # prerequisite step failed is not run, and a step without a result counts as
 # failed. Steps without a dependency between them run side by side.
 CI_JOBS ?= 3
-CI_STEPS = check-tools bench-lane bench-top synth-lane place-lane equiv-lane early-lane \
+CI_STEPS = check-tools bench-lane bench-top bench-eco1 synth-lane place-lane equiv-lane early-lane \
   synth-top early-top check-floorplan-lane
 CI_DIR = $(BUILD)/ci
 
 ci-needs.bench-lane = check-tools
 ci-needs.bench-top = check-tools
+ci-needs.bench-eco1 = check-tools
 ci-needs.synth-lane = check-tools
 ci-needs.place-lane = synth-lane
 ci-needs.equiv-lane = place-lane
@@ -197,12 +202,13 @@ signoff:
 # Each level's database, abstract, timing views of SS, TT and FF, routed
 # netlist, parasitics, constraints of each mode and GDS, in one folder for chip
 # integration, with a manifest. The platform has one set of extraction rules,
-# so one SPEF serves every corner. Each constraint file is read back in a
-# fresh session of the open timer, and the top's timing views are compared
+# so one SPEF serves every corner. Release 1.1's ECO'd top stands beside
+# release 1.0's, as cdu_eco1. Each constraint file is read back in a fresh
+# session of the open timer, and release 1.0's top timing views are compared
 # with flat timing at a few port arcs.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
-HANDOFF_LEVELS = cdu_lane cdu
+HANDOFF_LEVELS = cdu_lane cdu cdu_eco1
 
 # Built file and hand-off name of each view
 handoff.cdu_lane = 9_final.odb:cdu_lane.odb cdu_lane.lef:cdu_lane.lef \
@@ -215,6 +221,25 @@ handoff.cdu = 8_drt.odb:cdu.odb cdu.lef:cdu.lef \
   $(foreach mode,func shift,cdu_$(mode).sdc:cdu_$(mode).sdc) 9_final.gds:cdu.gds
 handoff_build.cdu_lane = $(LANE_BUILD)
 handoff_build.cdu = $(TOP_BUILD)
+
+# Release 1.1's top, from the ECO'd database, beside release 1.0's. Its views
+# are written by the top's own rules, in a folder that shows the ECO'd
+# database, parasitics, netlist and GDS under the routed top's names.
+ECO1_HANDOFF_VIEW = $(BUILD)/eco1_handoff/cdu
+handoff.cdu_eco1 = 8_drt.odb:cdu_eco1.odb cdu.lef:cdu_eco1.lef \
+  $(foreach corner,ss tt ff,cdu_$(corner).lib:cdu_eco1_$(corner).lib) \
+  8_drt.v:cdu_eco1.v 8_drt.spef:cdu_eco1.spef \
+  $(foreach mode,func shift,cdu_$(mode).sdc:cdu_eco1_$(mode).sdc) 9_final.gds:cdu_eco1.gds
+handoff_build.cdu_eco1 = $(ECO1_HANDOFF_VIEW)
+handoff_module.cdu_eco1 = cdu
+eco1_shown = 6_fill.odb:8_drt.odb 9_eco.spef:8_drt.spef 9_eco.v:8_drt.v 9_final.gds:9_final.gds
+
+.PHONY: eco1-views
+eco1-views: $(BUILD)/cdu_eco1/7_rcx.odb $(BUILD)/cdu_eco1/9_final.gds
+	@mkdir -p $(ECO1_HANDOFF_VIEW)
+	@for pair in $(eco1_shown); do ln -sfn $(abspath $(BUILD)/cdu_eco1)/$${pair%%:*} $(ECO1_HANDOFF_VIEW)/$${pair#*:}; done
+	@$(MAKE) --no-print-directory -o $(ECO1_HANDOFF_VIEW)/8_drt.odb -o $(ECO1_HANDOFF_VIEW)/8_drt.spef \
+	  top-views TOP_BUILD=$(ECO1_HANDOFF_VIEW)
 handoff_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(handoff.$(level)), \
   $(handoff_build.$(level))/$(word 1,$(subst :, ,$(view))):$(HANDOFF)/$(level)/$(word 2,$(subst :, ,$(view)))))
 
@@ -223,11 +248,13 @@ handoff_lefs.cdu_lane = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)
 handoff_libs.cdu_lane = $(call cell_libs,SS,$(ALL_VTS)) $(SRAM_LIB)
 handoff_lefs.cdu = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane/cdu_lane.lef
 handoff_libs.cdu = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane/cdu_lane_ss.lib
+handoff_lefs.cdu_eco1 = $(handoff_lefs.cdu)
+handoff_libs.cdu_eco1 = $(handoff_libs.cdu)
 
 # handoff_sdc(level, mode) reads one constraint file back, without the
 # sign-off installation.
 define handoff_sdc
-	@env LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+	@env LEVEL=$(or $(handoff_module.$(1)),$(1)) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
 	  LEFS="$(handoff_lefs.$(1))" LIBS="$(handoff_libs.$(1))" \
 	  $(OPENROAD) checks/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log; echo "handoff: $(1)_$(2).sdc does not read cleanly"; exit 1; }
@@ -246,7 +273,7 @@ define handoff_arcs
 endef
 
 .PHONY: handoff handoff-manifest
-handoff: $(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))
+handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/%,$(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))) eco1-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	@for pair in $(handoff_pairs); do \
 	  built=$${pair%%:*}; \
@@ -257,6 +284,8 @@ handoff: $(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))
 	$(call handoff_sdc,cdu_lane,shift)
 	$(call handoff_sdc,cdu,func)
 	$(call handoff_sdc,cdu,shift)
+	$(call handoff_sdc,cdu_eco1,func)
+	$(call handoff_sdc,cdu_eco1,shift)
 	$(call handoff_arcs,liberty,ss)
 	$(call handoff_arcs,flat,ss)
 	$(call handoff_arcs,liberty,tt)

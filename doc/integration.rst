@@ -117,9 +117,12 @@ Sign-off                                ``signoff/cdu_eco1.toml``
 
 No port path runs through the new cells.
 Its worst setup slack at SS in ``func`` is +51.4 ps (run 13), against
-+67.2 ps for release 1.0. Hand-off views (LEF, Liberty and mode SDCs) of the
-ECO'd top have not been written yet, so release 1.0's top views stand for its
-boundary.
++67.2 ps for release 1.0. ``make handoff`` writes the ECO'd top's views beside
+release 1.0's, as ``cdu_eco1/cdu_eco1.*`` (database, LEF, Liberty for SS, TT
+and FF, netlist, SPEF, SDC of each mode and the assembled GDS), and reads its
+SDC of each mode back in a fresh session. The LEF and Liberty keep the
+module name ``cdu``. Only release 1.0's top Liberty is compared with flat
+timing.
 
 Hand-off
 --------

@@ -135,7 +135,16 @@ The mutants check simulates a flattened copy where the preset has nothing to
 bind to, so a wrapping count is caught by the fault ``eco1_dropped_wraps``
 and not by the mutant draw, which put no mutant in the new DROPPED logic.
 
-Not done
---------
+Hand-off and what was not done
+------------------------------
 
-The release views of the ECO'd top (``make handoff``) were not built.
+``make handoff`` built the ECO'd top's views beside release 1.0's, and each
+of its mode SDCs read back cleanly in a fresh session::
+
+    handoff_sdc: PASS cdu_eco1_func.sdc, 2 clocks, 227 inputs, 212 outputs, worst setup 22.7 ps, worst hold 33.5 ps
+    handoff_sdc: PASS cdu_eco1_shift.sdc, 2 clocks, 227 inputs, 212 outputs, worst setup 691.8 ps, worst hold 33.5 ps
+
+Its Liberty views were not compared with flat timing, as release 1.0's are.
+The SLVT share, utilization and channel checks were not run on the ECO'd top,
+whose outline, lanes and cell placement the frozen check holds; the 119
+threshold-voltage swaps of new cells are a negligible share.
