@@ -145,6 +145,10 @@ of its mode SDCs read back cleanly in a fresh session::
     handoff_sdc: PASS cdu_eco1_shift.sdc, 2 clocks, 227 inputs, 212 outputs, worst setup 691.8 ps, worst hold 33.5 ps
 
 Its Liberty views were not compared with flat timing, as release 1.0's are.
-The SLVT share, utilization and channel checks were not run on the ECO'd top,
-whose outline, lanes and cell placement the frozen check holds; the 119
-threshold-voltage swaps of new cells are a negligible share.
+The SLVT check, run by hand on the ECO'd top (``make check-slvt`` on the
+ECO's view folder), reads 5.7% of the top's cells against 5.4% before::
+
+    slvt_share: PASS SLVT 0.0 % of the lane's cells, 5.7 % of the top's, 0.4 % of the assembled 239872 (limit 25 %)
+
+The utilization and channel checks were not run on the ECO'd top, whose
+outline, lanes and cell places the frozen check holds.
