@@ -93,7 +93,7 @@ check-tools:
 # Every step runs as a make of its own, with its log in build/ci. A step whose
 # prerequisite step failed is not run, and a step without a result counts as
 # failed. Steps without a dependency between them run side by side.
-CI_JOBS ?= 3
+CI_JOBS ?= 4
 CI_STEPS = check-tools bench-lane bench-top bench-eco1 synth-lane place-lane equiv-lane early-lane \
   synth-top early-top check-floorplan-lane
 CI_DIR = $(BUILD)/ci
