@@ -163,3 +163,14 @@ fill, taps or macros.
      - 0
      - 2,957
      - 011_eco1.rst
+   * - 14
+     - c913b23
+     - cdu_lane, cdu and cdu_eco1
+     - release 1.1, whole sign-off of three levels with the release bars and every own check, PASS
+     - lane +31.9, top +67.2, ECO'd top +51.4
+     - 0
+     - lane +9.2, top +10.0, ECO'd top +10.0
+     - 0
+     - 0
+     - lane 4,199
+     - 013_release_1_1.rst
