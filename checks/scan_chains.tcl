@@ -134,12 +134,34 @@ foreach index [lsort -integer [dict keys $inputs]] {
 }
 close $record
 
-# Every flop of the block belongs to a chain.
+# A spare flop holds D, SI and SE on tie cells and drives nothing, and stays
+# off the chains until a fix uses it.
+proc spare_flop {inst} {
+  foreach name {D SI SE} {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [[$pin getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  set out [$inst findITerm QN]
+  if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} { return 0 }
+  return 1
+}
+
+# Every flop of the block belongs to a chain, spares aside.
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell [$master getName]
   if {[$master isBlock] || ![regexp {^(DFF|SDF)} $cell]} continue
+  if {![dict exists $seen [$inst getName]/] && [spare_flop $inst]} {
+    incr spares
+    continue
+  }
   incr flops
   if {![regexp {^SDF[HL]x} $cell]} {
     lappend faults "[$inst getName] is a $cell, which cannot shift"
@@ -157,4 +179,4 @@ if {[llength $faults]} {
   puts [join [lrange $faults 0 29] \n]
   fail "[llength $faults] chain faults in $::env(DATABASE)"
 }
-puts "scan_chains: [dict size $inputs] chains through $flops flops in $::env(DATABASE)"
+puts "scan_chains: [dict size $inputs] chains through $flops flops in $::env(DATABASE), $spares spare flops off the chains"
