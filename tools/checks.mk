@@ -45,6 +45,7 @@ need = @test -n "$(2)" -a -f "$(2)" || { echo "$(1): FAIL missing $(or $(2),the 
 
 .PHONY: checks check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 .PHONY: run-scan run-reset run-latency run-flat run-clock run-slvt run-util run-channels checks-selftest
+.PHONY: check-spares spares-dumps spares-table run-spares
 
 checks: check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 
@@ -243,6 +244,44 @@ run-channels:
 	@mkdir -p $(RUN_WORK)
 	$(call tcl_check,channels,$(CHECKS)/channels.tcl,DATABASE=$(RUN_DB))
 
+# Spare cells of release 1.2
+# Each level's database is dumped, then both dumps are judged together against
+# the ECO's settings. The table is written from the same dumps, with the faults
+# if there are any, and its target fails with the check.
+SPARES_WORK = $(CHECK_BUILD)/spares
+SPARES_LANE_DB ?= $(BUILD)/cdu_lane_eco2/5_fill.odb
+SPARES_TOP_DB ?= $(BUILD)/cdu_eco2/5_fill.odb
+SPARES_SETTINGS ?= flow/eco2/spares.json
+SPARES_DOC ?= doc/generated/spares.rst
+SPARES_DUMPS = cdu_lane=$(SPARES_WORK)/cdu_lane.tsv cdu=$(SPARES_WORK)/cdu.tsv
+
+# spares_dump(database, work, level)
+define spares_dump
+	@env DATABASE=$(1) OUTPUT=$(2)/$(3).tsv $(PNR_RUN) $(CHECKS)/spares_dump.tcl > $(2)/$(3).log 2>&1 \
+	  || { tail -n 20 $(2)/$(3).log; echo "spares: FAIL dumping $(1)"; exit 1; }
+	@grep -h '^spares_dump:' $(2)/$(3).log
+endef
+
+spares-dumps:
+	$(call need,spares,$(SPARES_LANE_DB),(lane with spare cells))
+	$(call need,spares,$(SPARES_TOP_DB),(top with spare cells))
+	@rm -rf $(SPARES_WORK) && mkdir -p $(SPARES_WORK)
+	$(call spares_dump,$(SPARES_LANE_DB),$(SPARES_WORK),cdu_lane)
+	$(call spares_dump,$(SPARES_TOP_DB),$(SPARES_WORK),cdu)
+
+check-spares: spares-dumps
+	@$(PYTHON) $(CHECKS)/spares.py judge --settings $(SPARES_SETTINGS) $(SPARES_DUMPS)
+
+spares-table: spares-dumps
+	@$(PYTHON) $(CHECKS)/spares.py table --settings $(SPARES_SETTINGS) --output $(SPARES_DOC) \
+	  --target spares-table $(SPARES_DUMPS)
+
+# One level alone, for the self-test
+run-spares:
+	@mkdir -p $(RUN_WORK)
+	$(call spares_dump,$(RUN_DB),$(RUN_WORK),$(RUN_LEVEL))
+	@$(PYTHON) $(CHECKS)/spares.py judge --settings $(SPARES_SETTINGS) $(RUN_LEVEL)=$(RUN_WORK)/$(RUN_LEVEL).tsv
+
 # Self-test
 # Each check runs once on a bad input and must fail with the message that the
 # case expects. A netlist case is a sed script for one level's netlist, a
@@ -254,14 +293,14 @@ SELFTEST_TREE_LANE_DB ?= $(call latest,cdu_lane,$(ROUTED_STAGES) 7_grt 6_cts)
 
 # expect_failure(check, case, command) wants the command to fail with the case's message.
 define expect_failure
-	@log=$(SELFTEST_WORK)/$(1).log; \
+	@log=$(SELFTEST_WORK)/$(1)_$(2).log; \
 	{ $(3); } > $$log 2>&1; status=$$?; \
 	verdict=$$(grep -h "^$(1): \(PASS\|FAIL\)" $$log | tail -n 1); \
 	if [ $$status -ne 0 ] && grep -qE -f $(CASES)/$(2)/expect <<< "$$verdict"; then \
 	  echo "selftest $(1): fails on $(CASES)/$(2) as it should: $$verdict"; \
 	else \
 	  tail -n 8 $$log; echo "selftest $(1): FAIL, not the expected failure on $(CASES)/$(2) (exit $$status)"; \
-	  echo $(1) >> $(SELFTEST_WORK)/missed; \
+	  echo $(1) on $(2) >> $(SELFTEST_WORK)/missed; \
 	fi
 endef
 
@@ -317,6 +356,14 @@ checks-selftest:
 	$(call expect_failure,channels,checks_channels_lifted_pair,\
 	  $(call mutate_database,checks_channels_lifted_pair,$(CHANNELS_TOP_DB),$(SELFTEST_WORK)/channels_top.odb) && \
 	  $(SUBMAKE) run-channels RUN_WORK=$(SELFTEST_WORK)/channels RUN_DB=$(SELFTEST_WORK)/channels_top.odb)
+	$(call expect_failure,spares,checks_spares_output_used,\
+	  $(call mutate_database,checks_spares_output_used,$(SPARES_LANE_DB),$(SELFTEST_WORK)/spares_output_lane.odb) && \
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_output RUN_LEVEL=cdu_lane \
+	    RUN_DB=$(SELFTEST_WORK)/spares_output_lane.odb)
+	$(call expect_failure,spares,checks_spares_region_empty,\
+	  $(call mutate_database,checks_spares_region_empty,$(SPARES_LANE_DB),$(SELFTEST_WORK)/spares_region_lane.odb) && \
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_region RUN_LEVEL=cdu_lane \
+	    RUN_DB=$(SELFTEST_WORK)/spares_region_lane.odb)
 	@missed=$$(cat $(SELFTEST_WORK)/missed | xargs); \
 	if [ -n "$$missed" ]; then echo "checks-selftest: FAIL, not seen to fail as expected: $$missed"; exit 1; fi; \
-	echo "checks-selftest: PASS, all 8 checks failed on their bad inputs"
+	echo "checks-selftest: PASS, all 9 checks failed on their 10 bad inputs"
