@@ -20,6 +20,8 @@ include tools/tools.mk
 -include flow/top.mk
 -include flow/eco1.mk
 -include tools/eco1_sim.mk
+-include flow/eco2.mk
+-include flow/eco2_pictures.mk
 
 # Goals of the layout
 # Placement once the stage scripts exist, synthesis before.
@@ -70,6 +72,18 @@ early-lane: $(LANE_PLACED)
 early-top: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/cdu.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu.early
 
+# Every sign-off configuration, release 1.2's among them, reads cleanly.
+SIGNOFF_CONFIGS = $(addprefix signoff/,cdu_lane.toml cdu.toml cdu_eco1.toml cdu_lane_eco2.toml cdu_eco2.toml)
+
+.PHONY: validate-configs
+validate-configs:
+	@mkdir -p $(BUILD)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) validate $$config > $(BUILD)/validate.log 2>&1 \
+	    || { cat $(BUILD)/validate.log; echo "$$config: FAIL"; exit 1; }; \
+	  echo "$$config: $$(tail -n 1 $(BUILD)/validate.log)"; \
+	done
+
 # Floorplan and scan targets of the lane
 .PHONY: check-floorplan-lane
 check-floorplan-lane: $(LANE_PLACED)
@@ -94,10 +108,11 @@ check-tools:
 # prerequisite step failed is not run, and a step without a result counts as
 # failed. Steps without a dependency between them run side by side.
 CI_JOBS ?= 4
-CI_STEPS = check-tools bench-lane bench-top bench-eco1 synth-lane place-lane equiv-lane early-lane \
+CI_STEPS = check-tools validate-configs bench-lane bench-top bench-eco1 synth-lane place-lane equiv-lane early-lane \
   synth-top early-top check-floorplan-lane
 CI_DIR = $(BUILD)/ci
 
+ci-needs.validate-configs = check-tools
 ci-needs.bench-lane = check-tools
 ci-needs.bench-top = check-tools
 ci-needs.bench-eco1 = check-tools
@@ -135,39 +150,104 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 	fi
 
 # Sign-off of every level
-# Rebuilds both levels to GDS and applies the release 1.1 ECO to the routed
-# top, runs the whole sign-off of the lane, the top and the ECO'd top, each
-# into a folder of its own, then every own check on release 1.0's layouts and
-# those that the ECO can touch on the ECO'd top. It ends with one line for each and fails if any of them does. Runs
-# stay pinned at SIGNOFF_JOBS and THREADS. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
+# Rebuilds both levels to GDS, applies the release 1.1 ECO to the routed top
+# and the release 1.2 spares to the routed lane and to the ECO'd top, runs the
+# whole sign-off of each configuration into a folder of its own, then every
+# own check on each released top: release 1.0's layouts, the ECO'd top of 1.1
+# beside 1.0's lane, and both levels of 1.2. It ends with one line for each
+# and fails if any of them does. Runs stay pinned at SIGNOFF_JOBS and THREADS.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release
+# applies the release bars.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
-SIGNOFF_LEVELS = cdu_lane cdu cdu_eco1
+SIGNOFF_LEVELS = cdu_lane cdu cdu_eco1 cdu_lane_eco2 cdu_eco2
 OWN_CHECKS = check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
-ECO1_OWN_CHECKS = check-scan check-reset check-latency check-flat check-clock
+ECO2_OWN_CHECKS = $(OWN_CHECKS) check-spares port-budgets
 
 # The own checks read each level's latest database by its folder's name, so
-# the ECO'd top is shown to them in a folder of its own beside the lane.
+# each release's layouts are shown to them in a folder of their own.
 ECO1_VIEW = $(BUILD)/eco1_view
+ECO2_VIEW = $(BUILD)/eco2_view
 
-.PHONY: eco1-view eco1-checks
+.PHONY: eco1-view eco1-checks eco2-view eco2-checks
 eco1-view: $(BUILD)/cdu_eco1/6_fill.odb
 	@rm -rf $(ECO1_VIEW) && mkdir -p $(ECO1_VIEW)/cdu
 	@ln -s $(abspath $(BUILD)/cdu_eco1/6_fill.odb) $(ECO1_VIEW)/cdu/8_drt.odb
 	@ln -s $(abspath $(LANE_BUILD)) $(ECO1_VIEW)/cdu_lane
 
 eco1-checks: eco1-view
-	@status=0; for check in $(ECO1_OWN_CHECKS); do \
+	@status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1 || status=1; \
 	done; exit $$status
+
+# Release 1.2's lane views already stand in the view's lane folder, with the
+# lane's database under its routed name. The floorplan is release 1.0's.
+eco2_top_shown = 5_fill.odb:8_drt.odb 9_eco.spef:8_drt.spef 9_eco.v:8_drt.v 9_eco.def:8_drt.def 9_final.gds:9_final.gds
+eco2-view: eco2
+	@mkdir -p $(ECO2_VIEW)/cdu
+	@for pair in $(eco2_top_shown); do ln -sfn $(abspath $(ECO2_TOP))/$${pair%%:*} $(ECO2_VIEW)/cdu/$${pair#*:}; done
+
+eco2-checks: eco2-view
+	@status=0; for check in $(ECO2_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(eco2_check_settings) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco2-liberty || status=1; \
+	exit $$status
+
+# The own checks are told the view folder as their build folder. They only
+# read what it shows, and name nothing else in it; the view's rules and the
+# Liberty comparison run with the project's own build folder.
+eco2_check_settings = BUILD=$(ECO2_VIEW) CHECK_BUILD=$(BUILD)/checks_eco2 REPORT_BUILD=$(BUILD)/checks_eco2/reports \
+  REPORT_DOCS=$(BUILD)/checks_eco2/reports/docs SPARES_LANE_DB=$(ECO2_LANE)/5_fill.odb SPARES_TOP_DB=$(ECO2_TOP)/5_fill.odb \
+  UTIL_FLOORPLAN_DB=$(LANE_BUILD)/2_floorplan.odb
+
+# Release 1.2's top Liberty against flat timing
+# The top's views are written by the top's own rules from the view folder,
+# with release 1.2's lane views, and its port arcs are timed from them and
+# flat from both levels' routed netlists and parasitics, one corner a session.
+ECO2_ARCS = $(BUILD)/checks_eco2/liberty_arcs
+eco2_top_views = LANE_LEF=$(ECO2_LANE_LEF) LANE_LIB=$(ECO2_LANE_LIB) LANE_LIB_TT=$(ECO2_LANE_LIB_TT) \
+  LANE_LIB_FF=$(ECO2_LANE_LIB_FF) TOP_BUILD=$(ECO2_VIEW)/cdu
+
+.PHONY: eco2-top-views eco2-liberty
+eco2-top-views: eco2-view
+	@$(MAKE) --no-print-directory -o $(ECO2_VIEW)/cdu/8_drt.odb -o $(ECO2_VIEW)/cdu/8_drt.spef top-views $(eco2_top_views)
+
+eco2-liberty: eco2-top-views
+	@rm -rf $(ECO2_ARCS) && mkdir -p $(ECO2_ARCS)
+	@for corner in ss tt ff; do for side in liberty flat; do \
+	  env SIDE=$$side CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(ECO2_ARCS) OUTPUT=$(ECO2_ARCS)/arcs_$${side}_$$corner.txt \
+	    TOP_LEF=$(ECO2_VIEW)/cdu/cdu.lef TOP_LIB=$(ECO2_VIEW)/cdu/cdu_$$corner.lib \
+	    TOP_NETLIST=$(ECO2_TOP)/9_eco.v TOP_SPEF=$(ECO2_TOP)/9_eco.spef \
+	    LANE_NETLIST=$(ECO2_LANE)/9_eco.v LANE_SPEF=$(ECO2_LANE)/9_eco.spef \
+	    $(PNR) checks/liberty_arcs.tcl > $(ECO2_ARCS)/arcs_$${side}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(ECO2_ARCS)/arcs_$${side}_$$corner.log; echo "liberty_arcs: FAIL $$side arcs at $$corner not measured"; exit 1; }; \
+	done; done
+	@awk -f checks/liberty_arcs.awk $(ECO2_ARCS)/arcs_liberty_*.txt $(ECO2_ARCS)/arcs_flat_*.txt > $(ECO2_ARCS)/liberty_arcs.txt \
+	  || { cat $(ECO2_ARCS)/liberty_arcs.txt; echo "liberty_arcs: FAIL"; exit 1; }
+	@cat $(ECO2_ARCS)/liberty_arcs.txt
+	@echo "liberty_arcs: PASS release 1.2's top Liberty timed beside flat timing at SS, TT and FF"
+
+# own_checks(label, checks, settings) runs each check into a log of its own
+# and adds its verdict to the summary under the release's label.
+define own_checks
+	for check in $(2); do \
+	  echo "signoff: $$check of release $(1)"; \
+	  log=$(SIGNOFF_OUT)/release_$(1)_$$check.log; \
+	  $(MAKE) --no-print-directory $$check $(3) > $$log 2>&1 || status=1; \
+	  verdict=$$(grep -h -E '^[a-z_]+: (PASS|FAIL)' $$log | tail -n 1); \
+	  echo "release $(1) $$check: $${verdict:-no verdict, see $$log}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in *": PASS"*) ;; *) status=1;; esac; \
+	done
+endef
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
-	@echo "signoff: building both levels to GDS"
-	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view THREADS=$(THREADS) > $(SIGNOFF_OUT)/build.log 2>&1 \
+	@echo "signoff: building releases 1.0, 1.1 and 1.2 to GDS"
+	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view THREADS=$(THREADS) \
+	  > $(SIGNOFF_OUT)/build.log 2>&1 \
 	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -178,23 +258,12 @@ signoff:
 	  echo "$$level: $${verdict:-no verdict, see $(SIGNOFF_OUT)/$$level.log}" >> $(SIGNOFF_SUMMARY); \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
-	  verdict=$$(grep -h -E '^[a-z_]+: (PASS|FAIL)' $(SIGNOFF_OUT)/$$check.log | tail -n 1); \
-	  echo "$$check: $${verdict:-no verdict, see $(SIGNOFF_OUT)/$$check.log}" >> $(SIGNOFF_SUMMARY); \
-	  case "$$verdict" in *": PASS"*) ;; *) status=1;; esac; \
-	done; \
-	for check in $(ECO1_OWN_CHECKS); do \
-	  echo "signoff: $$check of the ECO'd top"; \
-	  $(MAKE) --no-print-directory $$check BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1 \
-	    > $(SIGNOFF_OUT)/eco1_$$check.log 2>&1 || status=1; \
-	  verdict=$$(grep -h -E '^[a-z_]+: (PASS|FAIL)' $(SIGNOFF_OUT)/eco1_$$check.log | tail -n 1); \
-	  echo "eco1 $$check: $${verdict:-no verdict, see $(SIGNOFF_OUT)/eco1_$$check.log}" >> $(SIGNOFF_SUMMARY); \
-	  case "$$verdict" in *": PASS"*) ;; *) status=1;; esac; \
-	done; \
+	$(call own_checks,1.0,$(OWN_CHECKS),); \
+	$(call own_checks,1.1,$(OWN_CHECKS),BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1); \
+	$(call own_checks,1.2,$(ECO2_OWN_CHECKS),$(eco2_check_settings)); \
+	$(call own_checks,1.2,eco2-liberty,); \
 	echo; cat $(SIGNOFF_SUMMARY); \
-	if [ $$status -eq 0 ]; then echo "signoff: every level and every own check pass"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every configuration and every own check pass"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
 
@@ -203,12 +272,14 @@ signoff:
 # netlist, parasitics, constraints of each mode and GDS, in one folder for chip
 # integration, with a manifest. The platform has one set of extraction rules,
 # so one SPEF serves every corner. Release 1.1's ECO'd top stands beside
-# release 1.0's, as cdu_eco1. Each constraint file is read back in a fresh
-# session of the open timer, and release 1.0's top timing views are compared
-# with flat timing at a few port arcs.
+# release 1.0's, as cdu_eco1, and release 1.2's lane and top with their spare
+# cells as cdu_lane_eco2 and cdu_eco2. Each constraint file is read back in a
+# fresh session of the open timer, and release 1.0's top timing views are
+# compared with flat timing at a few port arcs (release 1.2's by make
+# eco2-liberty).
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
-HANDOFF_LEVELS = cdu_lane cdu cdu_eco1
+HANDOFF_LEVELS = cdu_lane cdu cdu_eco1 cdu_lane_eco2 cdu_eco2
 
 # Built file and hand-off name of each view
 handoff.cdu_lane = 9_final.odb:cdu_lane.odb cdu_lane.lef:cdu_lane.lef \
@@ -240,6 +311,17 @@ eco1-views: $(BUILD)/cdu_eco1/7_rcx.odb $(BUILD)/cdu_eco1/9_final.gds
 	@for pair in $(eco1_shown); do ln -sfn $(abspath $(BUILD)/cdu_eco1)/$${pair%%:*} $(ECO1_HANDOFF_VIEW)/$${pair#*:}; done
 	@$(MAKE) --no-print-directory -o $(ECO1_HANDOFF_VIEW)/8_drt.odb -o $(ECO1_HANDOFF_VIEW)/8_drt.spef \
 	  top-views TOP_BUILD=$(ECO1_HANDOFF_VIEW)
+# Release 1.2's lane and top, from the folders that show them to the view
+# scripts and the own checks. Their constraints also keep the spare and tie
+# cells untouched.
+handoff.cdu_lane_eco2 = $(subst :cdu_lane,:cdu_lane_eco2,$(handoff.cdu_lane))
+handoff.cdu_eco2 = $(subst :cdu,:cdu_eco2,$(handoff.cdu))
+handoff_build.cdu_lane_eco2 = $(ECO2_LANE_VIEWS)
+handoff_build.cdu_eco2 = $(ECO2_VIEW)/cdu
+handoff_module.cdu_lane_eco2 = cdu_lane
+handoff_module.cdu_eco2 = cdu
+ECO2_DONT_TOUCH = $(ECO2_FLOW)/spares_dont_touch.sdc
+
 handoff_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(handoff.$(level)), \
   $(handoff_build.$(level))/$(word 1,$(subst :, ,$(view))):$(HANDOFF)/$(level)/$(word 2,$(subst :, ,$(view)))))
 
@@ -250,6 +332,10 @@ handoff_lefs.cdu = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane/cdu_lane.lef
 handoff_libs.cdu = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane/cdu_lane_ss.lib
 handoff_lefs.cdu_eco1 = $(handoff_lefs.cdu)
 handoff_libs.cdu_eco1 = $(handoff_libs.cdu)
+handoff_lefs.cdu_lane_eco2 = $(handoff_lefs.cdu_lane)
+handoff_libs.cdu_lane_eco2 = $(handoff_libs.cdu_lane)
+handoff_lefs.cdu_eco2 = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane_eco2/cdu_lane_eco2.lef
+handoff_libs.cdu_eco2 = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane_eco2/cdu_lane_eco2_ss.lib
 
 # handoff_sdc(level, mode) reads one constraint file back, without the
 # sign-off installation.
@@ -273,12 +359,16 @@ define handoff_arcs
 endef
 
 .PHONY: handoff handoff-manifest
-handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/%,$(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))) eco1-views
+handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/% $(ECO2_VIEW)/%,$(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))) \
+  eco1-views eco2-lane-views eco2-top-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	@for pair in $(handoff_pairs); do \
 	  built=$${pair%%:*}; \
 	  test -s $$built || { echo "handoff: $$built is missing or empty"; exit 1; }; \
-	  cp $$built $${pair#*:} || exit 1; \
+	  cp -L $$built $${pair#*:} || exit 1; \
+	done
+	@for sdc in $(foreach level,cdu_lane_eco2 cdu_eco2,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc)); do \
+	  cat $(ECO2_DONT_TOUCH) >> $$sdc || exit 1; \
 	done
 	$(call handoff_sdc,cdu_lane,func)
 	$(call handoff_sdc,cdu_lane,shift)
@@ -286,6 +376,10 @@ handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/%,$(foreach pair,$(handoff_pairs),$(w
 	$(call handoff_sdc,cdu,shift)
 	$(call handoff_sdc,cdu_eco1,func)
 	$(call handoff_sdc,cdu_eco1,shift)
+	$(call handoff_sdc,cdu_lane_eco2,func)
+	$(call handoff_sdc,cdu_lane_eco2,shift)
+	$(call handoff_sdc,cdu_eco2,func)
+	$(call handoff_sdc,cdu_eco2,shift)
 	$(call handoff_arcs,liberty,ss)
 	$(call handoff_arcs,flat,ss)
 	$(call handoff_arcs,liberty,tt)
