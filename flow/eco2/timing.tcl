@@ -51,4 +51,26 @@ foreach {delay name} {max setup min hold} {
   puts $report [format "%-3s %-6s %-6s whole %7.1f ps  tns %7.1f ps  joined leaves %s ps" \
     $corner $mode $name $whole $total $worst]
 }
+
+# Routed utilization: the lane's cells and banks over its core, the top's
+# cells over its rows in the spine and the clock band, fill and decap aside
+set cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  if {[$master isBlock] && $level ne "cdu_lane"} continue
+  set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+}
+set area 0.0
+if {$level eq "cdu_lane"} {
+  set core [$block getCoreArea]
+  set area [expr {double([$core dx]) * [$core dy]}]
+} else {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + double([$box dx]) * [$box dy]}]
+  }
+}
+puts $report [format "%-3s %-6s utilization %.2f %% (%.1f um2 of cells)" $corner $mode \
+  [expr {100.0 * $cells / $area}] [expr {$cells / 1e6}]]
 close $report
