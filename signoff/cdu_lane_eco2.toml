@@ -64,3 +64,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets whose pins changed are the 24 tie nets and the 10 clock leaves
+# that the spare flops joined (build/cdu_lane_eco2/nets_touched.txt). The router
+# redraws some of their neighbours too, at most about four nets for each, as
+# in release 1.1's ECO.
+[[goal]]
+figure = "nets_rerouted"
+max = 136
