@@ -879,3 +879,121 @@ It follows that an idle design clocks no gated register at all. A lane is
 idle when ``lane_ready`` is high and no word or credit arrives, and the top is
 idle when STATUS reads 0x2ff (every lane ready, no flush busy, the particle
 path empty), ``p_valid`` is low and ``c_valid`` is low.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry groups of spare cells, so that a late fix
+can be made in metal alone. They were put into the released routed databases,
+release 1.0's lane and release 1.1's top, by the stages in ``flow/eco2``, and
+the function is release 1.1's. Every spare and tie cell is marked
+``dont_touch`` in the database, and the hand-off constraints of release 1.2
+repeat the mark. The groups of each level, with their places and clock leaves,
+are listed in the generated table "Spare cells of release 1.2".
+
+Mix
+~~~
+
+A fix is most likely in control logic, so the mix follows the cells that the
+control logic uses and those of release 1.1's functional ECO, the one fix this
+block has had. That ECO added 174 cells: 55 AND-OR and OR-AND gates, 52
+inverters, 39 AND gates, 14 OR gates, 7 AOI and OAI gates, 4 NAND and NOR
+gates and 3 XOR and XNOR gates. The control logic of both levels (the lane's
+port, FIFO, flush and sequencing logic west of the banks, and the top's foot
+and stations) is 15 to 25% inverters, 21 to 24% AND-OR gates and 22 to 35%
+flip-flops, with buffers in the top's long spine. Every group holds the same
+21 spares and two tie cells, about 3.5 um2 of cells.
+
+==========  =======================  =====  ===========================================
+Kind        Cell                     Count  Use in a fix
+==========  =======================  =====  ===========================================
+inverter    ``INVx1_ASAP7_75t_R``    4      polarity, and the cone's many inverters
+buffer      ``BUFx2_ASAP7_75t_R``    2      fan-out, or hold delay
+NAND, NOR   ``NAND2x1``, ``NOR2x1``  2 + 2  any function, two levels deep
+AND, OR     ``AND2x2``, ``OR2x2``    2 + 1  enables and conditions, synchronous resets
+XOR, XNOR   ``XOR2x1``, ``XNOR2x1``  1 + 1  counters, compares and parity
+AND-OR      ``AO21x1``, ``OA21x2``   1 + 1  muxes and the cone's AND-OR terms
+AOI, OAI    ``AOI21x1``, ``OAI21x1`` 1 + 1  the same, inverted
+flip-flop   ``SDFHx1_ASAP7_75t_R``   2      a new state bit
+tie         ``TIELOx1_ASAP7_75t_R``  2      holds the group's inputs low
+==========  =======================  =====  ===========================================
+
+All cells are RVT, the design's most common threshold voltage, since a metal
+fix can't change it. The design's flip-flops are all ``SDFH`` (``x1`` to
+``x4``), with no asynchronous reset; a register with a reset gets it through
+its D logic. So the spare flops are ``SDFHx1``, and a spare flop with a reset
+takes one of the group's AND gates ahead of D. Each tie cell holds 21 of the
+group's 42 inputs (the flops' D, SI and SE among them), and every output is
+left open.
+
+Regions and distances
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level is cut into regions, and each region into squares of about its
+pitch. Every square that holds logic gets one group near its centre, so that
+no logic cell lies more than about half a pitch each way from a group. The
+control regions have the finer pitch. The distance that the spare-cell check
+holds is Manhattan, from a logic cell's centre to the nearest spare of each
+kind, and it allows for the spread of a group's cells after legalization
+(about 3 um) on top of the half pitch. Clock-tree cells, taps, fill and the
+spares themselves are not logic cells.
+
+=======  =========  ============================  ===========  ======  ============
+Level    Region     Box, x0 y0 x1 y1 (um)         Pitch (um)   Groups  Distance (um)
+=======  =========  ============================  ===========  ======  ============
+lane     control    0, 0, 35, 79.92               17 x 26      6       30
+lane     datapath   35, 0, 158.976, 45.5          41 x 22      6       40
+top      foot       161.136, 0, 201.15, 102       20 x 25.5    8       40
+top      stations   161.136, 102, 201.15, 347.76  40 x 41      6       45
+=======  =========  ============================  ===========  ======  ============
+
+The lane's control region is the strip west of the first bank channel, with
+the port registers, the particle FIFO, the flush and the sequencing of the
+setup stage. Its datapath region is the band of adder trees under the banks.
+The top's foot holds the register block, dispatch, the current credits and
+the flush merge, and the stations take the rest of the spine.
+
+A group's place is the centre of its square, moved by up to a quarter pitch
+toward the nearest flop on an ungated clock leaf, which its own flops will
+join. It needs room: twice its area in fill within a window of 10 um by eight
+rows. The bottom 25 um of the foot has no such room anywhere, since its rows
+are full, so its two lowest groups stand just above it, at y = 28 um. The
+cells at the foot's bottom edge are then up to 38 um from a spare, and the
+foot's distance is 40 um rather than the 30 um of the lane's control region.
+The stations' 45 um is half of each pitch plus the spread.
+
+=======  ======  ===============  ==========================  =============================
+Level    Groups  Spares and ties  Routed cells without them   Share
+=======  ======  ===============  ==========================  =============================
+lane     12      252 + 24         27,892                      1.0%
+top      14      294 + 28         16,736                      1.9%
+=======  ======  ===============  ==========================  =============================
+
+The routed cell counts are release 1.0's lane and release 1.1's top (fill,
+decap and taps aside). The spares count in the routed utilization, and in no
+cell figure that is held against the planned 26,000 and 14,000 cells.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Every spare flop is clocked now, from a leaf of ``clk`` that no clock gate
+feeds. A fix that uses a spare flop then needs no clock buffer and no gate's
+enable, and the insertion and skew with the spares in place are already
+judged by the project's clock-tree check. Tied clock pins were not chosen:
+in a trial on the lane, the timing set-up check that the lane's view scripts
+run reported all 24 spare flops as unclocked registers, which stops those
+scripts.
+
+The two flops of a group join one leaf. A leaf's latency grows by about 0.1 ps
+for each um of spare wire, so the leaves are chosen by distance with a
+penalty: a leaf that clocks a register at the ports counts 15 um farther away,
+since the port registers hold the least hold margin against the ports'
+budgets, and a leaf with less than 15 ps of hold or 50 ps of setup at its
+registers counts 4 um farther for each ps short. No leaf takes more than two
+groups. With these rules the lane's worst hold at FF in ``func`` went from
+10.1 to 9.1 ps (``make eco2-timing``), against 5.5 to 5.9 ps in trials that
+took the nearest leaf.
+
+The spare flops stay off the scan chains, with SE, SI and D tied low. The
+project's scan check counts them apart, as flops whose inputs are tied and
+whose output is open, and finds every other flop on a chain.
