@@ -33,6 +33,23 @@ cdu_eco1,setup_slack_ns,0.051403
 cdu_eco1,synth_cells,11762
 cdu_eco1,timed_endpoints,21652
 cdu_eco1,wire_length_um,277217
+cdu_eco2,bench_cycles,12392
+cdu_eco2,bench_lane_points_per_cycle,9.041
+cdu_eco2,bench_sorted_busy_lane_points_per_cycle,9.147
+cdu_eco2,bench_sorted_lane_points_per_cycle,1.143
+cdu_eco2,cell_area_um2,2992.28
+cdu_eco2,core_area_um2,127289
+cdu_eco2,die_area_um2,130390
+cdu_eco2,excepted_endpoints,300
+cdu_eco2,exceptions,14
+cdu_eco2,hold_slack_ns,0.009739
+cdu_eco2,max_delays_ns,1
+cdu_eco2,period_ns,1
+cdu_eco2,power_mw,727.026
+cdu_eco2,setup_slack_ns,0.053898
+cdu_eco2,synth_cells,16736
+cdu_eco2,timed_endpoints,21652
+cdu_eco2,wire_length_um,277841
 cdu_lane,bench_cycles,3275
 cdu_lane,bench_lane_cycles_per_particle,9
 cdu_lane,cell_area_um2,4199.33
@@ -47,3 +64,17 @@ cdu_lane,setup_slack_ns,0.031949
 cdu_lane,synth_cells,24403
 cdu_lane,timed_endpoints,19012
 cdu_lane,wire_length_um,224119
+cdu_lane_eco2,bench_cycles,3275
+cdu_lane_eco2,bench_lane_cycles_per_particle,9
+cdu_lane_eco2,cell_area_um2,4229.6
+cdu_lane_eco2,core_area_um2,12227.6
+cdu_lane_eco2,die_area_um2,12705.4
+cdu_lane_eco2,excepted_endpoints,0
+cdu_lane_eco2,exceptions,2
+cdu_lane_eco2,hold_slack_ns,0.008788
+cdu_lane_eco2,period_ns,1
+cdu_lane_eco2,power_mw,90.1288
+cdu_lane_eco2,setup_slack_ns,0.03195
+cdu_lane_eco2,synth_cells,27892
+cdu_lane_eco2,timed_endpoints,19012
+cdu_lane_eco2,wire_length_um,224669
