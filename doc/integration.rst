@@ -121,8 +121,38 @@ Its worst setup slack at SS in ``func`` is +51.4 ps (run 13), against
 release 1.0's, as ``cdu_eco1/cdu_eco1.*`` (database, LEF, Liberty for SS, TT
 and FF, netlist, SPEF, SDC of each mode and the assembled GDS), and reads its
 SDC of each mode back in a fresh session. The LEF and Liberty keep the
-module name ``cdu``. Only release 1.0's top Liberty is compared with flat
+module name ``cdu``. Release 1.1's top Liberty was not compared with flat
 timing.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and changes nothing at either
+boundary. The lane's abstract is release 1.0's line for line, so the top's
+routing over the lanes stands. Its function is release 1.1's. The lane holds
+12 groups and the top 14, each of 21 spares and two tie cells (design
+specification, section "Spare cells"; every group is in the generated table
+"Spare cells of release 1.2"). The spare flops are clocked from ungated leaves
+and are on no scan chain, so the chains and their lengths are release 1.1's.
+
+======================================  ==============================================
+Step                                    Command and result
+======================================  ==============================================
+Insertion, route, fill, SPEF            ``make eco2`` (``build/cdu_lane_eco2``, ``build/cdu_eco2``)
+Lane views read by the top              ``make eco2-lane-views`` (``build/eco2_view/cdu_lane``)
+Timing before and after                 ``make eco2-timing`` (``timing.txt`` of each level)
+Own checks on both levels               ``make eco2-checks``
+Sign-off                                ``signoff/cdu_lane_eco2.toml``, ``signoff/cdu_eco2.toml``
+======================================  ==============================================
+
+``make handoff`` writes release 1.2's views beside the earlier ones, as
+``cdu_lane_eco2/cdu_lane_eco2.*`` and ``cdu_eco2/cdu_eco2.*``. Their mode
+SDCs end with ``set_dont_touch`` on every spare and tie cell and on the tie
+nets (``flow/eco2/spares_dont_touch.sdc``), and the databases carry the same
+mark. A tool that reads the netlist alone must be told to leave the cells
+named ``spare_g*`` alone. The top's Liberty of release 1.2 is compared with
+flat timing by ``make eco2-liberty``: with 5% on the delay arcs every arc lies
+within 0.5 ps of flat timing at SS, TT and FF.
 
 Hand-off
 --------

@@ -186,7 +186,8 @@ DROPPED counts up by one for each dropped particle and stays at 0xFFFFFFFF
 once it gets there, so a count read seldom is never mistaken for a small one.
 Further drops leave it at 0xFFFFFFFF, and a write clears it as at any other
 value. Release 1.0 read 0x43445501 at ID, and its DROPPED wrapped from
-0xFFFFFFFF to 0.
+0xFFFFFFFF to 0. Release 1.2 adds only spare cells, so its ID stays
+0x43445502 and every port and register behaves as in release 1.1.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
