@@ -174,3 +174,25 @@ fill, taps or macros.
      - 0
      - lane 4,199
      - 013_release_1_1.rst
+   * - 15
+     - aa73c08
+     - cdu_lane_eco2
+     - whole sign-off of the lane with spares, PASS
+     - +32.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,230
+     - 014_spares.rst
+   * - 16
+     - aa73c08
+     - cdu_eco2
+     - whole sign-off of the top with spares, PASS
+     - +53.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,992
+     - 014_spares.rst
