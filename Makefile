@@ -73,7 +73,7 @@ early-top: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/cdu.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu.early
 
 # Every sign-off configuration, release 1.2's among them, reads cleanly.
-SIGNOFF_CONFIGS = $(addprefix signoff/,cdu_lane.toml cdu.toml cdu_eco1.toml cdu_lane_eco2.toml cdu_eco2.toml)
+SIGNOFF_CONFIGS = $(addprefix signoff/,cdu_lane.toml cdu.toml cdu_eco1.toml cdu_lane_eco2.toml cdu_eco2.toml cdu_lane_trial.toml)
 
 .PHONY: validate-configs
 validate-configs:

@@ -191,3 +191,49 @@ $(eval $(call eco2_timing,cdu))
 
 .PHONY: eco2-timing
 eco2-timing: $(ECO2_LANE)/timing.txt $(ECO2_TOP)/timing.txt
+
+# Trial of a metal-only fix
+# Not part of the release: a copy of the lane with its spares takes two
+# spare inverters of a control group into use, in series in front of one
+# logic input, and is routed again in metal alone (flow/eco2/7_trial.tcl).
+ECO2_TRIAL = $(ECO2_LANE)/trial
+ECO2_TRIAL_GROUP = spare_g04
+
+$(eval $(call stage_inputs,$(ECO2_TRIAL)/7_trial.odb,$(ECO2_LANE)/5_fill.odb $(ECO2_LANE)/9_eco.spef \
+  $(ECO2_FLOW)/7_trial.tcl $(eco2_common.cdu_lane),$(ECO2_TRIAL_GROUP)))
+$(ECO2_TRIAL)/7_trial.odb $(ECO2_TRIAL)/7_trial.v $(ECO2_TRIAL)/7_trial.def &: $(ECO2_TRIAL)/7_trial.inputs
+	@mkdir -p $(ECO2_TRIAL)/logs
+	@echo "eco2 trial of a metal-only fix in the lane"
+	@$(eco2_environment.cdu_lane) BUILD_DIR=$(ECO2_TRIAL) START_DB=$(ECO2_LANE)/5_fill.odb \
+	  START_SPEF=$(ECO2_LANE)/9_eco.spef TRIAL_GROUP=$(ECO2_TRIAL_GROUP) \
+	  $(PNR) $(ECO2_FLOW)/7_trial.tcl > $(ECO2_TRIAL)/logs/7_trial.log 2>&1 \
+	  || { tail -n 20 $(ECO2_TRIAL)/logs/7_trial.log; exit 1; }
+	@cat $(ECO2_TRIAL)/trial.txt
+
+$(ECO2_TRIAL)/7_trial.gds: $(ECO2_TRIAL)/7_trial.def $(LANE_FLOW)/stream.py
+	@echo "eco2 trial stream"
+	@$(KLAYOUT) -zz -r $(LANE_FLOW)/stream.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  > $(ECO2_TRIAL)/logs/7_stream.log 2>&1 || { tail -n 20 $(ECO2_TRIAL)/logs/7_stream.log; rm -f $@; exit 1; }
+
+# The sign-off checks that a metal-only fix touches, on the trial
+ECO2_TRIAL_CHECKS = frozen,placement,goals,equiv,routing,drc,slack,clocks,electrical
+
+# The trial's judgement fails on its bad input: a used spare moved by one site.
+ECO2_TRIAL_CASE = tests/cases/eco2_trial_moved
+eco2-trial-selftest: $(ECO2_LANE)/5_fill.odb $(ECO2_LANE)/9_eco.spef
+	@rm -rf $(ECO2_TRIAL)_case && mkdir -p $(ECO2_TRIAL)_case/logs
+	@$(eco2_environment.cdu_lane) BUILD_DIR=$(ECO2_TRIAL)_case START_DB=$(ECO2_LANE)/5_fill.odb \
+	  START_SPEF=$(ECO2_LANE)/9_eco.spef TRIAL_GROUP=$(ECO2_TRIAL_GROUP) TRIAL_CASE=$(ECO2_TRIAL_CASE)/edit.tcl \
+	  $(PNR) $(ECO2_FLOW)/7_trial.tcl > $(ECO2_TRIAL)_case/logs/7_trial.log 2>&1; status=$$?; \
+	verdict=$$(grep -h '^trial: \(PASS\|FAIL\)' $(ECO2_TRIAL)_case/logs/7_trial.log | head -n 1); \
+	if [ $$status -ne 0 ] && grep -qE -f $(ECO2_TRIAL_CASE)/expect <<< "$$verdict"; then \
+	  echo "selftest trial: fails on $(ECO2_TRIAL_CASE) as it should: $$verdict"; \
+	else \
+	  tail -n 8 $(ECO2_TRIAL)_case/logs/7_trial.log; \
+	  echo "selftest trial: FAIL, not the expected failure on $(ECO2_TRIAL_CASE) (exit $$status)"; exit 1; \
+	fi
+
+.PHONY: eco2-trial eco2-trial-signoff eco2-trial-selftest
+eco2-trial: $(ECO2_TRIAL)/7_trial.odb $(ECO2_TRIAL)/7_trial.gds
+eco2-trial-signoff: eco2-trial
+	$(SIGNOFF) run signoff/cdu_lane_trial.toml --only $(ECO2_TRIAL_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane_trial
