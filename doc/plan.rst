@@ -997,3 +997,30 @@ took the nearest leaf.
 The spare flops stay off the scan chains, with SE, SI and D tied low. The
 project's scan check counts them apart, as flops whose inputs are tied and
 whose output is open, and finds every other flop on a chain.
+
+Taking a spare into use
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix on release 1.2 starts from its routed database
+(``build/cdu_lane_eco2/5_fill.odb`` or ``build/cdu_eco2/5_fill.odb``) and
+changes only connections:
+
+1. For each spare that the fix uses, lift ``dont_touch`` from the cell, then
+   take its inputs off the group's tie nets (``dont_touch`` is lifted from a
+   tie net while one of its pins leaves it, and set again). A spare flop keeps
+   its clock pin on its leaf; its SE and SI stay tied, so it stays off the
+   chains.
+2. Connect the spares' pins to the nets of the fix, and make new nets for
+   their outputs. No cell is added, removed, moved or resized, and fill stays.
+3. Incremental global route with the wires of every net whose pins changed
+   taken away (the fixed nets and the tie nets), detailed route, parasitics
+   and GDS, as the spare stages do.
+4. Sign off with a configuration whose [frozen] table keeps ports, pins, pin
+   order, outline, clock tree and placement against release 1.2's routed
+   database, with cells added, removed, moved and resized held at 0.
+
+``make eco2-trial`` runs these steps on a copy of the lane with a fix that
+keeps the function: two inverters of group 04 go in series in front of one
+input of a control gate (``flow/eco2/7_trial.tcl``). It is a trial of the
+way, not a release, and ``make eco2-trial-signoff`` judges it with the
+sign-off checks that such a fix touches (``signoff/cdu_lane_trial.toml``).

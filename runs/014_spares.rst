@@ -196,7 +196,9 @@ the new top's Liberty views beside flat timing at SS, TT and FF. Without the
 Not done
 --------
 
-No fix has used a spare yet, so the way a metal-only ECO takes one in (tie
-net cut, new wires, ``dont_touch`` lifted for that cell) is described in the
-specification and not tried. The spare gates' drive is fixed at ``x1`` and
+No fix has used a spare in a release yet. The way a metal-only fix takes one
+in (``dont_touch`` lifted, tie net cut, new wires) is described in the
+specification, and was tried on a copy of the lane with two spare inverters
+and a fix that keeps the function (runs/016_spare_trial.rst); a spare flop
+and a fix at the top were not tried. The spare gates' drive is fixed at ``x1`` and
 ``x2``. The foot's bottom 25 um has no spare closer than 37.6 um.
