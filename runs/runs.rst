@@ -196,3 +196,25 @@ fill, taps or macros.
      - 0
      - 2,992
      - 014_spares.rst
+   * - 17
+     - e776e4c
+     - cdu_lane, cdu, cdu_eco1, cdu_lane_eco2 and cdu_eco2
+     - release 1.2, whole sign-off of five configurations with the release bars and every own check on each released top, PASS
+     - lane +31.9, top +67.2, ECO'd top +51.4, lane with spares +32.0, top with spares +53.9
+     - 0
+     - lane +9.2, top +10.0, ECO'd top +10.0, lane with spares +8.8, top with spares +9.7
+     - 0
+     - 0
+     - lane 4,199, lane with spares 4,230
+     - 015_release_1_2.rst
+   * - 18
+     - 3a5756a
+     - cdu_lane_trial
+     - trial of a metal-only fix with two spares, nine sign-off checks (partial run), all pass
+     - +32.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,230
+     - 016_spare_trial.rst
