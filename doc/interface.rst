@@ -162,12 +162,16 @@ and ignore writes. Fields not listed read zero.
 =======  ========  ======  ======================================================
 Address  Name      Access  Fields
 =======  ========  ======  ======================================================
-0x00     ID        RO      0x43445502 (release 1.1)
+0x00     ID        RO      0x43445503 (release 1.3)
 0x01     CONTROL   RW      bit 0 ENABLE: particle port enabled (reset 0)
 0x02     FLUSH     RW      bits 7:0 MASK (write starts a flush); bit 31 BUSY (RO)
-0x03     STATUS    RO      bits 7:0 lane_ready of each lane; bit 8 flush busy;
+0x03     STATUS    RO, W   bits 7:0 lane_ready of each lane; bit 8 flush busy;
                            bit 9 particle path empty (no accepted particle in
-                           the port register, skid buffer or stages 1 and 2)
+                           the port register, skid buffer or stages 1 and 2);
+                           bit 10 LATE_TILE_WRITE (sticky, reset 0, release
+                           1.3): a TILE register was written while bit 9 read
+                           0. Any write to STATUS clears bit 10, whatever its
+                           data; bits 9:0 stay read-only
 0x04     DROPPED   RW      dropped-particle count, stops at 0xFFFFFFFF; any
                            write clears it
 0x08+k   TILEk     RW      bits 9:0 tile x, 19:10 tile y, 29:20 tile z,
@@ -179,15 +183,31 @@ reset). ``p_ready`` is 0 while CONTROL.ENABLE is 0. A write to a TILE register
 takes effect for every particle dispatched or dropped after the write,
 including one already waiting at stage 2 for a particle credit. The host
 should change TILE registers only while the particle path is empty (STATUS
-bit 9). A particle dropped at the clock edge of a DROPPED write is counted
+bit 9). Since release 1.3, STATUS bit 10 (LATE_TILE_WRITE) shows afterwards
+that a host broke that rule: it is set by a write to any TILE register that is
+performed in a cycle in which STATUS bit 9 reads 0, and stays set until
+``rst_n`` or a write to STATUS clears it. ``reg_rst_n`` alone leaves it, as it
+leaves every register. Only one access is performed in a cycle, so a TILE
+write and a STATUS write never meet. The flag only reports: particles already
+in the path still go by the new TILE value. A particle dropped at the clock edge of a DROPPED write is counted
 after the clear, so DROPPED then reads 1.
 
 DROPPED counts up by one for each dropped particle and stays at 0xFFFFFFFF
 once it gets there, so a count read seldom is never mistaken for a small one.
 Further drops leave it at 0xFFFFFFFF, and a write clears it as at any other
-value. Release 1.0 read 0x43445501 at ID, and its DROPPED wrapped from
-0xFFFFFFFF to 0. Release 1.2 adds only spare cells, so its ID stays
-0x43445502 and every port and register behaves as in release 1.1.
+value.
+
+Release history of the register map:
+
+=======  ==========  ============================================================
+Release  ID          Change
+=======  ==========  ============================================================
+1.0      0x43445501  first release; DROPPED wraps from 0xFFFFFFFF to 0
+1.1      0x43445502  DROPPED stops at 0xFFFFFFFF
+1.2      0x43445502  spare cells only; every port and register as in release 1.1
+1.3      0x43445503  STATUS bit 10 LATE_TILE_WRITE, cleared by a STATUS write;
+                     every other port and register as in release 1.2
+=======  ==========  ============================================================
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -213,9 +233,10 @@ Reset         Minimum length            What it does alone
 ============  ========================  ==================================================
 rst_n         16 cycles of ``clk``      Resets the ``clk`` domain: registers (CONTROL 0,
                                         FLUSH 0 and not busy, every TILE invalid with its
-                                        tile fields kept, DROPPED 0), particle path,
-                                        stations, lanes (FIFOs, credits, pipes; each lane
-                                        then clears its banks), current path and FIFO.
+                                        tile fields kept, DROPPED 0, STATUS bit 10 0),
+                                        particle path, stations, lanes (FIFOs, credits,
+                                        pipes; each lane then clears its banks), current
+                                        path and FIFO.
                                         ``p_ready`` and ``c_valid`` are 0 from the first
                                         edge of ``clk`` that sees the reset synchronized
                                         until after the reset ends.
@@ -263,6 +284,19 @@ Register access during ``rst_n``                held: performed once, and acknow
 Access in the first cycle after a reset         accepted normally; the port takes no transfer
                                                 while the logic behind it is in reset
 FLUSH written while busy                        acknowledged and ignored
+TILE written with particles in flight (STATUS   the write takes effect as above, and
+bit 9 reads 0 in the cycle it is performed),    LATE_TILE_WRITE (STATUS bit 10) is set from the
+among them one waiting at stage 2 for a         next cycle on (release 1.3)
+particle credit or one in the port register
+TILE written with the particle path empty       LATE_TILE_WRITE keeps its value
+STATUS written                                  LATE_TILE_WRITE is cleared from the next cycle
+                                                on; bits 9:0 are unchanged and read-only
+``rst_n`` alone, also in mid-traffic            LATE_TILE_WRITE is cleared, as every ``clk``
+                                                register is
+``reg_rst_n`` alone                             LATE_TILE_WRITE keeps its value
+First access after ``rst_n`` or ``reg_rst_n``   performed normally: a TILE write then sets
+ends                                            LATE_TILE_WRITE only if STATUS bit 9 reads 0,
+                                                and a STATUS read shows bit 10 as it stands
 Access performed just before ``rst_n``          not performed again; it is acknowledged,
                                                 possibly while ``rst_n`` is asserted, and what
                                                 it wrote is reset
