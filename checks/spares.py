@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of release 1.2, judged from each level's dump, and their table."""
+"""Spare-cell groups from release 1.2 on, judged from each level's dump, and their table."""
 
 import argparse
 import hashlib
 import json
+import math
 import pathlib
 import re
 import sys
@@ -11,6 +12,7 @@ import sys
 CLASSES = {"spare", "tie", "logic", "clock", "physical"}
 DIRECTIONS = {"input", "output", "inout", "clock", "power"}
 SPARE_NAME = re.compile(r"^spare_g(\d{2})_([a-z0-9]+)_(\d+)$")
+SCAN_INPUTS = {"SE", "SI"}
 LEVEL_TITLES = {"cdu_lane": "Lane", "cdu": "Top"}
 SHOWN_FAULTS = 40
 
@@ -105,6 +107,30 @@ def read_dump(path):
     return dump
 
 
+def read_used(path):
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Fault(f"cannot read the list of used spares {path}: {error.strerror}")
+    names = []
+    for number, line in enumerate(lines, 1):
+        name = line.strip()
+        if not name:
+            continue
+        if len(name.split()) != 1:
+            raise Fault(f"{path} line {number}: cannot parse '{line[:120]}' as one instance name")
+        if name in names:
+            raise Fault(f"{path} line {number}: {name} is listed twice")
+        names.append(name)
+    if not names:
+        raise Fault(f"the list of used spares {path} is empty")
+    return names
+
+
+def reach(distance, unit=" um"):
+    return "unbounded, none free" if math.isinf(distance) else f"{distance:.1f}{unit}"
+
+
 def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
@@ -119,7 +145,7 @@ def region_of(regions, x, y):
 
 # Judgment of one level
 
-def judge_level(settings, level, dump):
+def judge_level(settings, level, dump, used=None):
     if dump["level"] != level:
         raise Fault(f"{dump['path']} is a dump of {dump['level']}, not of {level}")
     if level not in settings["levels"]:
@@ -150,6 +176,17 @@ def judge_level(settings, level, dump):
     if not groups:
         faults.append("no spare groups")
 
+    # Spares in use
+    taken = set()
+    for name in used or []:
+        cell = cells.get(name)
+        if cell is None or "group" not in cell:
+            faults.append(f"{name} is listed as used but is not a spare of {level}")
+        elif cell["kind"] == "tie":
+            faults.append(f"{name} is listed as used but is a tie cell")
+        else:
+            taken.add(name)
+
     # Mix of each group
     for number, group in sorted(groups.items()):
         for kind in group["spares"]:
@@ -171,7 +208,7 @@ def judge_level(settings, level, dump):
     # Flags of every spare and tie cell
     grouped = [cell for cell in cells.values() if "group" in cell]
     for cell in grouped:
-        if not cell["dont_touch"]:
+        if not cell["dont_touch"] and cell["name"] not in taken:
             faults.append(f"{cell['name']} is not dont_touch")
         if not cell["placed"]:
             faults.append(f"{cell['name']} is not placed")
@@ -182,6 +219,7 @@ def judge_level(settings, level, dump):
         pins_of.setdefault(pin["cell"], []).append(pin)
     loads = {}
     leaves = []
+    uses = []
     misnamed = []
     for cell in grouped:
         pins = pins_of.get(cell["name"], [])
@@ -203,6 +241,17 @@ def judge_level(settings, level, dump):
                     faults.append(f"{label} is unexpected on a tie cell")
                 elif not open_pin and net != cell["name"].replace("_tie_", "_low_"):
                     misnamed.append(net)
+            elif pin["direction"] == "output" and cell["name"] in taken:
+                if open_pin:
+                    faults.append(f"output {pin['pin']} of {cell['name']}, a spare in use, is not connected")
+                elif pin["others"] == 0:
+                    faults.append(f"output {pin['pin']} of {cell['name']}, a spare in use, is on {net}, "
+                                  f"which has no load")
+                elif pin["driver"] != cell["name"]:
+                    faults.append(f"output {pin['pin']} of {cell['name']}, a spare in use, is on {net}, "
+                                  f"which {pin['driver']} ({pin['driver_master']}) drives as well")
+                else:
+                    uses.append((cell["name"], pin["pin"], net, pin["others"]))
             elif pin["direction"] == "output":
                 if pin["others"] > 0:
                     faults.append(f"output {pin['pin']} of {cell['name']} is used, "
@@ -219,6 +268,21 @@ def judge_level(settings, level, dump):
                                   f"which no clock buffer drives")
                 else:
                     leaves.append((cell["name"], pin["pin"], net, driver["name"], driver["master"]))
+            # A used flop keeps SE and SI on its group's tie net, to stay off the
+            # scan chains, so those two pins are judged as a free spare's. A used
+            # input left on a tie net counts as a tie load, so that the tie cell
+            # does not report the same fault again.
+            elif cell["name"] in taken and pin["pin"] not in SCAN_INPUTS:
+                driver = cells.get(pin["driver"])
+                if open_pin:
+                    faults.append(f"input {pin['pin']} of {cell['name']} is not connected")
+                elif driver is not None and driver.get("kind") == "tie":
+                    faults.append(f"input {pin['pin']} of {cell['name']}, a spare in use, is still on "
+                                  f"tie net {net} of {driver['name']}")
+                    loads[pin["driver"]] = loads.get(pin["driver"], 0) + 1
+                elif pin["driver"] == "-":
+                    faults.append(f"input {pin['pin']} of {cell['name']}, a spare in use, is on {net}, "
+                                  f"which nothing drives")
             else:
                 driver = cells.get(pin["driver"])
                 if open_pin:
@@ -237,6 +301,9 @@ def judge_level(settings, level, dump):
             if pin["direction"] == "output" and pin["others"] != loads.get(cell["name"], 0):
                 faults.append(f"tie cell {cell['name']} drives {pin['others']} pins on {pin['net']}, "
                               f"of which {loads.get(cell['name'], 0)} are inputs of group {cell['group']}'s spares")
+    for name in sorted(taken):
+        if cells[name]["dont_touch"]:
+            faults.append(f"{name} is in use but still dont_touch")
 
     # Group centres and regions
     for number, group in groups.items():
@@ -251,11 +318,19 @@ def judge_level(settings, level, dump):
             faults.append(f"group {number} has its centre at ({group['x']:.1f}, {group['y']:.1f}) um, "
                           f"outside every region of {level}")
         group["leaves"] = sorted({leaf[2] for leaf in leaves if cells[leaf[0]]["group"] == number})
+        group["used"] = sorted(cell["name"] for cell in members if cell["name"] in taken)
 
     # Reach of the logic cells
-    spots = {kind: [(cell["x"], cell["y"]) for cell in grouped if cell["kind"] == kind] for kind in masters}
+    # Each logic cell is measured to the nearest free spare of each kind. Where
+    # that is beyond the region's limit but a used spare would be within it, the
+    # cell is noted rather than failed, since a fix has taken its nearest spares.
+    spots = {kind: [(cell["x"], cell["y"], cell["name"] in taken) for cell in grouped if cell["kind"] == kind]
+             for kind in masters}
     worst = {region["name"]: None for region in regions}
     missed = {region["name"]: {} for region in regions}
+    worst_missed = {region["name"]: None for region in regions}
+    spent = {region["name"]: {} for region in regions}
+    worst_spent = {region["name"]: None for region in regions}
     outside = []
     logic = [cell for cell in cells.values() if cell["class"] == "logic"]
     if not logic:
@@ -265,33 +340,46 @@ def judge_level(settings, level, dump):
         if region is None:
             outside.append(cell)
             continue
+        name = region["name"]
         for kind, points in spots.items():
             if not points:
                 continue
-            distance = min(abs(cell["x"] - x) + abs(cell["y"] - y) for x, y in points)
-            name = region["name"]
+            lengths = [(abs(cell["x"] - x) + abs(cell["y"] - y), in_use) for x, y, in_use in points]
+            distance = min((length for length, in_use in lengths if not in_use), default=math.inf)
+            figure = (distance, cell["name"], kind)
             if worst[name] is None or distance > worst[name][0]:
-                worst[name] = (distance, cell["name"], kind)
-            if distance > region["limit"]:
-                missed[name].setdefault(cell["name"], []).append(kind)
+                worst[name] = figure
+            if distance <= region["limit"]:
+                continue
+            if min(length for length, _ in lengths) > region["limit"]:
+                far, far_worst = missed, worst_missed
+            else:
+                far, far_worst = spent, worst_spent
+            far[name].setdefault(cell["name"], []).append(kind)
+            if far_worst[name] is None or distance > far_worst[name][0]:
+                far_worst[name] = figure
     if outside:
         examples = ", ".join(f"{cell['name']} at ({cell['x']:.1f}, {cell['y']:.1f})" for cell in outside[:3])
         faults.append(f"{len(outside)} logic cells lie outside every region, for example {examples}")
+    notes = []
     for region in regions:
-        far = missed[region["name"]]
-        if far:
-            distance, cell, kind = worst[region["name"]]
+        name = region["name"]
+        for far, far_worst, listing, nearest, ending in (
+                (missed, worst_missed, faults, "a spare", ""),
+                (spent, worst_spent, notes, "a free spare", "; a spare in use is within it for each")):
+            if not far[name]:
+                continue
+            distance, cell, kind = far_worst[name]
             counts = {}
-            for kinds in far.values():
+            for kinds in far[name].values():
                 for kind_missed in kinds:
                     counts[kind_missed] = counts.get(kind_missed, 0) + 1
             by_kind = ", ".join(f"{kind_missed} {count}" for kind_missed, count in sorted(counts.items()))
-            faults.append(f"region {region['name']}: {len(far)} logic cells are farther than "
-                          f"{region['limit']:g} um from a spare ({by_kind}), worst {distance:.1f} um "
-                          f"({cell}, {kind})")
+            listing.append(f"region {name}: {len(far[name])} logic cells are farther than "
+                           f"{region['limit']:g} um from {nearest} ({by_kind}), worst {reach(distance)} "
+                           f"({cell}, {kind}){ending}")
 
     # A tie net's name is a convention of the ECO, not a fault.
-    notes = []
     if misnamed:
         notes.append(f"{len(misnamed)} tie nets are not named spare_gNN_low_K after their tie cell, "
                      f"for example {misnamed[0]}")
@@ -300,20 +388,36 @@ def judge_level(settings, level, dump):
     ties = len(grouped) - spares
     overall = max((figure + (name,) for name, figure in worst.items() if figure), default=None)
     return {"level": level, "faults": faults, "groups": groups, "spares": spares, "ties": ties,
-            "leaves": leaves, "notes": notes, "worst": worst, "overall": overall, "regions": regions,
-            "logic": len(logic), "database": dump["database"]}
+            "leaves": leaves, "uses": uses, "notes": notes, "worst": worst, "overall": overall,
+            "regions": regions, "logic": len(logic), "database": dump["database"],
+            "used": None if used is None else len(taken)}
+
+
+def pairs(values, what):
+    found = {}
+    for pair in values:
+        level, separator, path = pair.partition("=")
+        if not separator or not level or not path:
+            raise Fault(f"'{pair}' is not LEVEL={what}")
+        if level in found:
+            raise Fault(f"{level} is given twice as LEVEL={what}")
+        found[level] = path
+    return found
 
 
 def judge_all(arguments):
     settings = read_settings(arguments.settings)
+    dumps = pairs(arguments.dumps, "DUMP")
+    used = pairs(arguments.used, "FILE")
+    for level in used:
+        if level not in dumps:
+            raise Fault(f"used spares are listed for {level}, which has no dump")
     results = []
-    for pair in arguments.dumps:
-        level, separator, path = pair.partition("=")
-        if not separator or not level or not path:
-            raise Fault(f"'{pair}' is not LEVEL=DUMP")
-        if any(result["level"] == level for result in results):
-            raise Fault(f"{level} is given twice")
-        results.append(judge_level(settings, level, read_dump(path)))
+    for level, path in dumps.items():
+        names = read_used(used[level]) if level in used else None
+        result = judge_level(settings, level, read_dump(path), names)
+        result["used_path"] = used.get(level)
+        results.append(result)
     return results
 
 
@@ -322,8 +426,11 @@ def verdict(results):
     for result in results:
         for cell, pin, net, driver, master in result["leaves"]:
             print(f"  {result['level']}: {cell} {pin} on clock leaf net {net} (driver {driver}, {master})")
+        for cell, pin, net, others in result["uses"]:
+            loads = f"{others} load" if others == 1 else f"{others} loads"
+            print(f"  {result['level']}: {cell} in use, {pin} drives {net} ({loads})")
         for note in result["notes"]:
-            print(f"  {result['level']}: note, {note}")
+            print(f"  {result['level']}: note: {note}")
         if result["faults"]:
             for fault in result["faults"][:SHOWN_FAULTS]:
                 print(f"  {result['level']}: {fault}")
@@ -331,8 +438,12 @@ def verdict(results):
                 print(f"  {result['level']}: and {len(result['faults']) - SHOWN_FAULTS} more faults")
             continue
         distance, cell, kind, region = result["overall"]
-        print(f"spares: PASS {result['level']}: {len(result['groups'])} groups, {result['spares']} spares "
-              f"and {result['ties']} tie cells; worst distance {distance:.1f} um ({cell}, {kind}, {region})")
+        in_use = ""
+        if result["used"] is not None:
+            in_use = f" ({result['used']} used, {result['spares'] - result['used']} free)"
+        print(f"spares: PASS {result['level']}: {len(result['groups'])} groups, "
+              f"{result['spares']} spares{in_use} and {result['ties']} tie cells; "
+              f"worst distance {reach(distance)} ({cell}, {kind}, {region})")
     if faults:
         more = f" and {len(faults) - 3} more faults" if len(faults) > 3 else ""
         print(f"spares: FAIL {'; '.join(faults[:3])}{more}")
@@ -372,26 +483,38 @@ def level_text(result):
     text += (f"The {result['level']} level holds {len(result['groups'])} groups with {result['spares']} "
              f"spare cells and {result['ties']} tie cells in all. A group's centre is the mean of its "
              f"cells' centres.\n\n")
+    if result["used"] is not None:
+        text += (f"A metal-only fix has taken {result['used']} of them into use, listed under their group; "
+                 f"the other {result['spares'] - result['used']} are free.\n\n")
     rows = []
     for number, group in sorted(result["groups"].items()):
         ties = sorted(cell["name"] for cell in group["ties"].get("tie", {}).values())
         spares = len(group["cells"]) - len(ties)
         rows.append([number, group["region"], f"{group['x']:.1f}", f"{group['y']:.1f}",
-                     f"{spares} + {len(ties)}", literal(ties), literal(group["leaves"])])
-    text += rst_table(["Group", "Region", "Centre x (um)", "Centre y (um)", "Spares + ties", "Tie cells",
-                       "Clock leaf nets of its flops"], rows, [7, 10, 10, 10, 9, 24, 30])
+                     f"{spares} + {len(ties)}", len(group["used"]), spares - len(group["used"]),
+                     literal(group["used"]), literal(ties), literal(group["leaves"])])
+    text += rst_table(["Group", "Region", "Centre x (um)", "Centre y (um)", "Spares + ties", "Used", "Free",
+                       "Used spares", "Tie cells", "Clock leaf nets of its flops"], rows,
+                      [6, 8, 8, 8, 8, 5, 5, 18, 18, 20])
     rows = []
     for region in result["regions"]:
         x0, y0, x1, y1 = region["box"]
         groups = sum(1 for group in result["groups"].values() if group["region"] == region["name"])
         worst = result["worst"][region["name"]]
-        figure = f"{worst[0]:.1f} ({worst[2]}, ``{worst[1]}``)" if worst else "no logic cells"
+        figure = f"{reach(worst[0], '')} ({worst[2]}, ``{worst[1]}``)" if worst else "no logic cells"
         rows.append([region["name"], f"{x0:g} to {x1:g}", f"{y0:g} to {y1:g}", groups,
                      f"{region['limit']:g}", figure])
+    nearest = "the nearest spare" if result["used"] is None else "the nearest free spare"
     text += ("The worst distance of a region is the largest, over its logic cells and the kinds of the "
-             "mix, of the Manhattan distance from a logic cell's centre to the nearest spare of that kind.\n\n")
+             f"mix, of the Manhattan distance from a logic cell's centre to {nearest} of that kind.\n\n")
     text += rst_table(["Region", "x (um)", "y (um)", "Groups", "Limit (um)", "Worst distance (um)"],
                       rows, [12, 16, 16, 8, 8, 40])
+    if result["notes"]:
+        text += (f"The check reports these notes on {result['level']} without failing. In a region named "
+                 f"here, some logic cells are beyond the limit from every free spare of a kind, but within it "
+                 f"from a spare of that kind in use::\n\n")
+        text += "".join(f"   {note}\n" for note in result["notes"])
+        text += "\n"
     if result["faults"]:
         text += f"Faults of {result['level']}::\n\n"
         text += "".join(f"   {fault}\n" for fault in result["faults"][:SHOWN_FAULTS])
@@ -403,12 +526,18 @@ def level_text(result):
 
 def write_table(arguments, results):
     sources = " and ".join(f"{result['database']} (sha256 {digest(result['database'])})" for result in results)
+    lists = " and ".join(f"{result['used_path']} ({result['level']})"
+                         for result in results if result["used_path"])
     text = (f".. Generated by checks/spares.py through make {arguments.target}, from\n"
             f"   {sources}.\n"
-            f"   The target writes it again, so edits here are lost.\n\n")
+            + (f"   The spares in use are read from {lists}.\n" if lists else "")
+            + "   The target writes it again, so edits here are lost.\n\n")
     text += ("Release 1.2 places groups of spare cells in both levels. Each group holds the same mix of gates "
              "and scan flops, whose inputs are held low by the group's own tie cells and whose outputs are "
              "left open. The flops' clock pins are on clock leaf nets of the level.\n\n")
+    if any(result["used"] is not None for result in results):
+        text += ("A spare that a metal-only fix takes into use loses dont_touch, leaves its tie net and drives "
+                 "a net of the fix. The distances below are to the spares still free.\n\n")
     faults = sum(len(result["faults"]) for result in results)
     if faults:
         text += (f"The spare-cell check fails on these databases with {faults} "
@@ -431,6 +560,7 @@ def main():
     for command in ("judge", "table"):
         step = commands.add_parser(command)
         step.add_argument("--settings", required=True)
+        step.add_argument("--used", action="append", default=[], metavar="LEVEL=FILE")
         step.add_argument("dumps", nargs="+", metavar="LEVEL=DUMP")
         if command == "table":
             step.add_argument("--output", required=True)
