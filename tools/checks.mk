@@ -45,7 +45,7 @@ need = @test -n "$(2)" -a -f "$(2)" || { echo "$(1): FAIL missing $(or $(2),the 
 
 .PHONY: checks check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 .PHONY: run-scan run-reset run-latency run-flat run-clock run-slvt run-util run-channels checks-selftest
-.PHONY: check-spares spares-dumps spares-table run-spares
+.PHONY: check-spares spares-dumps spares-table run-spares checks-selftest-spares
 
 checks: check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 
@@ -244,16 +244,22 @@ run-channels:
 	@mkdir -p $(RUN_WORK)
 	$(call tcl_check,channels,$(CHECKS)/channels.tcl,DATABASE=$(RUN_DB))
 
-# Spare cells of release 1.2
+# Spare cells from release 1.2 on
 # Each level's database is dumped, then both dumps are judged together against
 # the ECO's settings. The table is written from the same dumps, with the faults
 # if there are any, and its target fails with the check.
+# SPARES_USED_LANE and SPARES_USED_TOP name a metal-only fix's list of the spares
+# it took into use, one instance per line. Left empty, no spare is in use.
 SPARES_WORK = $(CHECK_BUILD)/spares
 SPARES_LANE_DB ?= $(BUILD)/cdu_lane_eco2/5_fill.odb
 SPARES_TOP_DB ?= $(BUILD)/cdu_eco2/5_fill.odb
 SPARES_SETTINGS ?= flow/eco2/spares.json
 SPARES_DOC ?= doc/generated/spares.rst
+SPARES_USED_LANE ?=
+SPARES_USED_TOP ?=
 SPARES_DUMPS = cdu_lane=$(SPARES_WORK)/cdu_lane.tsv cdu=$(SPARES_WORK)/cdu.tsv
+SPARES_USED = $(if $(SPARES_USED_LANE),--used cdu_lane=$(SPARES_USED_LANE)) \
+  $(if $(SPARES_USED_TOP),--used cdu=$(SPARES_USED_TOP))
 
 # spares_dump(database, work, level)
 define spares_dump
@@ -270,17 +276,18 @@ spares-dumps:
 	$(call spares_dump,$(SPARES_TOP_DB),$(SPARES_WORK),cdu)
 
 check-spares: spares-dumps
-	@$(PYTHON) $(CHECKS)/spares.py judge --settings $(SPARES_SETTINGS) $(SPARES_DUMPS)
+	@$(PYTHON) $(CHECKS)/spares.py judge --settings $(SPARES_SETTINGS) $(SPARES_USED) $(SPARES_DUMPS)
 
 spares-table: spares-dumps
 	@$(PYTHON) $(CHECKS)/spares.py table --settings $(SPARES_SETTINGS) --output $(SPARES_DOC) \
-	  --target spares-table $(SPARES_DUMPS)
+	  --target spares-table $(SPARES_USED) $(SPARES_DUMPS)
 
-# One level alone, for the self-test
+# One level alone, for the self-test, with RUN_USED as its list of used spares
 run-spares:
 	@mkdir -p $(RUN_WORK)
 	$(call spares_dump,$(RUN_DB),$(RUN_WORK),$(RUN_LEVEL))
-	@$(PYTHON) $(CHECKS)/spares.py judge --settings $(SPARES_SETTINGS) $(RUN_LEVEL)=$(RUN_WORK)/$(RUN_LEVEL).tsv
+	@$(PYTHON) $(CHECKS)/spares.py judge --settings $(SPARES_SETTINGS) \
+	  $(if $(RUN_USED),--used $(RUN_LEVEL)=$(RUN_USED)) $(RUN_LEVEL)=$(RUN_WORK)/$(RUN_LEVEL).tsv
 
 # Self-test
 # Each check runs once on a bad input and must fail with the message that the
@@ -314,6 +321,30 @@ endef
 # mutate_database(case, database, to)
 define mutate_database
 	env DATABASE=$(2) OUTPUT=$(3) $(PNR_RUN) $(CASES)/$(1)/mutate.tcl
+endef
+
+# selftest_verdict(target, summary) fails if any case was missed.
+define selftest_verdict
+	@missed=$$(cat $(SELFTEST_WORK)/missed | xargs); \
+	if [ -n "$$missed" ]; then echo "$(1): FAIL, not seen to fail as expected: $$missed"; exit 1; fi; \
+	echo "$(1): PASS, $(2)"
+endef
+
+# The spare-cell check's cases, also run alone by checks-selftest-spares. The
+# used-list case needs no changed database: release 1.2's top, with a spare
+# listed as used that is still tied, is the bad input.
+define spares_selftest
+	$(call expect_failure,spares,checks_spares_output_used,\
+	  $(call mutate_database,checks_spares_output_used,$(SPARES_LANE_DB),$(SELFTEST_WORK)/spares_output_lane.odb) && \
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_output RUN_LEVEL=cdu_lane \
+	    RUN_DB=$(SELFTEST_WORK)/spares_output_lane.odb)
+	$(call expect_failure,spares,checks_spares_region_empty,\
+	  $(call mutate_database,checks_spares_region_empty,$(SPARES_LANE_DB),$(SELFTEST_WORK)/spares_region_lane.odb) && \
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_region RUN_LEVEL=cdu_lane \
+	    RUN_DB=$(SELFTEST_WORK)/spares_region_lane.odb)
+	$(call expect_failure,spares,checks_spares_used_tied,\
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_used RUN_LEVEL=cdu RUN_DB=$(SPARES_TOP_DB) \
+	    RUN_USED=$(CASES)/checks_spares_used_tied/used.txt)
 endef
 
 checks-selftest:
@@ -356,14 +387,10 @@ checks-selftest:
 	$(call expect_failure,channels,checks_channels_lifted_pair,\
 	  $(call mutate_database,checks_channels_lifted_pair,$(CHANNELS_TOP_DB),$(SELFTEST_WORK)/channels_top.odb) && \
 	  $(SUBMAKE) run-channels RUN_WORK=$(SELFTEST_WORK)/channels RUN_DB=$(SELFTEST_WORK)/channels_top.odb)
-	$(call expect_failure,spares,checks_spares_output_used,\
-	  $(call mutate_database,checks_spares_output_used,$(SPARES_LANE_DB),$(SELFTEST_WORK)/spares_output_lane.odb) && \
-	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_output RUN_LEVEL=cdu_lane \
-	    RUN_DB=$(SELFTEST_WORK)/spares_output_lane.odb)
-	$(call expect_failure,spares,checks_spares_region_empty,\
-	  $(call mutate_database,checks_spares_region_empty,$(SPARES_LANE_DB),$(SELFTEST_WORK)/spares_region_lane.odb) && \
-	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares_region RUN_LEVEL=cdu_lane \
-	    RUN_DB=$(SELFTEST_WORK)/spares_region_lane.odb)
-	@missed=$$(cat $(SELFTEST_WORK)/missed | xargs); \
-	if [ -n "$$missed" ]; then echo "checks-selftest: FAIL, not seen to fail as expected: $$missed"; exit 1; fi; \
-	echo "checks-selftest: PASS, all 9 checks failed on their 10 bad inputs"
+	$(spares_selftest)
+	$(call selftest_verdict,checks-selftest,all 9 checks failed on their 11 bad inputs)
+
+checks-selftest-spares:
+	@rm -rf $(SELFTEST_WORK) && mkdir -p $(SELFTEST_WORK) && touch $(SELFTEST_WORK)/missed
+	$(spares_selftest)
+	$(call selftest_verdict,checks-selftest-spares,the spare-cell check failed on its 3 bad inputs)
