@@ -255,6 +255,7 @@ SPARES_LANE_DB ?= $(BUILD)/cdu_lane_eco2/5_fill.odb
 SPARES_TOP_DB ?= $(BUILD)/cdu_eco2/5_fill.odb
 SPARES_SETTINGS ?= flow/eco2/spares.json
 SPARES_DOC ?= doc/generated/spares.rst
+SPARES_TABLE_TARGET ?= spares-table
 SPARES_USED_LANE ?=
 SPARES_USED_TOP ?=
 SPARES_DUMPS = cdu_lane=$(SPARES_WORK)/cdu_lane.tsv cdu=$(SPARES_WORK)/cdu.tsv
@@ -280,7 +281,7 @@ check-spares: spares-dumps
 
 spares-table: spares-dumps
 	@$(PYTHON) $(CHECKS)/spares.py table --settings $(SPARES_SETTINGS) --output $(SPARES_DOC) \
-	  --target spares-table $(SPARES_USED) $(SPARES_DUMPS)
+	  --target $(SPARES_TABLE_TARGET) $(SPARES_USED) $(SPARES_DUMPS)
 
 # One level alone, for the self-test, with RUN_USED as its list of used spares
 run-spares:
