@@ -22,6 +22,7 @@ include tools/tools.mk
 -include tools/eco1_sim.mk
 -include flow/eco2.mk
 -include flow/eco2_pictures.mk
+-include flow/eco3.mk
 
 # Goals of the layout
 # Placement once the stage scripts exist, synthesis before.
@@ -55,7 +56,7 @@ equiv-top: $(TOP_BUILD)/equiv_synth/verdict.txt
 
 # Sign-off checks
 # Each run has a folder of its own, so that runs side by side never share one.
-.PHONY: bench-lane bench-top bench-eco1 early-lane early-top
+.PHONY: bench-lane bench-top bench-eco1 bench-eco3 early-lane early-top
 bench-lane:
 	$(SIGNOFF) run signoff/cdu_lane.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane.bench
 
@@ -66,14 +67,19 @@ bench-top:
 bench-eco1: eco1-tree
 	$(SIGNOFF) run signoff/cdu_eco1.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_eco1.bench
 
+# Release 1.3's bench, with its faults, runs on its patched tree.
+bench-eco3: eco3-tree
+	$(SIGNOFF) run signoff/cdu_eco3.toml --only $(BENCH_CHECKS),faults -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_eco3.bench
+
 early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/cdu_lane.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane.early
 
 early-top: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/cdu.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu.early
 
-# Every sign-off configuration, release 1.2's among them, reads cleanly.
-SIGNOFF_CONFIGS = $(addprefix signoff/,cdu_lane.toml cdu.toml cdu_eco1.toml cdu_lane_eco2.toml cdu_eco2.toml cdu_lane_trial.toml)
+# Every sign-off configuration, release 1.3's among them, reads cleanly.
+SIGNOFF_CONFIGS = $(addprefix signoff/,cdu_lane.toml cdu.toml cdu_eco1.toml cdu_lane_eco2.toml cdu_eco2.toml cdu_eco3.toml \
+  cdu_lane_trial.toml)
 
 .PHONY: validate-configs
 validate-configs:
@@ -108,14 +114,15 @@ check-tools:
 # prerequisite step failed is not run, and a step without a result counts as
 # failed. Steps without a dependency between them run side by side.
 CI_JOBS ?= 4
-CI_STEPS = check-tools validate-configs bench-lane bench-top bench-eco1 synth-lane place-lane equiv-lane early-lane \
-  synth-top early-top check-floorplan-lane
+CI_STEPS = check-tools validate-configs bench-lane bench-top bench-eco1 bench-eco3 synth-lane place-lane equiv-lane \
+  early-lane synth-top early-top check-floorplan-lane
 CI_DIR = $(BUILD)/ci
 
 ci-needs.validate-configs = check-tools
 ci-needs.bench-lane = check-tools
 ci-needs.bench-top = check-tools
 ci-needs.bench-eco1 = check-tools
+ci-needs.bench-eco3 = check-tools
 ci-needs.synth-lane = check-tools
 ci-needs.place-lane = synth-lane
 ci-needs.equiv-lane = place-lane
@@ -150,18 +157,19 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 	fi
 
 # Sign-off of every level
-# Rebuilds both levels to GDS, applies the release 1.1 ECO to the routed top
-# and the release 1.2 spares to the routed lane and to the ECO'd top, runs the
-# whole sign-off of each configuration into a folder of its own, then every
-# own check on each released top: release 1.0's layouts, the ECO'd top of 1.1
-# beside 1.0's lane, and both levels of 1.2. It ends with one line for each
+# Rebuilds both levels to GDS, applies the release 1.1 ECO to the routed top,
+# the release 1.2 spares to the routed lane and to the ECO'd top, and release
+# 1.3's metal-only fix to that top, runs the whole sign-off of each
+# configuration into a folder of its own, then every own check on each
+# released top: release 1.0's layouts, the ECO'd top of 1.1 beside 1.0's lane,
+# both levels of 1.2, and 1.3's top beside 1.2's lane. It ends with one line for each
 # and fails if any of them does. Runs stay pinned at SIGNOFF_JOBS and THREADS.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release
 # applies the release bars.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
-SIGNOFF_LEVELS = cdu_lane cdu cdu_eco1 cdu_lane_eco2 cdu_eco2
+SIGNOFF_LEVELS = cdu_lane cdu cdu_eco1 cdu_lane_eco2 cdu_eco2 cdu_eco3
 OWN_CHECKS = check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 ECO2_OWN_CHECKS = $(OWN_CHECKS) check-spares port-budgets
 
@@ -229,6 +237,59 @@ eco2-liberty: eco2-top-views
 	@cat $(ECO2_ARCS)/liberty_arcs.txt
 	@echo "liberty_arcs: PASS release 1.2's top Liberty timed beside flat timing at SS, TT and FF"
 
+# Release 1.3's top stands in a view folder of its own, beside release 1.2's
+# lane views, with its routed database under the routed top's name. The
+# spare-cell check takes the spares that the fix used from the fix itself.
+ECO3_VIEW = $(BUILD)/eco3_view
+eco3_top_shown = 4_drt.odb:8_drt.odb 9_eco.spef:8_drt.spef 9_eco.v:8_drt.v 9_eco.def:8_drt.def 9_final.gds:9_final.gds
+
+.PHONY: eco3-view eco3-checks eco3-top-views eco3-liberty
+eco3-view: eco3
+	@mkdir -p $(ECO3_VIEW)/cdu
+	@ln -sfn $(abspath $(ECO2_LANE_VIEWS)) $(ECO3_VIEW)/cdu_lane
+	@for pair in $(eco3_top_shown); do ln -sfn $(abspath $(ECO3_BUILD))/$${pair%%:*} $(ECO3_VIEW)/cdu/$${pair#*:}; done
+
+eco3_check_settings = BUILD=$(ECO3_VIEW) CHECK_BUILD=$(BUILD)/checks_eco3 REPORT_BUILD=$(BUILD)/checks_eco3/reports \
+  REPORT_DOCS=$(BUILD)/checks_eco3/reports/docs SPARES_LANE_DB=$(ECO2_LANE)/5_fill.odb SPARES_TOP_DB=$(ECO3_BUILD)/4_drt.odb \
+  SPARES_USED_TOP=$(ECO3_BUILD)/spares_used.txt UTIL_FLOORPLAN_DB=$(LANE_BUILD)/2_floorplan.odb
+
+eco3-checks: eco3-view
+	@status=0; for check in $(ECO2_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(eco3_check_settings) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco3-liberty || status=1; \
+	exit $$status
+
+# The spare table shows release 1.2's lane and release 1.3's top, with the
+# spares that the fix used.
+.PHONY: eco3-spares-table
+eco3-spares-table: eco3-view
+	@$(MAKE) --no-print-directory spares-table $(eco3_check_settings) SPARES_DOC=doc/generated/spares.rst \
+	  SPARES_TABLE_TARGET=eco3-spares-table
+
+# Release 1.3's top Liberty against flat timing, as for release 1.2
+ECO3_ARCS = $(BUILD)/checks_eco3/liberty_arcs
+eco3_top_views = LANE_LEF=$(ECO2_LANE_LEF) LANE_LIB=$(ECO2_LANE_LIB) LANE_LIB_TT=$(ECO2_LANE_LIB_TT) \
+  LANE_LIB_FF=$(ECO2_LANE_LIB_FF) TOP_BUILD=$(ECO3_VIEW)/cdu
+
+eco3-top-views: eco3-view
+	@$(MAKE) --no-print-directory -o $(ECO3_VIEW)/cdu/8_drt.odb -o $(ECO3_VIEW)/cdu/8_drt.spef top-views $(eco3_top_views)
+
+eco3-liberty: eco3-top-views
+	@rm -rf $(ECO3_ARCS) && mkdir -p $(ECO3_ARCS)
+	@for corner in ss tt ff; do for side in liberty flat; do \
+	  env SIDE=$$side CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(ECO3_ARCS) OUTPUT=$(ECO3_ARCS)/arcs_$${side}_$$corner.txt \
+	    TOP_LEF=$(ECO3_VIEW)/cdu/cdu.lef TOP_LIB=$(ECO3_VIEW)/cdu/cdu_$$corner.lib \
+	    TOP_NETLIST=$(ECO3_BUILD)/9_eco.v TOP_SPEF=$(ECO3_BUILD)/9_eco.spef \
+	    LANE_NETLIST=$(ECO2_LANE)/9_eco.v LANE_SPEF=$(ECO2_LANE)/9_eco.spef \
+	    $(PNR) checks/liberty_arcs.tcl > $(ECO3_ARCS)/arcs_$${side}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(ECO3_ARCS)/arcs_$${side}_$$corner.log; echo "liberty_arcs: FAIL $$side arcs at $$corner not measured"; exit 1; }; \
+	done; done
+	@awk -f checks/liberty_arcs.awk $(ECO3_ARCS)/arcs_liberty_*.txt $(ECO3_ARCS)/arcs_flat_*.txt > $(ECO3_ARCS)/liberty_arcs.txt \
+	  || { cat $(ECO3_ARCS)/liberty_arcs.txt; echo "liberty_arcs: FAIL"; exit 1; }
+	@cat $(ECO3_ARCS)/liberty_arcs.txt
+	@echo "liberty_arcs: PASS release 1.3's top Liberty timed beside flat timing at SS, TT and FF"
+
 # own_checks(label, checks, settings) runs each check into a log of its own
 # and adds its verdict to the summary under the release's label.
 define own_checks
@@ -245,8 +306,8 @@ endef
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
-	@echo "signoff: building releases 1.0, 1.1 and 1.2 to GDS"
-	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view THREADS=$(THREADS) \
+	@echo "signoff: building releases 1.0 to 1.3 to GDS"
+	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view eco3-view THREADS=$(THREADS) \
 	  > $(SIGNOFF_OUT)/build.log 2>&1 \
 	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
 	@status=0; \
@@ -262,6 +323,8 @@ signoff:
 	$(call own_checks,1.1,$(OWN_CHECKS),BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1); \
 	$(call own_checks,1.2,$(ECO2_OWN_CHECKS),$(eco2_check_settings)); \
 	$(call own_checks,1.2,eco2-liberty,); \
+	$(call own_checks,1.3,$(ECO2_OWN_CHECKS),$(eco3_check_settings)); \
+	$(call own_checks,1.3,eco3-liberty,); \
 	echo; cat $(SIGNOFF_SUMMARY); \
 	if [ $$status -eq 0 ]; then echo "signoff: every configuration and every own check pass"; \
 	else echo "signoff: FAIL"; fi; \
@@ -273,13 +336,14 @@ signoff:
 # integration, with a manifest. The platform has one set of extraction rules,
 # so one SPEF serves every corner. Release 1.1's ECO'd top stands beside
 # release 1.0's, as cdu_eco1, and release 1.2's lane and top with their spare
-# cells as cdu_lane_eco2 and cdu_eco2. Each constraint file is read back in a
+# cells as cdu_lane_eco2 and cdu_eco2, and release 1.3's top after its
+# metal-only fix as cdu_eco3. Each constraint file is read back in a
 # fresh session of the open timer, and release 1.0's top timing views are
 # compared with flat timing at a few port arcs (release 1.2's by make
-# eco2-liberty).
+# eco2-liberty, release 1.3's by make eco3-liberty).
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
-HANDOFF_LEVELS = cdu_lane cdu cdu_eco1 cdu_lane_eco2 cdu_eco2
+HANDOFF_LEVELS = cdu_lane cdu cdu_eco1 cdu_lane_eco2 cdu_eco2 cdu_eco3
 
 # Built file and hand-off name of each view
 handoff.cdu_lane = 9_final.odb:cdu_lane.odb cdu_lane.lef:cdu_lane.lef \
@@ -321,6 +385,11 @@ handoff_build.cdu_eco2 = $(ECO2_VIEW)/cdu
 handoff_module.cdu_lane_eco2 = cdu_lane
 handoff_module.cdu_eco2 = cdu
 ECO2_DONT_TOUCH = $(ECO2_FLOW)/spares_dont_touch.sdc
+# Release 1.3's top, from its own view folder. Its constraints keep only the
+# unused spares untouched.
+handoff.cdu_eco3 = $(subst :cdu,:cdu_eco3,$(handoff.cdu))
+handoff_build.cdu_eco3 = $(ECO3_VIEW)/cdu
+handoff_module.cdu_eco3 = cdu
 
 handoff_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(handoff.$(level)), \
   $(handoff_build.$(level))/$(word 1,$(subst :, ,$(view))):$(HANDOFF)/$(level)/$(word 2,$(subst :, ,$(view)))))
@@ -336,6 +405,8 @@ handoff_lefs.cdu_lane_eco2 = $(handoff_lefs.cdu_lane)
 handoff_libs.cdu_lane_eco2 = $(handoff_libs.cdu_lane)
 handoff_lefs.cdu_eco2 = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane_eco2/cdu_lane_eco2.lef
 handoff_libs.cdu_eco2 = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane_eco2/cdu_lane_eco2_ss.lib
+handoff_lefs.cdu_eco3 = $(handoff_lefs.cdu_eco2)
+handoff_libs.cdu_eco3 = $(handoff_libs.cdu_eco2)
 
 # handoff_sdc(level, mode) reads one constraint file back, without the
 # sign-off installation.
@@ -359,8 +430,8 @@ define handoff_arcs
 endef
 
 .PHONY: handoff handoff-manifest
-handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/% $(ECO2_VIEW)/%,$(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))) \
-  eco1-views eco2-lane-views eco2-top-views
+handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/% $(ECO2_VIEW)/% $(ECO3_VIEW)/%,$(foreach pair,$(handoff_pairs),$(word 1,$(subst :, ,$(pair))))) \
+  eco1-views eco2-lane-views eco2-top-views eco3-top-views $(ECO3_DONT_TOUCH)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	@for pair in $(handoff_pairs); do \
 	  built=$${pair%%:*}; \
@@ -369,6 +440,9 @@ handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/% $(ECO2_VIEW)/%,$(foreach pair,$(han
 	done
 	@for sdc in $(foreach level,cdu_lane_eco2 cdu_eco2,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc)); do \
 	  cat $(ECO2_DONT_TOUCH) >> $$sdc || exit 1; \
+	done
+	@for sdc in $(foreach mode,func shift,$(HANDOFF)/cdu_eco3/cdu_eco3_$(mode).sdc); do \
+	  cat $(ECO3_DONT_TOUCH) >> $$sdc || exit 1; \
 	done
 	$(call handoff_sdc,cdu_lane,func)
 	$(call handoff_sdc,cdu_lane,shift)
@@ -380,6 +454,8 @@ handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/% $(ECO2_VIEW)/%,$(foreach pair,$(han
 	$(call handoff_sdc,cdu_lane_eco2,shift)
 	$(call handoff_sdc,cdu_eco2,func)
 	$(call handoff_sdc,cdu_eco2,shift)
+	$(call handoff_sdc,cdu_eco3,func)
+	$(call handoff_sdc,cdu_eco3,shift)
 	$(call handoff_arcs,liberty,ss)
 	$(call handoff_arcs,flat,ss)
 	$(call handoff_arcs,liberty,tt)

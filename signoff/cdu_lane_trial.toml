@@ -14,7 +14,7 @@ gds = "build/cdu_lane_eco2/trial/7_trial.gds"
 # Release 1.2's routed lane is the start. Nothing but wires may change.
 [frozen]
 start = "build/cdu_lane_eco2/9_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[macro]]
 name = "fakeregfile_128x64"
