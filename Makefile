@@ -241,7 +241,7 @@ eco2-liberty: eco2-top-views
 # lane views, with its routed database under the routed top's name. The
 # spare-cell check takes the spares that the fix used from the fix itself.
 ECO3_VIEW = $(BUILD)/eco3_view
-eco3_top_shown = 4_drt.odb:8_drt.odb 9_eco.spef:8_drt.spef 9_eco.v:8_drt.v 9_eco.def:8_drt.def 9_final.gds:9_final.gds
+eco3_top_shown = 5_splice.odb:8_drt.odb 9_eco.spef:8_drt.spef 9_eco.v:8_drt.v 9_eco.def:8_drt.def 9_final.gds:9_final.gds
 
 .PHONY: eco3-view eco3-checks eco3-top-views eco3-liberty
 eco3-view: eco3
@@ -250,7 +250,7 @@ eco3-view: eco3
 	@for pair in $(eco3_top_shown); do ln -sfn $(abspath $(ECO3_BUILD))/$${pair%%:*} $(ECO3_VIEW)/cdu/$${pair#*:}; done
 
 eco3_check_settings = BUILD=$(ECO3_VIEW) CHECK_BUILD=$(BUILD)/checks_eco3 REPORT_BUILD=$(BUILD)/checks_eco3/reports \
-  REPORT_DOCS=$(BUILD)/checks_eco3/reports/docs SPARES_LANE_DB=$(ECO2_LANE)/5_fill.odb SPARES_TOP_DB=$(ECO3_BUILD)/4_drt.odb \
+  REPORT_DOCS=$(BUILD)/checks_eco3/reports/docs SPARES_LANE_DB=$(ECO2_LANE)/5_fill.odb SPARES_TOP_DB=$(ECO3_BUILD)/5_splice.odb \
   SPARES_USED_TOP=$(ECO3_BUILD)/spares_used.txt UTIL_FLOORPLAN_DB=$(LANE_BUILD)/2_floorplan.odb
 
 eco3-checks: eco3-view

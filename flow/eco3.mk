@@ -59,12 +59,12 @@ eco3_environment = LEVEL=cdu BUILD_DIR=$(ECO3_BUILD) FLOW_DIR=$(ECO3_FLOW) ECO2_
 eco3_common = $(ECO3_FLOW)/common.tcl $(ECO2_FLOW)/common.tcl $(TOP_FLOW)/common.tcl $(TOP_SDC) \
   $(ECO2_LANE_LEF) $(ECO2_LANE_LIB) $(ECO2_LANE_LIB_FF)
 
-# eco3_stage(stage)
+# eco3_stage(stage, settings)
 define eco3_stage
 	@mkdir -p $(ECO3_BUILD)/logs
 	@echo "eco3 stage $(1)"
 	@start=$$(date +%s); \
-	$(eco3_environment) $(PNR) $(ECO3_FLOW)/$(1).tcl > $(ECO3_BUILD)/logs/$(1).log 2>&1; \
+	$(eco3_environment) $(2) $(PNR) $(ECO3_FLOW)/$(1).tcl > $(ECO3_BUILD)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" >> $(ECO3_BUILD)/logs/$(1).log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO3_BUILD)/logs/$(1).log; exit $$status; fi
@@ -93,19 +93,29 @@ $(eval $(call stage_inputs,$(ECO3_BUILD)/3_grt.odb,$(ECO3_BUILD)/2_connect.odb $
 $(ECO3_BUILD)/3_grt.odb:
 	$(call eco3_stage,3_grt)
 
-$(eval $(call stage_inputs,$(ECO3_BUILD)/4_drt.odb,$(ECO3_BUILD)/3_grt.odb $(ECO3_FLOW)/4_drt.tcl $(eco3_common)))
-$(ECO3_BUILD)/4_drt.odb $(ECO3_BUILD)/9_eco.def $(ECO3_BUILD)/9_eco.v &: $(ECO3_BUILD)/4_drt.inputs
-	$(call eco3_stage,4_drt)
+# The detailed route holds the nets near the patch, and the splice takes the
+# routed nets back into the connected database. Only the wires that the
+# reach leaves free beside the rewired cells may be redrawn.
+ECO3_FREE_REACH_UM = 0
 
-$(eval $(call stage_inputs,$(ECO3_BUILD)/5_rcx.odb,$(ECO3_BUILD)/4_drt.odb $(ECO3_FLOW)/5_rcx.tcl $(eco3_common)))
-$(ECO3_BUILD)/5_rcx.odb $(ECO3_BUILD)/9_eco.spef &: $(ECO3_BUILD)/5_rcx.inputs
-	$(call eco3_stage,5_rcx)
+$(eval $(call stage_inputs,$(ECO3_BUILD)/4_drt_held.def,$(ECO3_BUILD)/3_grt.odb $(ECO3_FLOW)/4_drt.tcl $(eco3_common),$(ECO3_FREE_REACH_UM)))
+$(ECO3_BUILD)/4_drt_held.def $(ECO3_BUILD)/4_drt_wires.tcl $(ECO3_BUILD)/nets_free.txt &: $(ECO3_BUILD)/4_drt_held.inputs
+	$(call eco3_stage,4_drt,FREE_REACH_UM=$(ECO3_FREE_REACH_UM))
+
+$(eval $(call stage_inputs,$(ECO3_BUILD)/5_splice.odb,$(ECO3_BUILD)/4_drt_wires.tcl $(ECO3_BUILD)/nets_free.txt \
+  $(ECO3_FLOW)/5_splice.tcl $(eco3_common)))
+$(ECO3_BUILD)/5_splice.odb $(ECO3_BUILD)/9_eco.def $(ECO3_BUILD)/9_eco.v &: $(ECO3_BUILD)/5_splice.inputs
+	$(call eco3_stage,5_splice)
+
+$(eval $(call stage_inputs,$(ECO3_BUILD)/6_rcx.odb,$(ECO3_BUILD)/5_splice.odb $(ECO3_FLOW)/6_rcx.tcl $(eco3_common)))
+$(ECO3_BUILD)/6_rcx.odb $(ECO3_BUILD)/9_eco.spef &: $(ECO3_BUILD)/6_rcx.inputs
+	$(call eco3_stage,6_rcx)
 
 .PHONY: eco3-map eco3-connect eco3-route eco3-rcx
 eco3-map: $(ECO3_MAPPED)
 eco3-connect: $(ECO3_BUILD)/2_connect.odb
-eco3-route: $(ECO3_BUILD)/4_drt.odb
-eco3-rcx: $(ECO3_BUILD)/5_rcx.odb
+eco3-route: $(ECO3_BUILD)/5_splice.odb
+eco3-rcx: $(ECO3_BUILD)/6_rcx.odb
 
 # Stream out
 # As release 1.2's top, with the technology file's LEF paths counted from the
@@ -129,7 +139,7 @@ $(ECO3_BUILD)/9_final.gds: $(ECO3_BUILD)/9_stream.inputs
 	  || { tail -n 20 $(ECO3_BUILD)/logs/9_stream.log; rm -f $@; exit 1; }
 
 .PHONY: eco3 eco3-gds
-eco3-gds: $(ECO3_BUILD)/9_final.gds $(ECO3_BUILD)/5_rcx.odb
+eco3-gds: $(ECO3_BUILD)/9_final.gds $(ECO3_BUILD)/6_rcx.odb
 eco3: eco2-lane-views eco3-gds
 
 # Timing before and after
@@ -137,11 +147,11 @@ eco3: eco2-lane-views eco3-gds
 # patched one, each with its own extracted parasitics.
 ECO3_PATHS = $(ECO3_BUILD)/paths.txt
 
-$(ECO3_PATHS): $(ECO3_BUILD)/5_rcx.odb $(ECO3_FLOW)/paths.tcl
+$(ECO3_PATHS): $(ECO3_BUILD)/6_rcx.odb $(ECO3_FLOW)/paths.tcl
 	@rm -f $@.new
 	@for side in release eco; do \
 	  if [ $$side = release ]; then database=$(ECO3_START); spef=$(ECO3_START_SPEF); \
-	  else database=$(ECO3_BUILD)/4_drt.odb; spef=$(ECO3_BUILD)/9_eco.spef; fi; \
+	  else database=$(ECO3_BUILD)/5_splice.odb; spef=$(ECO3_BUILD)/9_eco.spef; fi; \
 	  for corner in SS FF; do for mode in func shift; do \
 	    $(eco3_environment) DATABASE=$$database SPEF=$$spef CORNER=$$corner MODE=$$mode \
 	      NETS=$(ECO3_BUILD)/nets_touched.txt REGISTERS=$(ECO3_BUILD)/registers_patched.txt \

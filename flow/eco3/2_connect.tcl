@@ -86,5 +86,7 @@ eco3_same_placement $before $block
 set touched [lsort -unique $touched]
 eco2_write_list $eco_dir/nets_touched.txt $touched
 eco2_write_list $eco_dir/registers_patched.txt $eco3_registers
+eco2_write_list $eco_dir/cells_rewired.txt [lsort -unique [concat [list $flop_name] \
+  [lmap gate $eco3_gates { lindex $gate 0 }] [lmap target $eco3_targets { lindex $target 0 }]]]
 puts "eco3: [llength $touched] nets touched"
 write_db $eco_dir/2_connect.odb
