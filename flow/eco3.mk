@@ -182,3 +182,23 @@ $(ECO3_DONT_TOUCH): $(ECO3_BUILD)/9_eco.v $(ECO3_BUILD)/spares_used.txt
 	  total=$$(grep -oE '^ +[A-Za-z0-9_]+ +spare_g[0-9]{2}_[a-z0-9]+_[0-9]+ ' $< | sort -u | wc -l); \
 	  if [ $$((used + kept)) -ne $$total ]; then echo "eco3: $$used used and $$kept kept spares, of $$total"; rm -f $@.new; exit 1; fi
 	@mv $@.new $@
+
+# The mapping's proofs fail on their bad input: a patch whose flag is set by
+# any TILE write, the particle path left out.
+ECO3_MAP_CASE = tests/cases/eco3_patch_path_ignored
+
+.PHONY: eco3-map-selftest
+eco3-map-selftest: $(ECO3_BUILD)/1_synth.v $(ECO2_TOP)/9_eco.v $(ECO2_TOP)/9_eco.def
+	@rm -rf $(ECO3_BUILD)/map_case && mkdir -p $(ECO3_BUILD)/map_case
+	@$(PYTHON) $(ECO3_FLOW)/map_spares.py --patch $(ECO3_MAP_CASE)/patch.json --routed $(ECO2_TOP)/9_eco.v \
+	  --def $(ECO2_TOP)/9_eco.def --new $(ECO3_BUILD)/1_synth.v --liberty $(ECO1_LIBS_SS) --settings $(ECO2_SETTINGS) \
+	  --tcl $(ECO3_BUILD)/map_case/patch.tcl --report $(ECO3_BUILD)/map_case/mapping.txt \
+	  --used $(ECO3_BUILD)/map_case/spares_used.txt --touched $(ECO3_BUILD)/map_case/nets_patched.txt \
+	  > $(ECO3_BUILD)/map_case/map.log 2>&1; status=$$?; \
+	verdict=$$(grep -h '^map_spares: \(PASS\|FAIL\)' $(ECO3_BUILD)/map_case/map.log | head -n 1); \
+	if [ $$status -ne 0 ] && grep -qE -f $(ECO3_MAP_CASE)/expect <<< "$$verdict"; then \
+	  echo "selftest map_spares: fails on $(ECO3_MAP_CASE) as it should: $$verdict"; \
+	else \
+	  tail -n 5 $(ECO3_BUILD)/map_case/map.log; \
+	  echo "selftest map_spares: FAIL, not the expected failure on $(ECO3_MAP_CASE) (exit $$status)"; exit 1; \
+	fi
