@@ -151,15 +151,36 @@ proc spare_flop {inst} {
   return 1
 }
 
+# A spare flop that a metal-only fix took into use keeps SI and SE tied, so
+# it holds function state off the chains and is not scan-tested.
+proc used_spare_flop {inst} {
+  if {![string match spare_g* [$inst getName]]} { return 0 }
+  foreach name {SI SE} {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [[$pin getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 # Every flop of the block belongs to a chain, spares aside.
 set flops 0
 set spares 0
+set used {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell [$master getName]
   if {[$master isBlock] || ![regexp {^(DFF|SDF)} $cell]} continue
   if {![dict exists $seen [$inst getName]/] && [spare_flop $inst]} {
     incr spares
+    continue
+  }
+  if {![dict exists $seen [$inst getName]/] && [used_spare_flop $inst]} {
+    lappend used [$inst getName]
     continue
   }
   incr flops
@@ -179,4 +200,6 @@ if {[llength $faults]} {
   puts [join [lrange $faults 0 29] \n]
   fail "[llength $faults] chain faults in $::env(DATABASE)"
 }
-puts "scan_chains: [dict size $inputs] chains through $flops flops in $::env(DATABASE), $spares spare flops off the chains"
+set used_text ""
+if {[llength $used]} { set used_text ", and [llength $used] used spare flops off the chains, not scan-tested ([join $used {, }])" }
+puts "scan_chains: [dict size $inputs] chains through $flops flops in $::env(DATABASE), $spares spare flops off the chains$used_text"
