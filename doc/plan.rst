@@ -904,19 +904,19 @@ and stations) is 15 to 25% inverters, 21 to 24% AND-OR gates and 22 to 35%
 flip-flops, with buffers in the top's long spine. Every group holds the same
 21 spares and two tie cells, about 3.5 um2 of cells.
 
-==========  =======================  =====  ===========================================
-Kind        Cell                     Count  Use in a fix
-==========  =======================  =====  ===========================================
-inverter    ``INVx1_ASAP7_75t_R``    4      polarity, and the cone's many inverters
-buffer      ``BUFx2_ASAP7_75t_R``    2      fan-out, or hold delay
-NAND, NOR   ``NAND2x1``, ``NOR2x1``  2 + 2  any function, two levels deep
-AND, OR     ``AND2x2``, ``OR2x2``    2 + 1  enables and conditions, synchronous resets
-XOR, XNOR   ``XOR2x1``, ``XNOR2x1``  1 + 1  counters, compares and parity
-AND-OR      ``AO21x1``, ``OA21x2``   1 + 1  muxes and the cone's AND-OR terms
-AOI, OAI    ``AOI21x1``, ``OAI21x1`` 1 + 1  the same, inverted
-flip-flop   ``SDFHx1_ASAP7_75t_R``   2      a new state bit
-tie         ``TIELOx1_ASAP7_75t_R``  2      holds the group's inputs low
-==========  =======================  =====  ===========================================
+==========  ========================  =====  ===========================================
+Kind        Cell                      Count  Use in a fix
+==========  ========================  =====  ===========================================
+inverter    ``INVx1_ASAP7_75t_R``     4      polarity, and the cone's many inverters
+buffer      ``BUFx2_ASAP7_75t_R``     2      fan-out, or hold delay
+NAND, NOR   ``NAND2x1``, ``NOR2x1``   2 + 2  any function, two levels deep
+AND, OR     ``AND2x2``, ``OR2x2``     2 + 1  enables and conditions, synchronous resets
+XOR, XNOR   ``XOR2x1``, ``XNOR2x1``   1 + 1  counters, compares and parity
+AND-OR      ``AO21x1``, ``OA21x2``    1 + 1  muxes and the cone's AND-OR terms
+AOI, OAI    ``AOI21x1``, ``OAI21x1``  1 + 1  the same, inverted
+flip-flop   ``SDFHx1_ASAP7_75t_R``    2      a new state bit
+tie         ``TIELOx1_ASAP7_75t_R``   2      holds the group's inputs low
+==========  ========================  =====  ===========================================
 
 All cells are RVT, the design's most common threshold voltage, since a metal
 fix can't change it. The design's flip-flops are all ``SDFH`` (``x1`` to
@@ -1016,11 +1016,62 @@ changes only connections:
    taken away (the fixed nets and the tie nets), detailed route, parasitics
    and GDS, as the spare stages do.
 4. Sign off with a configuration whose [frozen] table keeps ports, pins, pin
-   order, outline, clock tree and placement against release 1.2's routed
-   database, with cells added, removed, moved and resized held at 0.
+   order, outline, clock tree, placement and base layers against release
+   1.2's routed database, with cells added, removed, moved and resized held
+   at 0.
 
 ``make eco2-trial`` runs these steps on a copy of the lane with a fix that
 keeps the function: two inverters of group 04 go in series in front of one
 input of a control gate (``flow/eco2/7_trial.tcl``). It is a trial of the
 way, not a release, and ``make eco2-trial-signoff`` judges it with the
 sign-off checks that such a fix touches (``signoff/cdu_lane_trial.toml``).
+
+Release 1.3: the late TILE write flag
+-------------------------------------
+
+Release 1.3 adds STATUS bit 10, LATE_TILE_WRITE, and reads 0x43445503 at ID
+(interface specification, section "Registers"). It is built on release 1.2's
+routed top from spares of the foot's groups, with only metal and vias
+changed. The function is written as patches on release 1.1's tree
+(``eco/eco3_*.patch``), whose resynthesized netlist is what the sign-off's
+equivalence check proves the fix against.
+
+We wrote the patch by hand as gates of the spare kinds (``flow/eco3/patch.json``),
+because the resynthesized cone uses cells that no group holds.
+``flow/eco3/map_spares.py`` then places each gate on the nearest free spare of
+its kind, and feeds each gate input from a routed net that the SAT solver
+proves equal to the term it needs. It proves the patched next state of the
+three changed registers equal to the resynthesized netlist's, and screens the
+next state of every other register by random simulation. With ``flag`` the
+state of the flag, ``write`` a register write and ``read`` a register read:
+
+==============  =======  =====  =============================================
+Gate            Spare    Group  Function
+==============  =======  =====  =============================================
+flag            SDFH     02     the flag's register, on its ungated leaf
+keep_n          OAI21    02     ``~(reset_n & ~(write & STATUS address))``
+tile_write_n    NAND2    02     ``~(write & TILE address)``
+set_n           AO21     02     ``~(TILE write & particle in the path)``
+flag_next       AOI21    02     ``(flag | set) & ~clear``, the flop's D
+status_flag     NOR2     02     ``STATUS address & flag``
+status_read     AND2     02     ``read & STATUS address & flag``
+hold_10         AO21     04     hold term of read data bit 10, or status_read
+id_read         NOR2     02     ``read & ID address``
+hold_0          AO21     01     hold term of read data bit 0, or id_read
+==============  =======  =====  =============================================
+
+The flag's flop has no reset, so its clear is synchronous through D, as
+every register behind the reset synchronizer is. Its scan pins stay tied, so
+it stays off the chains and the flag is not scan-tested.
+
+The read-data registers of bits 0 and 10 take their new terms through the
+hold side of the cell before them. A first mapping put an OR and an XOR in
+front of their D pins, and the register-read path, which already had only
+83 and 117 ps of setup at SS, then missed by 58 and 21 ps in the flow's
+timing: the gates sit 20 um or more above the registers, since the foot's
+bottom rows hold no group. The cell before each register is
+``(read_n & Q) | mux`` in some form. Its hold term arrives about 500 ps
+early, so a spare AO21 now computes ``hold | term`` and drives both inputs
+of that term, and the critical mux input keeps its path. ``map_spares.py``
+proves the result in the same way.
+

@@ -50,6 +50,23 @@ cdu_eco2,setup_slack_ns,0.053898
 cdu_eco2,synth_cells,16736
 cdu_eco2,timed_endpoints,21652
 cdu_eco2,wire_length_um,277841
+cdu_eco3,bench_cycles,12392
+cdu_eco3,bench_lane_points_per_cycle,9.041
+cdu_eco3,bench_sorted_busy_lane_points_per_cycle,9.147
+cdu_eco3,bench_sorted_lane_points_per_cycle,1.143
+cdu_eco3,cell_area_um2,2992.28
+cdu_eco3,core_area_um2,127289
+cdu_eco3,die_area_um2,130390
+cdu_eco3,excepted_endpoints,300
+cdu_eco3,exceptions,14
+cdu_eco3,hold_slack_ns,0.009739
+cdu_eco3,max_delays_ns,1
+cdu_eco3,period_ns,1
+cdu_eco3,power_mw,727.027
+cdu_eco3,setup_slack_ns,0.050774
+cdu_eco3,synth_cells,11645
+cdu_eco3,timed_endpoints,21654
+cdu_eco3,wire_length_um,278231
 cdu_lane,bench_cycles,3275
 cdu_lane,bench_lane_cycles_per_particle,9
 cdu_lane,cell_area_um2,4199.33
