@@ -154,6 +154,34 @@ named ``spare_g*`` alone. The top's Liberty of release 1.2 is compared with
 flat timing by ``make eco2-liberty``: with 5% on the delay arcs every arc lies
 within 0.5 ps of flat timing at SS, TT and FF.
 
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS bit 10, LATE_TILE_WRITE, and ID 0x43445503 to the top
+(interface specification, section "Registers") by changing only metal and
+vias of release 1.2's routed top. Ports, pins, outline, cells, places, fill
+and clock tree are release 1.2's, and the lanes are release 1.2's lanes. Ten
+of the top's spares are in use, all in the foot, and the rest are as release
+1.2 left them. The flag's flop is a spare flop on no scan chain, so the
+chains are release 1.2's and the flag is not scan-tested.
+
+======================================  ==============================================
+Step                                    Command and result
+======================================  ==============================================
+Patch on spares and its proofs          ``make eco3-map`` (``build/cdu_eco3/mapping.txt``)
+Connect, route, splice, SPEF, GDS       ``make eco3`` (``build/cdu_eco3``)
+Timing before and after                 ``make eco3-paths`` (``build/cdu_eco3/paths.txt``)
+Own checks                              ``make eco3-checks``
+Sign-off                                ``signoff/cdu_eco3.toml``
+======================================  ==============================================
+
+``make handoff`` writes release 1.3's top views as ``cdu_eco3/cdu_eco3.*``,
+beside release 1.2's lane views. Their mode SDCs end with ``set_dont_touch``
+on the spare and tie cells that the fix left unused and on the tie nets
+(``build/cdu_eco3/spares_dont_touch.sdc``, written from the fix's list of used
+spares), so the ten used spares are treated like any other cell. The top's
+Liberty of release 1.3 is compared with flat timing by ``make eco3-liberty``.
+
 Hand-off
 --------
 

@@ -202,3 +202,22 @@ eco3-map-selftest: $(ECO3_BUILD)/1_synth.v $(ECO2_TOP)/9_eco.v $(ECO2_TOP)/9_eco
 	  tail -n 5 $(ECO3_BUILD)/map_case/map.log; \
 	  echo "selftest map_spares: FAIL, not the expected failure on $(ECO3_MAP_CASE) (exit $$status)"; exit 1; \
 	fi
+
+# Picture of the foot with the spares in use
+# Drawn from the GDS already in the build folder, like the other pictures,
+# since it names the run whose layout it shows.
+.PHONY: eco3-picture
+eco3-picture:
+	@test -f $(ECO3_BUILD)/9_final.gds || { echo "$(ECO3_BUILD)/9_final.gds is missing (make eco3)"; exit 1; }
+	@mkdir -p $(ECO3_BUILD)/picture
+	@awk 'NR == FNR { wanted[$$1] = 1; next } \
+	  /^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && ($$2 in wanted) { for (i = 3; i <= NF; i++) if ($$i == "(") { \
+	    printf "%s %s %.3f %.3f\n", $$2, $$3, $$(i + 1) / 1000, $$(i + 2) / 1000; break } }' \
+	  $(ECO3_BUILD)/cells_rewired.txt $(ECO3_BUILD)/9_eco.def > $(ECO3_BUILD)/picture/rewired.txt
+	@env QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(ECO3_FLOW)/foot_picture.py \
+	  -rd gds_file=$(ECO3_BUILD)/9_final.gds -rd groups=$(ECO2_TOP)/cells_added.txt \
+	  -rd used=$(ECO3_BUILD)/spares_used.txt -rd rewired=$(ECO3_BUILD)/picture/rewired.txt \
+	  -rd picture=doc/foot_release_1_3.png -rd width=520 > $(ECO3_BUILD)/picture/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO3_BUILD)/picture/picture.log; exit 1; }
+	@tail -n 1 $(ECO3_BUILD)/picture/picture.log

@@ -218,3 +218,25 @@ fill, taps or macros.
      - 0
      - 4,230
      - 016_spare_trial.rst
+   * - 19
+     - 0041f52
+     - cdu_eco3
+     - whole sign-off of release 1.3's first route, FAIL on goals (746 nets rerouted, at most 140) and record (no row yet), 30 checks passed
+     - +52.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,992
+     - 017_eco3.rst
+   * - 20
+     - 0764499
+     - cdu_eco3
+     - recording run of the held route, 16 checks that the route moves (partial run), all pass, 93 nets rerouted
+     - +50.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,992
+     - 017_eco3.rst
