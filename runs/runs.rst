@@ -240,3 +240,14 @@ fill, taps or macros.
      - 0
      - 2,992
      - 017_eco3.rst
+   * - 21
+     - 0261dd0
+     - cdu_lane, cdu, cdu_eco1, cdu_lane_eco2, cdu_eco2 and cdu_eco3
+     - release 1.3, whole sign-off of six configurations with the release bars and every own check on each released top, PASS
+     - lane +31.9, top +67.2, ECO'd top +51.4, lane with spares +32.0, top with spares +53.9, release 1.3 top +50.8
+     - 0
+     - lane +9.2, top +10.0, ECO'd top +10.0, lane with spares +8.8, top with spares +9.7, release 1.3 top +9.7
+     - 0
+     - 0
+     - lane 4,199, lane with spares 4,230
+     - 018_release_1_3.rst
