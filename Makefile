@@ -23,6 +23,9 @@ include tools/tools.mk
 -include flow/eco2.mk
 -include flow/eco2_pictures.mk
 -include flow/eco3.mk
+-include flow/lane_1200.mk
+-include flow/top_1200.mk
+-include flow/baseline_1200.mk
 
 # Goals of the layout
 # Placement once the stage scripts exist, synthesis before.
