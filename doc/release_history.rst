@@ -1,0 +1,331 @@
+Mestre-CDU release history
+==========================
+
+This document keeps the targets and results of every release of Mestre-CDU
+side by side, and the status of each release, newest first. The README shows
+the current release alone.
+
+Targets and results by release
+------------------------------
+
+Release 1.0's figures come from the closing run, ``make signoff`` on a clean
+checkout of commit 4919c5e (run 10 of the runs table, record `Closing run of
+both levels <../runs/009_closing_run.rst>`_), which the release run (run 11,
+commit 6a679de) repeated, unless the row names another run.
+
+Release 1.1 changed only the top, by an ECO (record `Release 1.1: functional
+ECO on the routed top <../runs/011_eco1.rst>`_). Its column gives the ECO'd
+top's figures from run 13 (``signoff run signoff/cdu_eco1.toml`` and the own
+checks on the layout of commit c913b23). A dash marks a figure that the ECO
+cannot change and that was not measured again.
+
+Release 1.2 added spare cells to both levels (record `Release 1.2: spare cells
+in the lane and the top <../runs/014_spares.rst>`_). Its column comes from
+runs 15 and 16, the whole sign-offs of ``cdu_lane_eco2`` and ``cdu_eco2``, and
+``make eco2-checks`` on the same layouts, which the release run (run 17,
+commit e776e4c) rebuilt with the same hashes.
+
+Release 1.3 changed only metal of the top (record `Release 1.3: the late TILE
+write flag on the top's spares <../runs/017_eco3.rst>`_). Its column comes
+from run 20 (``signoff run signoff/cdu_eco3.toml`` on the checks that the
+route moves, commit 0764499), from run 19 for coverage, mutants and drop,
+since the cells and places are the same, and from ``make eco3-checks`` on run
+20's layout. The release run (run 21, commit 0261dd0) rebuilt the same layouts
+byte for byte. "Lane of 1.2" means release 1.2's lane, unchanged.
+
+SRAM paths and power rest on the register file's single typical view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 15 13 15 15 18
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+     - Where
+   * - Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty
+     - 1.0 GHz
+     - lane setup +31.9 ps, hold +9.2 ps (FF)
+     - lane unchanged
+     - lane setup +32.0 ps, hold +8.8 ps (FF)
+     - lane of 1.2
+     - lane sign-off
+   * -
+     -
+     - top setup +67.2 ps, hold +10.0 ps, both modes, all corners
+     - top setup +51.4 ps, hold +10.0 ps
+     - top setup +53.9 ps, hold +9.7 ps
+     - top setup +50.8 ps, hold +9.7 ps
+     - top sign-off
+   * - Lane points per cycle (``bench_lane_points_per_cycle``)
+     - at least 3
+     - 9.04
+     - 9.04
+     - 9.04
+     - 9.04
+     - ``cdu_tb +test=workload``, top sign-off
+   * - Tile-sorted feed, points per cycle per lane
+     - reported
+     - 1.14 (busy lane 9.15)
+     - 1.14 (busy lane 9.15)
+     - 1.14 (busy lane 9.15)
+     - 1.14 (busy lane 9.15)
+     - ``cdu_tb +test=sorted``
+   * - Particle port to lane input register
+     - at most 7 cycles
+     - 5, every lane
+     - 5, every lane
+     - 5, every lane
+     - 5, every lane
+     - own latency check on the assembled netlist
+   * - Bank read to current port
+     - at most 6 cycles
+     - 5, every lane
+     - 5, every lane
+     - 5, every lane
+     - 5, every lane
+     - same
+   * - Insertion delay to every flop and SRAM
+     - at most 600 ps
+     - 522.3 ps (SS)
+     - 522.3 ps (SS)
+     - 522.5 ps (SS), spare flops included
+     - 522.5 ps (SS)
+     - own clock-tree check, both levels' parasitics
+   * - Skew across both levels
+     - at most 100 ps
+     - 81.0 ps (SS)
+     - 81.0 ps (SS)
+     - 81.1 ps (SS)
+     - 81.1 ps (SS)
+     - same
+   * - Clock-pin slew
+     - at most 60 ps
+     - lane 33.5 ps, top 33.1 ps (TT)
+     - top 33.2 ps (TT)
+     - lane 33.5 ps, top 39.9 ps (TT, a spare flop)
+     - top 39.9 ps (TT, a spare flop)
+     - sign-off clocks
+   * - Flat timing across the lane boundary, eight positions
+     - no negative slack
+     - boundary setup +219.1 ps (SS), hold +35.1 ps (FF); register to register +21.6 and +10.1 ps
+     - boundary +219.1 and +35.1 ps; register to register +13.8 and +10.1 ps
+     - boundary +211.6 and +35.2 ps; register to register +13.8 and +10.1 ps
+     - boundary +211.6 and +35.2 ps; register to register +13.6 and +10.1 ps
+     - own flat timing check
+   * - Lane port budgets, eight positions, both modes
+     - within budget
+     - every group within budget, least margin +78.5 ps late (SS), +10.9 ps early (FF)
+     - -
+     - every group within budget, least margin +78.2 ps late, +10.8 ps early
+     - every group within budget, least margin +78.2 ps late, +10.8 ps early
+     - ``make port-budgets`` (1.0, layouts of run 10), ``make eco2-checks`` (1.2)
+   * - SLVT share of cells
+     - at most 25%
+     - 0% lane, 5.4% top, 0.4% assembled
+     - 5.7% top, 0.4% assembled
+     - 0% lane, 5.6% top, 0.4% assembled
+     - 0% lane, 5.6% top, 0.4% assembled
+     - own SLVT check
+   * - Lane utilization at the floorplan
+     - 53%
+     - 53.5% (routed 55.3%)
+     - lane unchanged
+     - 53.5% (routed 55.5% with spares)
+     - lane of 1.2
+     - own utilization check
+   * - Lane outline (goal)
+     - at most 13,100 um2
+     - 12,705 um2
+     - lane unchanged
+     - 12,705 um2
+     - lane of 1.2
+     - lane sign-off goals
+   * - Top outline (goal)
+     - at most 134,000 um2
+     - 130,390 um2
+     - 130,390 um2
+     - 130,390 um2
+     - 130,390 um2
+     - top sign-off goals
+   * - Channels between lanes
+     - at most 10 um
+     - 8.64 um
+     - unchanged (frozen outline and placement)
+     - 8.64 um
+     - 8.64 um
+     - own channel check (1.0 run 10, 1.2 ``make eco2-checks``)
+   * - Static IR drop, lane share
+     - 1%
+     - 0.64%
+     - lane unchanged
+     - 0.64%
+     - lane of 1.2
+     - lane sign-off
+   * - Static IR drop, top share
+     - 2%
+     - 1.50% (worst rail)
+     - 1.50% (worst rail)
+     - 1.50% (worst rail)
+     - 1.50% (worst rail)
+     - top sign-off
+   * - Coverage, lines and branches
+     - 90%
+     - lane 100/100%, top 100/99.2%
+     - top 100/99.2%
+     - lane 100/100%, top 100/99.2%
+     - top 100/99.2%
+     - sign-off coverage
+   * - Mutants caught
+     - 26 of 30, 14 of 20 control
+     - lane 30 and 20, top 30 and 19
+     - top 30 and 19
+     - lane 30 and 20, top 30 and 19
+     - top 30 and 19 (main bench alone 29 and 19), none in the new logic
+     - sign-off mutants
+   * - ECO cells added, removed, moved, resized (goals)
+     - 1.1: 180, 104, 0, 0; 1.2: lane 276, top 322, then 0, 0, 0; 1.3: 0, 0, 0, 0
+     -
+     - 174, 104, 0, 0
+     - lane 276, 0, 0, 0; top 322, 0, 0, 0
+     - 0, 0, 0, 0
+     - ECO sign-off frozen and goals
+   * - ECO nets rerouted (goal)
+     - 1.1: at most 1,600; 1.2: lane 170, top 185; 1.3: 140
+     -
+     - 1,476
+     - lane 100, top 177
+     - 93
+     - same
+   * - Lane cells (planned 26,000)
+     -
+     - 24,397 logic cells at P = 9
+     - lane unchanged
+     - 24,734 logic cells of release 1.0's routed netlist, spares not counted
+     - lane of 1.2
+     - lane sign-off size figure
+   * - Top cells (planned 14,000)
+     -
+     - 11,644 logic cells
+     - 11,726 logic cells (resynthesized)
+     - 11,941 logic cells of release 1.1's routed netlist, spares not counted
+     - 11,608 logic cells (resynthesized patched RTL)
+     - top sign-off size figure
+   * - Spare groups (release 1.2)
+     - 1 to 2% of cells, 15 to 25 a group
+     -
+     -
+     - lane 12 groups, 252 spares and 24 ties (1.0%); top 14 groups, 294 and 28 (1.9%)
+     - top: 10 used (8 of group 02, 1 each of 01 and 04), 284 free
+     - own spare-cell check
+   * - Logic cell to nearest spare of each kind
+     - 30 to 45 um by region (plan)
+     -
+     -
+     - worst 24.8, 32.6, 37.6 and 40.4 um
+     - top foot 59.0 um to a free AO21 (use alone; plan 40)
+     - same
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 0261dd0. It adds STATUS bit 10, LATE_TILE_WRITE, which
+a TILE write sets while the particle path is not empty and a STATUS write or
+``rst_n`` clears, and ID 0x43445503, as a metal-only fix on release 1.2's
+routed top with release 1.2's lanes. The function is in patches on release
+1.1's tree (``eco/eco3_*.patch``), the stages are ``flow/eco3`` (``make
+eco3``), and the design specification's section "Release 1.3: the late TILE
+write flag" describes the mapping.
+
+Ten spares of the foot's groups carry the patch (eight of group 02, the AO21
+of groups 01 and 04), on ten routed nets that the SAT solver proved equal to
+the terms they feed. The flag's flop is a spare scan flop on its ungated leaf,
+with its scan pins still tied. No cell was added, removed, moved or resized,
+base layers and fill are unchanged, and 93 nets were rerouted (goal 140). No
+file of releases 1.0 to 1.2 in ``rtl/``, ``tb/``, ``model/``, ``eco/`` or
+``flow/`` changed, and ``make`` rebuilds releases 1.0 to 1.2 with the same
+hashes.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 0261dd0 gave
+SIGNOFF PASS at all six configurations (``cdu_lane``, ``cdu``, ``cdu_eco1``,
+``cdu_lane_eco2``, ``cdu_eco2``, ``cdu_eco3``) with the release bars, and every
+own check passed on each released top, release 1.3's included (run 21, 136
+minutes). The commits after it and before the work on the 1.2 GHz grade
+change only documents, records and the rule that draws the foot picture. The
+fix is recorded in `Release 1.3: the late TILE write flag on the top's spares
+<../runs/017_eco3.rst>`_ and the release in `Release 1.3
+<../runs/018_release_1_3.rst>`_.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit e776e4c. It adds spare cells to both levels, as an ECO
+on release 1.0's routed lane and release 1.1's routed top, for a later
+metal-only fix. The lane has 12 groups (252 spares, 24 tie cells) and the top
+14 (294 spares, 28 tie cells). Each group holds 21 spares (inverters, buffers,
+NAND, NOR, AND, OR, XOR, XNOR, AND-OR, AOI, OAI and two scan flops) and two tie
+cells. The spare flops are clocked from ungated leaves and stay off the scan
+chains. The function is release 1.1's, and the stages are ``flow/eco2``
+(``make eco2``). The design specification's section "Spare cells" derives the
+mix and the distances, and the generated table `Spare cells of release 1.2
+<generated/spares.rst>`_ lists every group. No file of release 1.0 or 1.1 in
+``rtl/``, ``tb/``, ``model/``, ``eco/`` or ``flow/`` changed, and ``make``
+rebuilds both earlier releases with the same hashes.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of e776e4c gave
+SIGNOFF PASS at ``cdu_lane``, ``cdu``, ``cdu_eco1``, ``cdu_lane_eco2`` and
+``cdu_eco2`` with the release bars, and every own check passed on each
+released top. All eight ran on 1.0's and 1.1's layouts, and on 1.2's also the
+spare-cell check, the port budgets and the new top's Liberty against flat
+timing. That is run 17 (record `Release 1.2 <../runs/015_release_1_2.rst>`_,
+104 minutes), and the insertion is recorded in `Release 1.2: spare cells in
+the lane and the top <../runs/014_spares.rst>`_. Before the work on release
+1.3, later commits added documents, records and the trial of a metal-only fix
+(``make eco2-trial``, record `Trial of a metal-only fix with the lane's spares
+<../runs/016_spare_trial.rst>`_), whose stage, make targets and configuration
+are new. No rule, stage or configuration that ``make signoff`` runs changed.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c913b23. It changes two registers of the top as an ECO
+on release 1.0's routed top. DROPPED stops at 0xFFFFFFFF instead of wrapping,
+and ID reads 0x43445502. The RTL, bench and model changes are patches in
+``eco/``, applied to a copy of the tree in the build folder, and the ECO's
+stages are ``flow/eco1`` (``make eco1-gds``). Release 1.0's RTL, constraints
+and layout scripts are unchanged, and ``make`` rebuilds its databases with
+the same hashes.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of c913b23 gave
+SIGNOFF PASS at ``cdu_lane``, ``cdu`` and ``cdu_eco1`` with the release bars.
+Every own check passed on release 1.0's layouts, and on the ECO'd top those of
+scan shift, four-state reset, both latency bounds, flat timing and the clock
+tree. That is run 14 (record `Release 1.1 <../runs/013_release_1_1.rst>`_, 56
+minutes), and the ECO itself is recorded in `Release 1.1: functional ECO on
+the routed top <../runs/011_eco1.rst>`_. Before the work on release 1.2, later
+commits changed only documents, records and the hand-off and CI rules.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 6a679de. ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of that commit rebuilt both levels to GDS and gave SIGNOFF PASS
+at ``cdu_lane`` and at ``cdu`` with the release bars, and every own check
+passed on the same layouts (scan shift, four-state reset, both latency bounds,
+flat timing, insertion and skew, SLVT share, utilization, channels). That is
+run 11 (record `Release 1.0 <../runs/010_release.rst>`_). Its figures in the
+table come from the closing run (run 10, commit 4919c5e), whose layouts and
+figures run 11 repeated. ``signoff/pending`` is empty, so the subsystem is
+signed off at its targets, with the open items that the README lists.
+
+RTL freeze
+----------
+
+The RTL freeze is declared at commit 101ae0e. The functions of releases 1.1
+and 1.3 are patches in ``eco/``, and no file of the frozen RTL in ``rtl/`` has
+changed since. Both benches reach the coverage bar, and benches, coverage and mutants
+run in CI.
