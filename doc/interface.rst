@@ -167,7 +167,8 @@ Address  Name      Access  Fields
 0x02     FLUSH     RW      bits 7:0 MASK (write starts a flush); bit 31 BUSY (RO)
 0x03     STATUS    RO, W   bits 7:0 lane_ready of each lane; bit 8 flush busy;
                            bit 9 particle path empty (no accepted particle in
-                           the port register, skid buffer or stages 1 and 2);
+                           the port register, skid buffer or stage 1's
+                           register, see "Particle path empty");
                            bit 10 LATE_TILE_WRITE (sticky, reset 0, release
                            1.3): a TILE register was written while bit 9 read
                            0. Any write to STATUS clears bit 10, whatever its
@@ -181,10 +182,10 @@ Address  Name      Access  Fields
 FLUSH reads back the mask of the last accepted flush in bits 7:0 (0 after
 reset). ``p_ready`` is 0 while CONTROL.ENABLE is 0. A write to a TILE register
 takes effect for every particle dispatched or dropped after the write,
-including one already waiting at stage 2 for a particle credit. The host
-should change TILE registers only while the particle path is empty (STATUS
-bit 9). Since release 1.3, STATUS bit 10 (LATE_TILE_WRITE) shows afterwards
-that a host broke that rule: it is set by a write to any TILE register that is
+including one already waiting in stage 1's register for a particle credit.
+The host should change TILE registers only while the particle path is empty
+(STATUS bit 9). Since release 1.3, STATUS bit 10 (LATE_TILE_WRITE) shows
+afterwards that a host broke that rule: it is set by a write to any TILE register that is
 performed in a cycle in which STATUS bit 9 reads 0, and stays set until
 ``rst_n`` or a write to STATUS clears it. ``reg_rst_n`` alone leaves it, as it
 leaves every register. Only one access is performed in a cycle, so a TILE
@@ -197,6 +198,30 @@ once it gets there, so a count read seldom is never mistaken for a small one.
 Further drops leave it at 0xFFFFFFFF, and a write clears it as at any other
 value.
 
+Particle path empty
+~~~~~~~~~~~~~~~~~~~
+
+STATUS bit 9 covers the part of the particle path where a particle has not yet
+been matched to a lane. That is stage 0 (the ``p_*`` port register and its
+skid buffer) and stage 1's register, where a particle waits for its TILE match
+and a particle credit. Bit 9 reads 1 when none of these holds a particle. A
+particle that has passed the match sits in stage 2's dispatch register and
+then goes up the spine to its lane. It no longer counts, because its lane is
+chosen and a TILE write cannot change it.
+
+An access is performed in one cycle of ``clk``. It reads STATUS as it stands
+in that cycle, and a write takes effect at the edge that ends it. A particle
+that flows freely holds bit 9 at 0 for two cycles. For example, a particle
+accepted at edge N, with the path otherwise empty and a credit in hand for its
+lane, stays in the port register until edge N+1 and in stage 1's register
+until edge N+2, when it enters the dispatch register. Bit 9 reads 0 in the two
+cycles from edge N to edge N+2, and 1 again from edge N+2 on while the particle
+is in the dispatch register. A TILE write performed in one of those two cycles
+sets LATE_TILE_WRITE. One performed in the cycle that ends at edge N, while
+the particle is only presented at the port, or in any cycle after edge N+2
+does not. A particle that waits in stage 1's register for a credit keeps bit 9
+at 0 for as long as it waits.
+
 Release history of the register map:
 
 =======  ==========  ============================================================
@@ -207,6 +232,9 @@ Release  ID          Change
 1.2      0x43445502  spare cells only; every port and register as in release 1.1
 1.3      0x43445503  STATUS bit 10 LATE_TILE_WRITE, cleared by a STATUS write;
                      every other port and register as in release 1.2
+1.3      0x43445503  description corrected, function unchanged: STATUS bit 9
+                     covers stage 0 and stage 1's register, not the dispatch
+                     register of stage 2 as written before
 =======  ==========  ============================================================
 
 Register handshake
@@ -284,11 +312,14 @@ Register access during ``rst_n``                held: performed once, and acknow
 Access in the first cycle after a reset         accepted normally; the port takes no transfer
                                                 while the logic behind it is in reset
 FLUSH written while busy                        acknowledged and ignored
-TILE written with particles in flight (STATUS   the write takes effect as above, and
-bit 9 reads 0 in the cycle it is performed),    LATE_TILE_WRITE (STATUS bit 10) is set from the
-among them one waiting at stage 2 for a         next cycle on (release 1.3)
-particle credit or one in the port register
-TILE written with the particle path empty       LATE_TILE_WRITE keeps its value
+TILE written while a particle is in stage 0 or  the write takes effect as above, and
+in stage 1's register (STATUS bit 9 reads 0 in  LATE_TILE_WRITE (STATUS bit 10) is set from the
+the cycle it is performed), such as one in the  next cycle on (release 1.3)
+port register or one waiting in stage 1's
+register for a particle credit
+TILE written while STATUS bit 9 reads 1, also   LATE_TILE_WRITE keeps its value; particles in
+with particles in the dispatch register, on     the dispatch register or beyond go to the lane
+the spine or in the lanes                       chosen before the write
 STATUS written                                  LATE_TILE_WRITE is cleared from the next cycle
                                                 on; bits 9:0 are unchanged and read-only
 ``rst_n`` alone, also in mid-traffic            LATE_TILE_WRITE is cleared, as every ``clk``
