@@ -107,24 +107,6 @@ proc repair_design_with_test_ports {args} {
   set_case_analysis 0 $test_ports
 }
 
-# Hold in scan shift
-# Shift times both resets as inputs into their synchronizers, where func has
-# no hold check, so hold is repaired once more under shift's constraints.
-# Reading adds to what is there, so the resets' exceptions of func go first,
-# and their input delays of shift before func's constraints are read back.
-proc repair_shift_hold {tree_built} {
-  set resets {rst_n clk reg_rst_n reg_clk}
-  foreach {port clock} $resets {
-    unset_path_exceptions -from [get_ports $port]
-  }
-  read_constraints $tree_built shift
-  repair_timing -hold -hold_margin 10
-  foreach {port clock} $resets {
-    unset_input_delay -clock $clock [get_ports $port]
-  }
-  read_constraints $tree_built
-}
-
 # check_setup also lists endpoints whose only bound is a set_max_delay from an
 # unclocked port, such as the reset synchronizers. Those that report_checks does
 # time are taken off the list; the rest stop the stage.
@@ -150,21 +132,6 @@ proc check_constraints {} {
   if {[llength $unconstrained]} {
     puts [join [lrange $unconstrained 0 19] \n]
     error "[llength $unconstrained] unconstrained endpoints"
-  }
-}
-
-# A global route passes when no gcell edge is short of tracks. Overflow against
-# the capacity kept back for detailed routing is only reported.
-proc route_globally {args} {
-  tee -quiet -variable text [list global_route {*}$args]
-  puts $text
-  set short 0
-  foreach {- count} [regexp -all -inline {(\d+) edges short of tracks} $text] {
-    set short $count
-  }
-  set lacking [regexp {GRT-9010\][^\n]*} $text line]
-  if {$short > 0 || ($lacking && ![string match "*all have free tracks*" $line])} {
-    error "global route left gcell edges short of tracks"
   }
 }
 
