@@ -215,10 +215,11 @@ carry the risk into the clock tree and routing:
   2,272 entry flops (y = 57 to 100 um). The first fixes are placement and
   Vt: guide the read pointer, the port register and their cone into the
   bottom rows next to the pin, as the stations are guided, and let repair
-  give the cone SLVT after the tree. If that is not enough, the current path
-  has one spare cycle (5 of 6), so a registered ``c_ready`` with a skid entry
-  at the port would end the class. That is a pipeline change and needs a
-  design review.
+  give the cone SLVT after the tree. The trial below shows that guiding does
+  not pay, so the fixes that stand are repair of the cone after the tree
+  and, if that is not enough, the current path's spare cycle (5 of 6): a
+  registered ``c_ready`` with a skid entry at the port would end the class.
+  That is a pipeline change and needs a design review.
 * The tile stage has 58 ps, with 319 SLVT cells already on it. In release
   1.0 it had +81 ps at placement, and the routed top's worst setup was
   +46.7 ps in the flow and +67.2 ps at sign-off. More SLVT and sizing
@@ -226,6 +227,32 @@ carry the risk into the clock tree and routing:
   second stage if the tree takes more, again after a review.
 
 The spine's stretches keep 187 ps or more, far above the 86 ps estimated.
+
+Guiding the FIFO's read side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We tried the placement fix for ``c_ready`` on a scratch copy of
+``4_gpl.tcl`` (not kept in the flow), from this run's database after the scan
+swap. The 178
+registers of the FIFO's read side and the port (``port_data``,
+``read_position``, ``read_wrap``, ``write_position``, ``write_wrap``,
+``c_valid``, ``released``) were moved into the bottom rows before the second
+global placement, as the station registers are:
+
+=======================================  ========  ========  ========  ========  ========
+Read side                                c_ready   Tile      Current   Register  WNS
+                                         (ps)      stage     merge     port      (ps)
+                                                   (ps)      (ps)      (ps)
+=======================================  ========  ========  ========  ========  ========
+Where the placer put it (this run)       +71.1     +58.2     +103.9    +109.7    +58.2
+Bottom 8 um, across the spine            +89.3     +28.0     +83.6     +99.3     +28.0
+Bottom 16 um, under the ``c_*`` pins     +79.4     +40.9     +45.1     +72.8     +40.9
+=======================================  ========  ========  ========  ========  ========
+
+``c_ready`` gained 8 to 18 ps, but the tile stage lost 17 to 30 ps and the
+current merge up to 59 ps. The bottom rows are shared by the particle port,
+the tile stage and the register block, and the read side's 142 port
+registers still have to reach the FIFO's 2,272 entries above them.
 
 Early sign-off
 --------------
