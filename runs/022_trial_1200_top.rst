@@ -46,9 +46,10 @@ SLVT            0                   0
 The 4,893 flops are all LVT, which is why LVT holds most of the area. The
 logic is 11,749 cells against today's 11,608 (release 1.3 resynthesized), the
 planned 14,000 and the ceiling of 28,000. The missing 20 ps at synthesis are
-the tile stage (``u_foot.u_particle_port.head_data`` through the midpoint
-adder and the multiply by 683 into ``u_foot.u_tile_stage.index_old``), which
-synthesis times with wires by fan-out alone.
+the tile stage: all nine failing endpoints among the 20 worst paths are its
+``tile`` and index registers, reached from ``u_foot.u_particle_port.head_data``
+through the midpoint adder and the multiply by 683. Synthesis times them with
+wires by fan-out alone.
 
 Threshold voltages
 ------------------
@@ -233,11 +234,10 @@ Guiding the FIFO's read side
 
 We tried the placement fix for ``c_ready`` on a scratch copy of
 ``4_gpl.tcl`` (not kept in the flow), from this run's database after the scan
-swap. The 178
-registers of the FIFO's read side and the port (``port_data``,
-``read_position``, ``read_wrap``, ``write_position``, ``write_wrap``,
-``c_valid``, ``released``) were moved into the bottom rows before the second
-global placement, as the station registers are:
+swap. The 178 registers of the FIFO's read side and the port
+(``port_data``, ``read_position``, ``read_wrap``, ``write_position``,
+``write_wrap``, ``c_valid``, ``released``) were moved into the bottom rows
+before the second global placement, as the station registers are:
 
 =======================================  ========  ========  ========  ========  ========
 Read side                                c_ready   Tile      Current   Register  WNS
