@@ -1,0 +1,149 @@
+# Trial of the lane at the 1.2 GHz grade, up to detailed placement
+#
+#   make lane-1200-dpl       synthesis at 833 ps, floorplan, grid, scan, spares, placement
+#   make lane-1200-abstract  abstract LEF of the placed lane, for the top's floorplan
+#   make lane-1200-report    placed timing by path class, utilization, SLVT share, floorplan check
+#   make lane-1200-picture   picture of the placed cells for the documents
+#   make lane-1200-early     early sign-off of the placed lane
+#   make lane-1200-floorplan-cases lane-1200-outline-case
+#                            the floorplan check and the outline's limit, each on bad inputs
+#
+# The 1.0 grade's lane flow stays as it is. Its stages are forked into
+# flow/lane_1200 and write into their own build folder.
+
+-include tools/tools.mk
+
+LANE_1200_BUILD = $(BUILD)/cdu_lane_1200
+LANE_1200_SDC = $(FLOW_DIR)/sdc/cdu_lane_1200.sdc
+LANE_1200_FLOW = $(FLOW_DIR)/lane_1200
+
+# Synthesis
+# The shared rule builds the lane from LVT and RVT cells with LVT flops. SLVT
+# is left to the repair of placed paths that miss.
+cdu_lane_1200.level = cdu_lane
+cdu_lane_1200.rtl = $(LANE_RTL)
+cdu_lane_1200.sdc = $(LANE_1200_SDC)
+cdu_lane_1200.params =
+cdu_lane_1200.blackboxes =
+cdu_lane_1200.clocks = clk
+
+# The stamp takes them over, as a prerequisite of the netlist.
+$(LANE_1200_BUILD)/1_synth.v: VT_LIST = LVT RVT
+$(LANE_1200_BUILD)/1_synth.v: DONT_USE_CELLS += DFFHQN*_R
+
+# Stages
+lane_1200_environment = LEVEL=cdu_lane BUILD_DIR=$(LANE_1200_BUILD) FLOW_DIR=$(LANE_1200_FLOW) \
+  SDC_FILE=$(LANE_1200_SDC) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+lane_1200_common = $(LANE_1200_FLOW)/common.tcl $(LANE_1200_FLOW)/floorplan_settings.tcl $(LANE_1200_SDC)
+
+# lane_1200_stage(script)
+define lane_1200_stage
+	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(LANE_1200_BUILD)
+	@echo "lane 1200 stage $(1)"
+	@start=$$(date +%s); \
+	$(lane_1200_environment) $(PNR) $(LANE_1200_FLOW)/$(1).tcl > $(LANE_1200_BUILD)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" >> $(LANE_1200_BUILD)/$(1).log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(LANE_1200_BUILD)/$(1).log; exit $$status; fi
+endef
+
+lane_1200_stages = 2_floorplan:1_synth.v 3_pdn:2_floorplan.odb 3_scan:3_pdn.odb 4_gpl:3_scan.odb \
+  4_stitch:4_gpl.odb 4_spares:4_stitch.odb
+
+define lane_1200_stage_rule
+$(call stage_inputs,$(LANE_1200_BUILD)/$(1).odb,$(LANE_1200_BUILD)/$(2) $(LANE_1200_FLOW)/$(1).tcl $(lane_1200_common))
+$(LANE_1200_BUILD)/$(1).odb:
+	$$(call lane_1200_stage,$(1))
+endef
+$(foreach stage,$(lane_1200_stages),$(eval $(call lane_1200_stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/5_dpl.odb,$(LANE_1200_BUILD)/4_spares.odb $(LANE_1200_FLOW)/5_dpl.tcl $(lane_1200_common)))
+$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_BUILD)/5_dpl.def $(LANE_1200_BUILD)/5_dpl_placement.spef &: $(LANE_1200_BUILD)/5_dpl.inputs
+	$(call lane_1200_stage,5_dpl)
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/cdu_lane.lef,$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_FLOW)/5_abstract.tcl $(lane_1200_common)))
+$(LANE_1200_BUILD)/cdu_lane.lef:
+	$(call lane_1200_stage,5_abstract)
+
+.PHONY: lane-1200-synth lane-1200-dpl lane-1200-abstract lane-1200-report lane-1200-picture lane-1200-early
+.PHONY: lane-1200-floorplan-cases lane-1200-outline-case
+lane-1200-synth: $(LANE_1200_BUILD)/1_synth.v
+lane-1200-dpl: $(LANE_1200_BUILD)/5_dpl.def
+lane-1200-abstract: $(LANE_1200_BUILD)/cdu_lane.lef
+
+# Reports of the placed lane
+# Timing is read with ideal clocks and the placement's wire estimates, by the
+# path classes of checks/path_classes.tcl. The utilization and SLVT checks
+# are the project's own, with this grade's settings, and the threshold-voltage
+# mix is counted at the floorplan, after global placement and after detailed
+# placement.
+lane_1200_reports = $(LANE_1200_BUILD)/reports
+
+lane-1200-report: $(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_BUILD)/5_dpl_placement.spef
+	@mkdir -p $(lane_1200_reports)
+	@test -f checks/path_classes.tcl || { echo "path classes: FAIL checks/path_classes.tcl is missing"; exit 1; }
+	@env LEVEL=cdu_lane DATABASE=$(LANE_1200_BUILD)/5_dpl.odb SPEF=$(LANE_1200_BUILD)/5_dpl_placement.spef \
+	  SDC=$(LANE_1200_FLOW)/ideal_clocks.sdc CORNER=SS MODE=func PLATFORM_DIR=$(PLATFORM_DIR) SWAP_PATHS=0 \
+	  OUTPUT=$(lane_1200_reports)/classes_ss_func.tsv REPORT=$(lane_1200_reports)/classes_ss_func.rpt \
+	  $(PNR) checks/path_classes.tcl > $(lane_1200_reports)/classes_ss_func.log 2>&1 \
+	  || { tail -n 20 $(lane_1200_reports)/classes_ss_func.log; exit 1; }
+	@grep -h '^path_classes:' $(lane_1200_reports)/classes_ss_func.log
+	@env DATABASE=$(LANE_1200_BUILD)/5_dpl.odb ROUTED_FIGURE=$(lane_1200_reports)/placed_utilization.txt \
+	  $(PNR) checks/lane_utilization.tcl > $(lane_1200_reports)/utilization_placed.log 2>&1 \
+	  || { tail -n 10 $(lane_1200_reports)/utilization_placed.log; exit 1; }
+	@env DATABASE=$(LANE_1200_BUILD)/2_floorplan.odb ROUTED_FIGURE_FILE=$(lane_1200_reports)/placed_utilization.txt \
+	  SETTINGS=$(LANE_1200_FLOW)/floorplan_settings.tcl \
+	  $(PNR) checks/lane_utilization.tcl > $(lane_1200_reports)/utilization.log 2>&1 \
+	  || { tail -n 10 $(lane_1200_reports)/utilization.log; exit 1; }
+	@grep -h '^lane_utilization:' $(lane_1200_reports)/utilization.log
+	@env DATABASE=$(LANE_1200_BUILD)/5_dpl.odb COUNTS=$(lane_1200_reports)/lane.counts \
+	  $(PNR) checks/slvt_share.tcl > $(lane_1200_reports)/slvt_share.log 2>&1 \
+	  || { tail -n 10 $(lane_1200_reports)/slvt_share.log; exit 1; }
+	@grep -h '^slvt_share:' $(lane_1200_reports)/slvt_share.log
+	@for stage in 2_floorplan 4_gpl 5_dpl; do \
+	  $(lane_1200_environment) VT_STAGE=$$stage $(PNR) $(LANE_1200_FLOW)/vt_mix.tcl > $(lane_1200_reports)/vt_mix_$$stage.log 2>&1 \
+	    || { tail -n 10 $(lane_1200_reports)/vt_mix_$$stage.log; exit 1; }; \
+	  grep -h '^vt_mix:' $(lane_1200_reports)/vt_mix_$$stage.log; \
+	done
+	@$(lane_1200_environment) CHECK_INPUT=$(LANE_1200_BUILD)/5_dpl.odb \
+	  $(PNR) $(LANE_1200_FLOW)/check_floorplan.tcl > $(lane_1200_reports)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -h '^MISS\|^check_floorplan' $(lane_1200_reports)/check_floorplan.log; exit $$status
+
+# The floorplan check refuses the 1.0 grade's damaged copies of a placed lane.
+lane-1200-floorplan-cases: $(LANE_1200_BUILD)/5_dpl.odb
+	@for case in $(floorplan_cases); do \
+	  name=$${case%%:*}; expect=$${case#*:}; log=$(LANE_1200_BUILD)/floorplan_$$name.log; \
+	  CASE_SOURCE=$< CASE_OUTPUT=$(LANE_1200_BUILD)/floorplan_$$name.def \
+	    $(PNR) tests/cases/floorplan_$$name.tcl > $$log 2>&1 || { echo "case $$name: no input made"; exit 1; }; \
+	  if $(lane_1200_environment) CHECK_INPUT=$(LANE_1200_BUILD)/floorplan_$$name.def \
+	      $(PNR) $(LANE_1200_FLOW)/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "case $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep "MISS" $$log | grep -q "$$expect" || { echo "case $$name: the check failed for another reason"; exit 1; }; \
+	  echo "case $$name: refused, $$(grep -m1 MISS $$log)"; \
+	done
+
+# The floorplan refuses a netlist that 53 % can't fit into the largest outline.
+lane_1200_outline_case = $(LANE_1200_BUILD)/outline_case
+
+lane-1200-outline-case: $(LANE_1200_BUILD)/1_synth.v
+	@rm -rf $(lane_1200_outline_case) && mkdir -p $(lane_1200_outline_case)
+	@sed -f tests/cases/lane_1200_outline_full.sed $< > $(lane_1200_outline_case)/1_synth.v
+	@! cmp -s $< $(lane_1200_outline_case)/1_synth.v || { echo "outline case: the netlist did not change"; exit 1; }
+	@if $(lane_1200_environment) BUILD_DIR=$(lane_1200_outline_case) $(PNR) $(LANE_1200_FLOW)/2_floorplan.tcl \
+	    > $(lane_1200_outline_case)/2_floorplan.log 2>&1; then \
+	  echo "outline case: the floorplan passed a netlist too large for the slot"; exit 1; \
+	fi
+	@grep -q "over the largest the slot allows" $(lane_1200_outline_case)/2_floorplan.log \
+	  || { tail -n 5 $(lane_1200_outline_case)/2_floorplan.log; echo "outline case: the floorplan failed for another reason"; exit 1; }
+	@echo "outline case: refused, $$(grep -m1 -o 'ERROR: .*' $(lane_1200_outline_case)/2_floorplan.log)"
+
+# Picture of the placed cells for the documents
+lane-1200-picture: $(LANE_1200_BUILD)/5_dpl.def $(LANE_1200_FLOW)/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen $(lane_1200_environment) PICTURE_DEF=$< PICTURE=doc/trial_1200_lane.png \
+	  PICTURE_WIDTH=800 $(OPENROAD) $(LANE_1200_FLOW)/picture.tcl > $(LANE_1200_BUILD)/5_dpl_picture.log 2>&1 \
+	  || { tail -n 20 $(LANE_1200_BUILD)/5_dpl_picture.log; exit 1; }
+
+lane-1200-early: $(LANE_1200_BUILD)/5_dpl.def
+	$(SIGNOFF) run signoff/cdu_lane_1200.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane_1200.early
