@@ -80,9 +80,15 @@ early-lane: $(LANE_PLACED)
 early-top: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/cdu.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu.early
 
-# Every sign-off configuration, release 1.3's among them, reads cleanly.
+# The 1.2 GHz grade's top, from its synthesized netlist. Its design names
+# release 1.3's bench in the patched tree.
+.PHONY: early-top-1200
+early-top-1200: $(BUILD)/cdu_1200/1_synth.v eco3-tree
+	$(SIGNOFF) run signoff/cdu_1200.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_1200.early
+
+# Every sign-off configuration, release 1.3's and the 1.2 GHz grade's among them, reads cleanly.
 SIGNOFF_CONFIGS = $(addprefix signoff/,cdu_lane.toml cdu.toml cdu_eco1.toml cdu_lane_eco2.toml cdu_eco2.toml cdu_eco3.toml \
-  cdu_lane_trial.toml)
+  cdu_lane_trial.toml cdu_lane_1200.toml cdu_1200.toml)
 
 .PHONY: validate-configs
 validate-configs:
@@ -118,7 +124,8 @@ check-tools:
 # failed. Steps without a dependency between them run side by side.
 CI_JOBS ?= 4
 CI_STEPS = check-tools validate-configs bench-lane bench-top bench-eco1 bench-eco3 synth-lane place-lane equiv-lane \
-  early-lane synth-top early-top check-floorplan-lane
+  early-lane synth-top early-top check-floorplan-lane lane-1200-dpl lane-1200-report lane-1200-early top-1200-synth \
+  early-top-1200
 CI_DIR = $(BUILD)/ci
 
 ci-needs.validate-configs = check-tools
@@ -133,6 +140,11 @@ ci-needs.early-lane = place-lane
 ci-needs.synth-top = check-tools
 ci-needs.early-top = synth-top
 ci-needs.check-floorplan-lane = place-lane
+ci-needs.lane-1200-dpl = check-tools
+ci-needs.lane-1200-report = lane-1200-dpl
+ci-needs.lane-1200-early = lane-1200-dpl
+ci-needs.top-1200-synth = check-tools
+ci-needs.early-top-1200 = top-1200-synth bench-eco3
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 .SECONDEXPANSION:
