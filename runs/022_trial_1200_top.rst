@@ -270,6 +270,41 @@ Early sign-off
     figures: exceptions=14 excepted_endpoints=300 max_delays_ns=0.833
     SIGNOFF PARTIAL cdu_1200 (not signed off): 5 passed; not run: design, bench, ...
 
+Placement with the grade's lane
+-------------------------------
+
+Once the grade's lane had its placed abstract (run record "Trial of the lane
+at 1.2 GHz, to detailed placement"), ``make top-1200-place top-1200-picture
+top-1200-early THREADS=4`` was run again at commit 16e2db9. The flow took the
+lane's LEF (``build/cdu_lane_1200/cdu_lane.lef``, 158.976 x 84.240 um, pins
+in the 1.0 order on the west edge at new heights) in place of the stand-in,
+and nothing else changed. The lanes were still timed by release 1.2's
+Liberty. The floorplan derived the same pitch::
+
+    pair pitch 86.400 um (channel limit 92.880, slot limit 86.400), channels 2.160 um, lanes' top 345.600 um
+
+=================  ==========  =================  =================
+Class              Endpoints   Stand-in (ps)      Grade's lane (ps)
+=================  ==========  =================  =================
+tile_stage         121         +58.2              +46.0
+dispatch           137         +101.3             +121.4
+stations           2,120       +187.1             +151.1
+c_ready            38          +71.1              +90.9
+current_merge      2,585       +103.9             +85.5
+register_port      545         +109.7             +141.7
+resets             96          +170.1             +173.5
+others             5,258       +106.6             +127.8
+=================  ==========  =================  =================
+
+Worst setup is +46.0 ps with no failing endpoint, and worst hold +13.5 ps,
+both with ideal clocks. Repair placed 551 SLVT cells (4.0% of 13,693), 346 of
+them on tile-stage paths, against 392 with the stand-in. Cells fill the rows
+to 17.4% (2,786 of 15,987 um2). Every spare region keeps every kind within
+its limit (foot bottom 22.6 um at worst, foot 28.9 um, stations 40.5 um
+against 45). The early sign-off passed the same five checks. The picture in
+``doc/trial_1200_top.png`` is this run's. The placed DEF has sha256
+e7e980f5e133403f...
+
 What failed or went unchecked
 -----------------------------
 
