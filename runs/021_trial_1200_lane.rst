@@ -309,6 +309,40 @@ build/cdu_lane_1200/5_dpl.def -j 4``::
     figures: timed_endpoints=19012 exceptions=2 excepted_endpoints=0
     SIGNOFF PARTIAL cdu_lane_1200 (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
+Port budgets from the released boundary
+---------------------------------------
+
+The trial began with budgets of 500 ps in and out. Flat timing of release
+1.3's boundary at 833 ps (run record "Release 1.3 at 833 ps") then showed the
+top using 513.1 ps outside the lane on ``cur_valid``, which gates the pair
+station's clock gate, against 273.4 ps on the slowest input. The grade's
+budgets are therefore 430 ps for inputs and 580 ps for outputs, the middles
+of the windows that both sides allow, and the lane's constraints and its
+configuration now hold them. ``make lane-1200-dpl lane-1200-report
+lane-1200-abstract lane-1200-early THREADS=4`` was run again with them, at
+commit 5cb74ad with the new budgets in the working tree (placed DEF sha256
+64ba91ee3de06951...):
+
+==================  =====================  =====================
+Class               Budgets 500 / 500      Budgets 430 / 580
+==================  =====================  =====================
+plane_products      +24.0                  +17.8
+setup_h             +25.3                  +22.1
+setup_g             +26.2                  +23.2
+setup_terms         +37.3                  +23.4
+bank_add_read       +32.6                  +32.3
+plane_crossbar      +65.7                  +46.5
+outputs (ports)     +164 or more           +88.3
+inputs (ports)      +164 or more           +273.8
+==================  =====================  =====================
+
+Every class still meets, worst +17.8 ps, with no SLVT and hold at +12.6 ps
+with ideal clocks. The 6 ps lost on the plane products come from the
+placement, which moved with the port paths' new weights, not from the ports
+themselves. Utilization stands at 52.6% at the floorplan and 53.5% placed,
+the abstract's pins are unchanged, and the early sign-off passed the same
+five checks.
+
 Not done, and weaknesses
 ------------------------
 

@@ -15,8 +15,8 @@ vars = { SDC_PORT_DRIVERS = "1" }
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.58]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
