@@ -290,8 +290,9 @@ Particle path
 Stage (edge after acceptance)   Work
 ==============================  ===============================================================
 0                               ``p_*`` port register and two-entry skid buffer
-1                               midpoint and tile of each axis, local cell differences
-2                               ``w``, window check, TILE match, credit check, dispatch register
+1                               midpoint and tile of each axis, local cell differences, window
+                                check
+2                               ``w``, TILE match, credit check, dispatch register
 3                               mid-spine station
 4                               pair station, beside the pair's ports
 5                               lane input register
@@ -877,8 +878,10 @@ false.
 
 It follows that an idle design clocks no gated register at all. A lane is
 idle when ``lane_ready`` is high and no word or credit arrives, and the top is
-idle when STATUS reads 0x2ff (every lane ready, no flush busy, the particle
-path empty), ``p_valid`` is low and ``c_valid`` is low.
+idle when STATUS reads 0x2ff (every lane ready, no flush busy, the port
+register, skid buffer and stage 1 empty), ``p_valid`` is low, ``c_valid`` is
+low and the last particle accepted has had time to pass the dispatch
+register and the stations (six cycles).
 
 Spare cells
 -----------
@@ -1051,7 +1054,7 @@ Gate            Spare    Group  Function
 flag            SDFH     02     the flag's register, on its ungated leaf
 keep_n          OAI21    02     ``~(reset_n & ~(write & STATUS address))``
 tile_write_n    NAND2    02     ``~(write & TILE address)``
-set_n           AO21     02     ``~(TILE write & particle in the path)``
+set_n           AO21     02     ``~(TILE write & particle in stage 0 or 1)``
 flag_next       AOI21    02     ``(flag | set) & ~clear``, the flop's D
 status_flag     NOR2     02     ``STATUS address & flag``
 status_read     AND2     02     ``read & STATUS address & flag``
@@ -1075,3 +1078,356 @@ early, so a spare AO21 now computes ``hold | term`` and drives both inputs
 of that term, and the critical mux input keeps its path. ``map_spares.py``
 proves the result in the same way.
 
+The 1.2 GHz grade
+-----------------
+
+The chip's faster bin needs Mestre-CDU at 1.2 GHz, 833 ps at SS (0.63 V,
+100 C). The grade keeps release 1.3's function at the ports and registers (ID
+reads 0x43445503), meets every target of the 1.0 GHz grade at the new clock,
+and fits the same slot in the chip floorplan: the top's outline of 362.286 x
+359.910 um, its pins and its pin order are release 1.3's, so that integration
+can place either grade. It will be release 2.0, a new implementation of both
+levels from RTL. The 1.0 GHz line (releases 1.0 to 1.3) stays buildable as it
+is, and the grade's sources, constraints and layout scripts are files of
+their own (see "Sources of the grade" below).
+
+The grade's limits are the 1.0 GHz grade's with ``clk`` at 833 ps in
+``func`` (10 ns in ``shift``, ``reg_clk`` 10 ns), the register-port crossings
+and the reset inputs bounded by one ``clk`` period (833 ps), 3.6 mW per SRAM
+and the top's outline goal of 134,000 um2. The configurations are
+``signoff/cdu_lane_1200.toml`` and ``signoff/cdu_1200.toml``. Insertion delay
+and skew keep their limits in picoseconds, 600 ps and 100 ps, and the port
+budgets of the top keep theirs: 500 ps outside the block for particles and
+450 ps for currents. At 833 ps that leaves 303 ps inside the top on the
+particle inputs and 353 ps on ``c_ready``, against 470 and 520 ps at 1.0 GHz.
+
+Where release 1.3 stands at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.3 as it was signed off (release 1.2's lane and release
+1.3's top) under the grade's constraints, with the sign-off's own parasitics
+and in the sign-off's timer, which reads the released figures to the tenth at
+1.0 GHz. Nothing in the layouts was changed. The run record "Release 1.3 at
+833 ps" has the sessions, and ``make baseline-1200`` writes the full tables
+(``doc/generated/baseline_1200_*.rst``).
+
+=====  =====  ======  =====  ==========  ==========  ============
+Level  Mode   Corner  Check  Failing     WNS (ps)    At 1.0 GHz
+=====  =====  ======  =====  ==========  ==========  ============
+lane   func   SS      setup  829         -135.1      +31.9
+lane   func   FF      hold   0           +8.7        +8.7
+top    func   SS      setup  491         -116.2      +50.8
+top    func   FF      hold   0           +9.5        +9.5
+=====  =====  ======  =====  ==========  ==========  ============
+
+In ``shift`` both levels keep their margins (setup +5,786 and +522 ps, hold
++8.0 and +9.5 ps). No hold endpoint moved by more than 0.5 ps, since no path
+of either level is a multicycle path and every path between ``clk`` and
+``reg_clk`` is a bounded crossing without a hold check.
+
+The failing endpoints fall into the classes below, sorted by start and end
+point (``checks/path_classes.tcl`` holds the patterns). The gain is what a
+class must win to reach 0 ps at SS after routing.
+
+=====  ==================  =============================================  =======  =====  =====================
+Level  Class               Paths                                          Failing  Gain   Worst path
+=====  ==================  =============================================  =======  =====  =====================
+lane   plane_products      ``G`` times ``H`` and the memory map           247      135.1  20 stages, 10 ps wire
+lane   setup_h             cross-term products ``T``                      65       134.1  16 stages
+lane   setup_terms         shape vectors, operand select, sequencing      24       124.9  15 stages
+lane   setup_g             charge times difference, then one sixth        40       115.8  16 stages
+lane   plane_crossbar      rounding and crossbar into the read stage      83       105.8  14 stages
+lane   bank_add_fwd        forwarded word and increment through the add   195      104.1  18 stages
+lane   bank_add_read       SRAM read data through the add                 88       90.2   240 ps in the SRAM
+lane   setup_slot          row sum, rounding, slot registers              58       88.9   17 stages
+lane   plane_operands      slot select and grid points                    18       57.5
+lane   clock_gates         enables of the clock gates                     1        40.1
+lane   reset, bank_beat,   reset fan-out, read data to the output         10       33.0
+       fifo                register, port registers and FIFO
+top    dispatch            TILE match, credits, dispatch register         103      116.2  12 stages
+top    clock_gates         enables of the clock gates                     4        113.6  gate clocked 110 ps early
+top    register_port       register accesses into the foot                15       113.0  63 ps of hold buffers
+top    stall               stall back to the tile stage and port          2        111.1  67 ps of hold buffers
+top    register_read       address decode and read mux                    21       102.2  all RVT
+top    tile_stage          midpoint, tile and window check                31       98.1   820 ps of cells
+top    particle_port       ``p_data`` and ``p_valid`` to the head         271      93.2   198 ps of hold buffers
+top    c_ready_gate        ``c_ready`` to the port register's gate        1        63.0   gate clocked 140 ps early
+top    registers,          drop count and flags, grant and credits        8        42.1
+       current_grant
+top    c_ready             ``c_ready`` to the port register, FIFO read    35       27.1   5 stages
+=====  ==================  =============================================  =======  =====  =====================
+
+Every other class meets 833 ps. The spine's stretches between stations keep
+at least +112.8 ps, the stations +356.5 ps, the current merge +492.6 ps, the
+resets +148.2 ps and the crossings +522.0 ps, and the lane's paths into the
+SRAM pins +328.5 ps. So the buses need nothing: the fight at 833 ps is in
+the lane's arithmetic and the foot.
+
+The lane's classes are logic depth, 15 to 20 stages with almost no wire, and
+their worst paths already run on 46 to 86% LVT. Threshold voltage alone does
+not close them: swapping every cell of every failing path to SLVT leaves the
+plane products at -99.5 ps and the setup products at -57 to -76 ps. The top's
+foot classes behave alike (dispatch -19.6 ps and the tile stage -77.9 ps with
+every path swapped to SLVT), while LVT alone closes the register read, the
+grant and ``c_ready``'s data paths.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each class gets the cheapest fix that its paths allow, in this order:
+threshold voltage, then sizing, then placement and the clock tree, and a
+pipeline change only where these cannot reach. The trial netlists of both
+levels, placed at 833 ps, show where each class stands once the fix is in
+(run records "Trial of the lane at 1.2 GHz, to detailed placement" and "Trial
+of the top at 1.2 GHz, to detailed placement"). Their slacks are placed
+timing with ideal clocks. From placement to detailed route the 1.0 lane lost
+28 ps and the top's ``c_ready`` class 114 ps, so placed slack is only a
+first reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Class
+     - Fix
+     - Trial, placed (ps)
+   * - Lane arithmetic: plane products, operands and crossbar, setup products, terms and slot
+     - Synthesis for 833 ps with LVT flops, which maps the adders and multipliers for the clock (243 um2 more cells, inside the outline's budget). SLVT by repair is the reserve.
+     - +17.8 to +66.0
+   * - Lane bank add: forwarding and read data
+     - The same. The banks keep taking the clock 11 to 42 ps before the registers' mean.
+     - +32.3 and +169.6
+   * - Lane clock gates, reset, output beat, FIFO
+     - LVT
+     - +111.8 or more
+   * - Top foot: dispatch, tile stage, register port, stall, register read, registers, grant
+     - Synthesis for 833 ps with LVT flops, and SLVT by repair on placed paths that miss (346 SLVT cells on the tile stage).
+     - +46.0 (tile stage) to +141.7
+   * - Top clock gates
+     - The tree keeps each gate's clock within 40 ps of its registers' mean, so that its enable is not timed against an early clock.
+     - not seen with ideal clocks
+   * - Top particle port
+     - The tree keeps the port registers at the mean arrival that the input budget counts from, so that the 0 ps earliest input needs no more than a buffer of hold padding.
+     - +127.8 (no hold padding yet)
+   * - ``c_ready`` and its gate
+     - SLVT on the cone, the port register's gate within 40 ps of the mean, and up to 40 ps of useful skew on its capture registers. The current path's spare cycle is the reserve.
+     - +90.9 (data paths)
+   * - Lane port budgets
+     - 430 ps in and 580 ps out (see "Lane port budgets" below)
+     - +88.3 (outputs)
+
+Both trial levels meet 833 ps at placement: the lane by +17.8 ps and the top
+by +46.0 ps, against the goal of -42 ps before the clock tree. Those margins
+must carry the tree and the routes. The classes that the trials cannot judge
+yet are those that depend on the tree: the gates' enables and the particle
+port's hold padding. Each gets its fix in the tree stage of the next
+implementation step, and the routed grade is judged by the sign-off.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The 1.0 grade built its flops mostly from RVT (the lane had 330 LVT flops of
+4,312) and its logic from LVT and RVT, and kept SLVT out of the lane. At
+833 ps the flops carry a larger share of each cycle, so the grade builds every
+flop from LVT, in both levels. In the lane that also saves area: left free,
+synthesis at 833 ps made 3,908 flops RVT and spent 84 um2 of logic to make up
+for them, which no longer fits the lane's outline (below).
+
+=================  ==========================  ===========================  ==============================
+Cells              Lane                        Top                          Reason
+=================  ==========================  ===========================  ==============================
+Flops              LVT                         LVT                          clock to output and setup
+                                                                            on every path
+Clock buffers      LVT                         LVT                          insertion limit, as in 1.0
+Clock gates        RVT (the wrapper's cell)    RVT (the wrapper's cell)     unchanged
+Logic              LVT and RVT, by synthesis   LVT and RVT, by synthesis
+SLVT               only by setup repair on     only by setup repair on      leakage and drop; SLVT in
+                   a placed path that misses   a placed path that misses    synthesis placed slower
+SLVT share         at most 10% (trial: 0%)     at most 10% (trial: 4.0%)    limit 25% of cells
+=================  ==========================  ===========================  ==============================
+
+SLVT was tried in synthesis, priced by its leakage, and at both levels the
+placed netlist came out slower than the one built from LVT and RVT alone (by
+7 to 21 ps on every arithmetic class of the lane, and by 27 ps on the top's
+tile stage), because synthesis spent it on paths that its wire estimate
+misjudged. Setup repair on the placed design may use SLVT, but only while a
+path still misses, and swaps threshold voltage before it sizes, since the
+lane's area is nearly spent. Given the choice it spends both on margin, which
+is why it is not left free.
+
+Leakage stays small beside the switching power. The placed trial lane's cells
+leak 24.6 uW at TT against 1,160 uW for its nine banks, and the top's LVT
+flops add about 53 uW at SS over the 1.0 grade's mostly RVT ones.
+
+Sizing, placement and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sizing comes after threshold swaps in repair, for the lane's area (below). The
+floorplans are the 1.0 grade's, grown in height where the slot allows: the
+lane keeps its single row of banks along the top of its core and its pins on
+the west edge in the same order, and the top keeps its spine, foot, stations
+and pins. The stations follow the lanes' new pin heights.
+
+The clock tree keeps the 1.0 grade's structure and limits in picoseconds:
+insertion at most 600 ps to every flop and SRAM, and skew at most 100 ps
+across both levels (release 1.3: 522.5 and 81.1 ps). The lanes are 4.32 um
+taller, which lengthens the lane's own tree by a few picoseconds, and the
+pair pitch falls from 88.56 to 86.40 um, which shortens the trunk below the
+middle of the spine by a little more. The budget is therefore unchanged.
+
+``c_ready`` is the one class whose fix includes the tree. Its capture
+registers (the port register and the output FIFO's read side) may take the
+clock later than the foot's mean arrival, by up to 40 ps, because the paths
+that start from them end at ``c_data`` and ``c_valid`` with 353 ps of the
+cycle for a register, a port buffer and the wire to the pin, and at the FIFO's
+own registers. Hold on those paths bounds the delay and is repaired like any
+other. The 40 ps are in addition to SLVT on the cone. If the routed top
+still misses, the current path's spare cycle is used (see "Latency").
+
+Hold is judged at FF with the same 8 ps of uncertainty. LVT flops have a
+shorter clock to output than RVT ones, so hold margins between flops shrink
+and hold repair will add buffers. The lane's outline counts two ``BUFx2`` for
+each driven bank input (720 inputs, 105 um2), and the 1.0 lane used 1,202 hold
+buffers in all. That allowance is kept, and the routed trial must show
+whether LVT flops raise the count beyond it.
+
+Lane outline in the slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's width is two margins of 2.160 um, two lanes and the 40.014 um
+spine, so with the spine and margins unchanged the lane stays 158.976 um
+wide. Height is where the slot has room. Between the bottom margin (2.160 um)
+and the clock band (347.760 um) stand four lanes and three channels::
+
+    height available     347.760 - 2.160                       = 345.600 um = 160 x 2.16 um
+    lanes and channels   4 x L + 3 x C <= 345.600, L and C in steps of 2.16 um
+    C = 2.16 um          L <= (345.600 - 6.480) / 4 = 84.78   ->  L = 84.240 um (39 steps)
+    C = 0                L <= 345.600 / 4          = 86.40    ->  L = 86.400 um (40 steps)
+
+Lanes and channels stand on the 2.16 um grid, so that every lane's M4 pins
+land on the top's tracks, as in the 1.0 grade. Abutted lanes (no channel)
+would allow 86.40 um. We keep one step of 2.16 um between stacked lanes, so
+that the lanes' outlines never touch and the top's checks of channels and
+lane spacing keep a gap to measure. That gives the largest lane at 158.976 x
+84.240 um (13,392 um2), with channels of 2.16 um against the limit of 10 um
+and the pair pitch at 86.40 um. The lanes' top edge falls at 345.600 um, and
+the 2.16 um left under the clock band hold rows of the spine's width, as the channels do not. The lane's
+outline goal in its configuration is 13,393 um2.
+
+The core keeps the 1.0 grade's margins (0.864 um at the sides, 1.080 um at
+top and bottom), so it measures 157.248 x 82.080 um, 12,907 um2. The
+floorplan counts cells as before: the synthesized standard cells, the growth
+of every flop into its scan twin, two ``BUFx2`` of hold padding for each of
+the 720 driven bank inputs, and the nine banks, at 53% once the taps have
+taken their 0.43%::
+
+    counted at 53%          12,907 x (0.53 - 0.0043)     = 6,785 um2
+    banks                   9 x 8.36 x 33.60             = 2,528 um2
+    budget for cells        scan growth and hold included = 4,257 um2
+
+The 1.0 grade's lane counts 3,981 um2 (3,562 um2 of cells, 314 of scan
+growth and 105 of hold), so the largest outline leaves the grade 276 um2 more,
+about 7.7% of the 1.0 grade's synthesized cells. Within the 1.0 grade's
+outline the same netlist at 53% had only about 115 um2 to spare. That is why
+the grade closes by threshold swaps before sizing: timing-driven sizing at
+800 ps took 23% more area elsewhere, which would put the lane near 59%.
+
+The trial lane spends 4,224 of the 4,257 um2 (3,805 um2 of cells), 33 um2
+under the budget, at 52.6% at the floorplan and 53.4% placed. Should the lane
+need more, two reserves are known: the abutted outline of 86.40 um holds
+179 um2 more at 53%, and a netlist with SLVT priced into synthesis fits one
+height step lower for about 11 ps of placed slack.
+
+Latency
+~~~~~~~
+
+The bounds are the 1.0 grade's in cycles, so they are 17% shorter in time:
+particle port to the farthest lane's input register at most 7 cycles, and
+bank read to current port at most 6. The 1.0 grade uses 5 and 5, and the
+trials add no stage, so the grade starts at 5 and 5 as well.
+
+==============  =========  =====  =======================================================
+Path            Cycles     Bound  Spare cycles go to
+==============  =========  =====  =======================================================
+particle        5          7      the foot's tile stage, split between the cell index
+                                  and the TILE match, if the routed top misses there
+current         5          6      ``c_ready``: a skid entry before the port register, so
+                                  that ``c_ready`` loads only the port register and no
+                                  longer reads the FIFO, if the routed top misses there
+==============  =========  =====  =======================================================
+
+Neither is planned to be used: both classes meet at placement with SLVT on
+their worst paths (the tile stage at +46.0 ps, ``c_ready`` at +90.9 ps). A
+change of either kind changes the pipeline, so it would get the design review
+of the requirements before its RTL is written, and both latency bounds are
+counted again on the assembled netlist.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Switching power scales with the clock, so the grade's power is about 1.2
+times the 1.0 grade's. The lane drew 90.0 mW at TT in the bench run that the
+lane's sign-off uses, 76.8 mW of it in the banks (3 mW each by the
+specification, 3.6 mW at 1.2 GHz). Leakage grows with the LVT flops by well
+under 1 mW per level. The static drop scales with the current:
+
+=========  ===========================  ==========================  ==========
+Level      1.0 GHz (sign-off)           1.2 GHz, estimate (x 1.2)   Limit
+=========  ===========================  ==========================  ==========
+Lane       0.644% (VSS), 0.637% (VDD)   about 0.77%                 1%
+Top        1.50% (worst rail)           about 1.80%                 2%
+=========  ===========================  ==========================  ==========
+
+The top's estimate leaves 0.2 points. The grid and bumps stay as they are.
+Should the drop exceed its share, the M8 and M9 straps can widen, since the
+bumps sit at the same 40 um pitch and the slot is unchanged.
+
+Sources of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade synthesizes release 1.3's function. Release 1.3 differs from
+``rtl/`` in one module, ``cdu_registers``, which releases 1.1 and 1.3
+changed as patches (``eco/``). The grade keeps that module as a whole file,
+``rtl/grade_1200/cdu_registers.sv``, and reads every other module from
+``rtl/``. Any module that the grade changes for timing follows the same rule:
+a whole, readable file of its own name under ``rtl/grade_1200/``, one module
+a file and one statement a line, with SRAMs, clock gates and synchronizers
+still behind their wrappers, and the grade's file lists
+(``designs/cdu_lane_1200.json``, ``designs/cdu_1200.json`` and the flows'
+make includes) name it in place of the ``rtl/`` file. Files in ``rtl/`` never
+change for the grade, so the 1.0 grade rebuilds as released.
+
+The grade's constraints are ``flow/sdc/cdu_lane_1200.sdc`` and
+``flow/sdc/cdu_1200.sdc``, and its layout scripts ``flow/lane_1200/`` and
+``flow/top_1200/``, which began as copies of the 1.0 grade's stages 2 to 5.
+The benches are release 1.3's, fixed to hold at any clock period and phase
+(run record "Benches at any clock period and phase").
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's port budgets count from the mean clock arrival at the lane's
+registers, as in the 1.0 grade (Mestre-CDU lane port budgets). At 1.0 GHz
+the outside had 600 ps in each direction. At 833 ps we timed release 1.3's
+boundary flat, with both levels' parasitics, and took for each group the
+worst of the eight positions:
+
+==============  =========  =============  =============
+Pins            Direction  Outside (ps)   Inside (ps)
+==============  =========  =============  =============
+``rst_n``       in         273.4          237.6
+``scan_in``     in         248.9          251.5
+``part_data``   in         203.2          237.8
+``cur_valid``   out        513.1          167.6
+``scan_out``    out        248.4          183.6
+``cur_data``    out        159.1          195.3
+==============  =========  =============  =============
+
+An input budget holds if it is at least the largest outside use (273 ps) and
+at most the period less the largest inside use (582 ps). For outputs the
+window is 513 to 638 ps. ``cur_valid`` needs the most outside because it
+reaches the pair station's merge gate and the station's clock gate. The grade
+takes the middle of each window, to 10 ps: 430 ps for inputs and 580 ps for
+outputs, in ``func``. ``shift`` keeps 40% of its period. The trial lane placed
+under these budgets with +88.3 ps on its outputs and +273.8 ps on its inputs,
+and flat, the released boundary meets setup by 55.8 ps and hold by 33.9 ps.
