@@ -1095,7 +1095,10 @@ The grade's limits are the 1.0 GHz grade's with ``clk`` at 833 ps in
 ``func`` (10 ns in ``shift``, ``reg_clk`` 10 ns), the register-port crossings
 and the reset inputs bounded by one ``clk`` period (833 ps), 3.6 mW per SRAM
 and the top's outline goal of 134,000 um2. The configurations are
-``signoff/cdu_lane_1200.toml`` and ``signoff/cdu_1200.toml``. Insertion delay
+``signoff/cdu_lane_1200.toml`` and ``signoff/cdu_1200.toml``. The outline goal
+alone would pass a larger die, so the top's configuration also holds its
+outline, ports, pins and pin order to release 1.3's routed top (its [frozen]
+table), and the top's floorplan stage stops on any difference. Insertion delay
 and skew keep their limits in picoseconds, 600 ps and 100 ps, and the port
 budgets of the top keep theirs: 500 ps outside the block for particles and
 450 ps for currents. At 833 ps that leaves 303 ps inside the top on the
@@ -1203,25 +1206,30 @@ first reading.
    * - Top foot: dispatch, tile stage, register port, stall, register read, registers, grant
      - Synthesis for 833 ps with LVT flops, and SLVT by repair on placed paths that miss (346 SLVT cells on the tile stage).
      - +46.0 (tile stage) to +141.7
-   * - Top clock gates
-     - The tree keeps each gate's clock within 40 ps of its registers' mean, so that its enable is not timed against an early clock.
-     - not seen with ideal clocks
+   * - Top and lane clock gates, and the pair stations' gates on ``cur_valid``
+     - The tree keeps each gate's clock within 40 ps of its registers' mean (release 1.3: up to 140 ps before it), so that its enable is not timed against an early clock.
+     - not seen with ideal clocks: the enables' placed slack less 40 ps must stay positive
    * - Top particle port
-     - The tree keeps the port registers at the mean arrival that the input budget counts from, so that the 0 ps earliest input needs no more than a buffer of hold padding.
+     - The head and skid registers take the clock early by the hold shortfall of the 0 ps earliest input at FF, in place of hold buffers (see "Sizing, placement and the clock tree").
      - +127.8 (no hold padding yet)
    * - ``c_ready`` and its gate
-     - SLVT on the cone, the port register's gate within 40 ps of the mean, and up to 40 ps of useful skew on its capture registers. The current path's spare cycle is the reserve.
-     - +90.9 (data paths)
+     - ``c_ready`` is registered at the pin, and the port shows one of two output registers (see "The current port"). This changes the current port's structure, not its cycle count.
+     - +90.9 for the 1.0 structure's data paths; the new one leaves one flop on ``c_ready``
    * - Lane port budgets
      - 430 ps in and 580 ps out (see "Lane port budgets" below)
      - +88.3 (outputs)
 
 Both trial levels meet 833 ps at placement: the lane by +17.8 ps and the top
 by +46.0 ps, against the goal of -42 ps before the clock tree. Those margins
-must carry the tree and the routes. The classes that the trials cannot judge
-yet are those that depend on the tree: the gates' enables and the particle
-port's hold padding. Each gets its fix in the tree stage of the next
-implementation step, and the routed grade is judged by the sign-off.
+must carry the tree and the routes, and the lane's will not by itself: with
+release 1.0's loss of 28 ps from placement to route, the lane's arithmetic
+would end near -10 ps. The SLVT reserve is therefore expected to be spent on
+those classes. Swapping the cells of each class's 20 worst paths gained 9 to
+38 ps with 56 to 273 cells a class, about 700 cells or 2.4% of the lane's,
+well inside the 10% that the plan allows. The classes that the trials cannot
+judge yet depend on the tree: the gates' enables and the particle port's hold
+padding. Each gets its fix in the tree stage of the next implementation step,
+and the routed grade is judged by the sign-off.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1275,14 +1283,26 @@ taller, which lengthens the lane's own tree by a few picoseconds, and the
 pair pitch falls from 88.56 to 86.40 um, which shortens the trunk below the
 middle of the spine by a little more. The budget is therefore unchanged.
 
-``c_ready`` is the one class whose fix includes the tree. Its capture
-registers (the port register and the output FIFO's read side) may take the
-clock later than the foot's mean arrival, by up to 40 ps, because the paths
-that start from them end at ``c_data`` and ``c_valid`` with 353 ps of the
-cycle for a register, a port buffer and the wire to the pin, and at the FIFO's
-own registers. Hold on those paths bounds the delay and is repaired like any
-other. The 40 ps are in addition to SLVT on the cone. If the routed top
-still misses, the current path's spare cycle is used (see "Latency").
+Clock gates are the second class that the tree decides. The tree builder
+puts a gate at the root of its own subtree, so the gate takes the clock
+earlier than its registers by the subtree's delay: 110 to 140 ps in release
+1.3's top, where a gate's enable then met 833 ps by -113.6 ps, and ``c_ready``
+into the current port's gate by -63.0 ps. The grade's tree stage builds each
+gated subtree shallow enough that the gate's clock arrives within 40 ps of its
+registers' mean, and splits a gate that drives more registers than one
+shallow subtree can take. The same holds for each pair station's gate on the
+current bus, whose enable is the lanes' ``cur_valid``.
+
+The particle port is the third. Its inputs may change 0 ps after the mean
+clock arrival, so at FF the head and skid registers need hold padding
+whenever they take the clock after that reference, and in release 1.3 that
+padding was 198 ps (at SS) on paths that then missed setup by 93.2 ps.
+Instead of buffers, the grade's tree gives these registers the clock early by
+the shortfall that the FF hold check shows after the tree. The inputs' setup
+pays for it from its +127.8 ps, and the tile stage, whose paths start at the
+head register, gains the same amount. The tree stage reports the particle
+port's hold at FF and its setup at SS after repair, with the delay of any
+hold buffer left on its paths.
 
 Hold is judged at FF with the same 8 ps of uncertainty. LVT flops have a
 shorter clock to output than RVT ones, so hold margins between flops shrink
@@ -1327,16 +1347,25 @@ taken their 0.43%::
 
 The 1.0 grade's lane counts 3,981 um2 (3,562 um2 of cells, 314 of scan
 growth and 105 of hold), so the largest outline leaves the grade 276 um2 more,
-about 7.7% of the 1.0 grade's synthesized cells. Within the 1.0 grade's
-outline the same netlist at 53% had only about 115 um2 to spare. That is why
-the grade closes by threshold swaps before sizing: timing-driven sizing at
-800 ps took 23% more area elsewhere, which would put the lane near 59%.
+about 7.7% of the 1.0 grade's synthesized cells. The 1.0 grade's own outline
+holds 3,900 um2 at exactly 53%, 81 um2 less than its lane counts, which is
+why that lane stands at 53.5% (inside the check's band of one point). So the
+grade closes by threshold swaps before sizing: timing-driven sizing at 800 ps
+took 23% more area elsewhere, which would put the lane at 57% even in the
+largest outline.
 
 The trial lane spends 4,224 of the 4,257 um2 (3,805 um2 of cells), 33 um2
-under the budget, at 52.6% at the floorplan and 53.4% placed. Should the lane
-need more, two reserves are known: the abutted outline of 86.40 um holds
-179 um2 more at 53%, and a netlist with SLVT priced into synthesis fits one
-height step lower for about 11 ps of placed slack.
+under the budget, at 52.6% at the floorplan and 53.5% placed. The grade
+carries release 1.2's spare cells from its first layout: 12 groups in the lane
+(252 spares and 24 tie cells, about 42 um2) and 15 at the top, the 14 of the
+specification's section "Spare cells" and one more in the foot's bottom rows.
+As in release 1.2 they are placed after the floorplan has sized the core, so
+they count in the placed figure (53.5% with them) and not in the floorplan's
+53%. Hold buffers beyond the allowance of 1,440 count the same way, and the
+budget leaves room for about 450 more ``BUFx2``. Should the lane need more,
+two reserves are known: the abutted outline of 86.40 um holds 179 um2 more at
+53%, and a netlist with SLVT priced into synthesis fits one height step lower
+for about 11 ps of placed slack.
 
 Latency
 ~~~~~~~
@@ -1351,16 +1380,57 @@ Path            Cycles     Bound  Spare cycles go to
 ==============  =========  =====  =======================================================
 particle        5          7      the foot's tile stage, split between the cell index
                                   and the TILE match, if the routed top misses there
-current         5          6      ``c_ready``: a skid entry before the port register, so
-                                  that ``c_ready`` loads only the port register and no
-                                  longer reads the FIFO, if the routed top misses there
+current         5          6      the lane's read-modify-write pipe or the spine, if a
+                                  routed level misses there; ``c_ready`` needs none
 ==============  =========  =====  =======================================================
 
-Neither is planned to be used: both classes meet at placement with SLVT on
-their worst paths (the tile stage at +46.0 ps, ``c_ready`` at +90.9 ps). A
-change of either kind changes the pipeline, so it would get the design review
-of the requirements before its RTL is written, and both latency bounds are
-counted again on the assembled netlist.
+The current port's new structure (below) keeps the current path at 5 cycles,
+since a beat that reaches an empty port is shown at the next edge, as it is
+now. Neither spare is planned to be used: the tile stage meets at placement
+with SLVT on its worst paths (+46.0 ps). A stage added anywhere changes the
+pipeline, so it would get the design review of the requirements before its
+RTL is written, and both latency bounds are counted again on the assembled
+netlist.
+
+The current port
+~~~~~~~~~~~~~~~~
+
+In the 1.0 grade ``c_ready`` loads the port register and reads the output
+FIFO in the cycle it arrives (design review, finding R1), and at 833 ps that
+leaves it 353 ps: release 1.3 misses by 27.1 ps on those paths and by 63.0 ps
+into the port register's clock gate, and release 1.0 lost 114 ps on the class
+between placement and route. So the grade registers ``c_ready`` at the pin
+instead, in one ungated flop that holds whether the beat on the port was taken
+(``c_valid`` and ``c_ready`` both high). The port keeps two registers: the
+beat on show, and the beat after it. ``c_valid`` and ``c_data`` leave a 2:1
+mux of the two, selected by that flop:
+
+* taken in the last cycle: the port shows the second register, which holds
+  the next beat;
+* not taken: the port shows the first register, which still holds the beat
+  it showed.
+
+At each edge the first register takes the beat that was on show, unless the
+port showed none, in which case it takes the next beat. The second register
+takes the beat after the one on show, from itself or from the FIFO's head, and
+the FIFO is read when the second register was on show. Every one of these
+updates depends on flopped state only, so ``c_ready``'s whole cone is the one
+flop, and a beat that was not taken stays on the port for another cycle, as
+R1 requires. With a beat on the port, beats arriving every cycle and
+``c_ready`` at 0,1,1,0,1,0,0,1,1,1, the receiver takes beats 0 to 5, once
+each and in order. A beat that reaches an empty port goes into the first register and is
+shown at the next edge, so the path stays at 5 cycles. The outputs now pass
+the select fan-out (161 mux selects) and the mux after the flop, within the
+353 ps that the 450 ps budget leaves inside. The output FIFO keeps its 16
+entries: the port now holds up to two beats beside it, so the credit loop of
+about 12 cycles is covered as before.
+
+This changes the current port's RTL (``cdu_current_path``), so the grade
+keeps that module as a file of its own under ``rtl/grade_1200/`` (see
+"Sources of the grade"). The top bench's runs with random ``c_ready`` over
+flushes of every lane, with each beat checked once and in order, are what
+judge it, with ``c_ready`` also toggling every cycle and a transfer in the
+first cycle after reset.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1389,7 +1459,8 @@ The grade synthesizes release 1.3's function. Release 1.3 differs from
 ``rtl/`` in one module, ``cdu_registers``, which releases 1.1 and 1.3
 changed as patches (``eco/``). The grade keeps that module as a whole file,
 ``rtl/grade_1200/cdu_registers.sv``, and reads every other module from
-``rtl/``. Any module that the grade changes for timing follows the same rule:
+``rtl/`` but the current path, whose port the grade changes (see "The current
+port") and which will stand as ``rtl/grade_1200/cdu_current_path.sv``. Any module that the grade changes for timing follows the same rule:
 a whole, readable file of its own name under ``rtl/grade_1200/``, one module
 a file and one statement a line, with SRAMs, clock gates and synchronizers
 still behind their wrappers, and the grade's file lists
@@ -1412,22 +1483,41 @@ the outside had 600 ps in each direction. At 833 ps we timed release 1.3's
 boundary flat, with both levels' parasitics, and took for each group the
 worst of the eight positions:
 
-==============  =========  =============  =============
-Pins            Direction  Outside (ps)   Inside (ps)
-==============  =========  =============  =============
-``rst_n``       in         273.4          237.6
-``scan_in``     in         248.9          251.5
-``part_data``   in         203.2          237.8
-``cur_valid``   out        513.1          167.6
-``scan_out``    out        248.4          183.6
-``cur_data``    out        159.1          195.3
-==============  =========  =============  =============
+================  =========  =============  =============  ==================
+Pins              Direction  Outside (ps)   Inside (ps)    Left of 833 (ps)
+================  =========  =============  =============  ==================
+``rst_n``         in         273.4          237.6          +322.0
+``scan_in``       in         248.9          251.5          +332.6
+``part_data``     in         203.2          237.8          +392.0
+``cur_credit``    in         152.6          224.4          +456.0
+``part_valid``    in         123.9          225.7          +483.4
+``cur_valid``     out        513.1          167.6          +152.3
+``scan_out``      out        248.4          183.6          +401.0
+``cur_data``      out        159.1          195.3          +478.6
+``lane_ready``    out        94.6           167.5          +570.9
+``part_credit``   out        91.8           158.3          +582.9
+================  =========  =============  =============  ==================
+
+``scan_en`` and ``test_mode`` are held constant in ``func`` and carry no
+path there. The inside figures are the lane's own timing and include the
+30 ps of uncertainty and the capturing check, and the outside figures are
+flat timing with the sign-off's parasitics and derates.
 
 An input budget holds if it is at least the largest outside use (273 ps) and
 at most the period less the largest inside use (582 ps). For outputs the
-window is 513 to 638 ps. ``cur_valid`` needs the most outside because it
-reaches the pair station's merge gate and the station's clock gate. The grade
-takes the middle of each window, to 10 ps: 430 ps for inputs and 580 ps for
-outputs, in ``func``. ``shift`` keeps 40% of its period. The trial lane placed
-under these budgets with +88.3 ps on its outputs and +273.8 ps on its inputs,
-and flat, the released boundary meets setup by 55.8 ps and hold by 33.9 ps.
+window is 513 to 638 ps. The grade takes the middle of each window, to
+10 ps: 430 ps for inputs and 580 ps for outputs, in ``func``. ``shift`` keeps
+40% of its period. The trial lane placed under these budgets with +88.3 ps on
+its outputs and +273.8 ps on its inputs.
+
+``cur_valid`` needs the most outside because it reaches a clock gate: the
+pair station's gate on the current bus, whose enable it is. The flat check's
+worst boundary path is that one, ``u_lane6/cur_valid`` into the gate of
+``u_station_pair3``, at +55.8 ps in the project's own flat timing, about
+100 ps less than the per-group figures add up to. The difference is the gate's
+early clock (see "Sizing, placement and the clock tree"): the budgets count
+from the registers' mean, and the gate takes the clock well before it. With
+the gate held within 40 ps of its registers, ``cur_valid`` uses about 553 ps
+outside against the budget of 580. The flat check on the grade's routed
+layouts confirms every group in all eight positions, at SS and FF, before the
+budgets are signed off.

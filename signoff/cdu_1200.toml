@@ -8,6 +8,14 @@ synth = "build/cdu_1200/1_synth.v"
 def = "build/cdu_1200/8_drt.def"
 gds = "build/cdu_1200/9_final.gds"
 
+# The slot
+# The grade takes release 1.3's place in the chip floorplan, so its top keeps
+# release 1.3's outline, ports, pins and pin order.
+[frozen]
+start = "build/cdu_eco3/9_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade fills release 1.3's slot in the chip floorplan, so that integration can place either grade"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/fakeregfile_128x64.sv"]
