@@ -149,3 +149,134 @@ for a layout or sign-off run.
        every beat checked) and ``cdu_tb:workload`` (a second flush of all
        eight lanes right after the first); a lane left holding credits would
        stream before its grant and corrupt the other lane's beats
+
+The 1.2 GHz grade
+-----------------
+
+The grade's plan (design specification, section "The 1.2 GHz grade") was read
+against the requirements and the released design's figures before its trial
+layouts, and again after its first draft, each time by a reviewer with no part
+in it. G1 to G3 come from the first reading, G4 to G9 from the draft.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The benches made ``clk`` from half periods rounded to 1 ps, so
+       ``+period_ns=0.833`` ran at 834 ps. Twelve such periods are 10,008 ps,
+       so ``clk`` slid 8 ps against ``reg_clk`` every register period, edges of
+       both clocks met (at 83.7 ns), and the late TILE write sweeps, which
+       release a particle a fixed time after a ``reg_clk`` edge and compare
+       run lengths taken at different phases, could fail a correct design. At
+       1.0 GHz the phase never moved, so the register crossing was tested at
+       one phase only.
+     - serious
+     - The benches make ``clk`` exact on average at any period, take a
+       ``reg_clk`` phase setting that every run reports, never drive or sample
+       at an edge of either clock, and count their sweeps' offsets in ``clk``
+       cycles from the edge that takes the synchronized request.
+     - the sweep of every run of both benches at several periods and phases
+       (run record "Benches at any clock period and phase"); every project
+       fault of releases 1.0 to 1.3 still failing; the release run of the six
+       released configurations
+   * - G2
+     - The slot fixes the top, so the lane can grow only within its site. At
+       53% the 1.0 grade's lane had no counted area to spare, and sizing for
+       800 ps took 23% more area elsewhere, which would put the lane near 57
+       to 60%.
+     - serious
+     - The plan derives the largest lane in the slot (158.976 x 84.240 um,
+       channels of 2.16 um) and its budget of 4,257 um2 at 53%, builds the
+       lane from LVT and RVT with LVT flops, and closes by threshold swaps
+       before sizing. The lane's outline goal is 13,393 um2.
+     - trial lane at 833 ps: 4,224 of 4,257 um2, 52.6% at the floorplan
+       (run record "Trial of the lane at 1.2 GHz, to detailed placement");
+       own utilization check and floorplan check in CI
+   * - G3
+     - ``c_ready`` (input delay 450 ps) keeps 353 ps inside the top at 833 ps
+       against 520 ps at 1.0 GHz; the first top layout's +133 ps becomes
+       about -34 ps. A plain register breaks R1, and a skid stage would take
+       the current path's only spare cycle.
+     - minor
+     - ``c_ready`` is its own class in the plan; G4 settles its fix.
+     - release 1.3 at 833 ps: -27.1 ps on its data paths, -63.0 ps into the
+       port register's gate (run record "Release 1.3 at 833 ps"); see G4
+   * - G4
+     - The draft closed ``c_ready`` only through 40 ps of useful skew: +90.9 ps
+       placed less the 114 ps that the class lost to routing in release 1.0
+       is -23 ps, and the delayed registers also launch the port register's
+       gate enable and the credit paths. Its reserve, a skid entry, left
+       ``c_ready`` on that gate's enable, the -63.0 ps class.
+     - serious
+     - ``c_ready`` is registered at the pin in one ungated flop that holds
+       whether the beat on show was taken, and the port shows one of two
+       registers (the beat on show, the next beat) through a mux selected by
+       that flop. Every update uses flopped state only; a beat that reaches
+       an empty port is shown at the next edge, so the path stays at 5
+       cycles.
+     - top bench runs with random ``c_ready`` over flushes of every lane, each
+       beat checked once and in order, on the grade's RTL; the latency check
+       on the grade's assembled netlist; the grade's routed timing
+   * - G5
+     - Keeping the particle port's registers at the mean arrival is what
+       release 1.3 already did, and its ``p_data`` paths still carried 198 ps
+       of hold buffers; with them back, +127.8 ps placed becomes -70.2 ps on
+       271 endpoints.
+     - serious
+     - The head and skid registers take the clock early by the FF hold
+       shortfall of the 0 ps earliest input, in place of hold buffers; the
+       inputs' setup pays it and the tile stage, which starts at the head
+       register, gains it.
+     - the grade's tree stage report of the particle port's hold at FF and
+       setup at SS after repair, with any hold buffer left on its paths; the
+       grade's sign-off
+   * - G6
+     - The lane port budgets came from six of the pin groups, and the
+       per-group uses did not reproduce the flat boundary's +55.8 ps: they add
+       up to about 152 ps for ``cur_valid``.
+     - serious
+     - All ten groups with paths in ``func`` are tabulated. The flat worst
+       path is ``cur_valid`` into the pair station's clock gate, whose early
+       clock the per-group figures do not see; the plan's gate rule
+       (every gate within 40 ps of its registers) brings it to about
+       553 ps against the 580 ps budget.
+     - flat timing and the port-budget check of every group in all eight
+       positions on the grade's routed layouts, at SS and FF
+   * - G7
+     - The goal of -42 ps before the clock tree does not allow for the route:
+       the lane's +17.8 ps placed less release 1.0's loss of 28 ps is about
+       -10 ps, so the SLVT reserve will be spent, not kept.
+     - minor
+     - The plan expects the SLVT reserve to be spent on the lane's
+       arithmetic (about 700 cells, 2.4%, against its own cap of 10%) and
+       judges the gates' enables at their placed slack less 40 ps.
+     - the grade's routed lane: slack by class and the SLVT check
+   * - G8
+     - The top's outline goal of 134,000 um2 would pass a 365 x 365 um die,
+       so it does not hold the slot, and no check of pins and pin order
+       against release 1.3 was named.
+     - minor
+     - The top's configuration freezes release 1.3's outline, ports, pins
+       and pin order ([frozen] against its routed DEF), and the top's
+       floorplan stops on any pin or outline that differs.
+     - ``make top-1200-pins-selftest`` (a copy with two pins swapped is
+       refused); the frozen check of the grade's sign-off
+   * - G9
+     - The draft's area figures were wrong (the 1.0 outline had no room to
+       spare at 53%, and 23% more area gives 57% in the new outline), and it
+       left out the spare cells, about 42 um2 in the lane, against 33 um2 of
+       budget left.
+     - minor
+     - Figures corrected. The spares are placed after the floorplan has
+       sized the core, as in release 1.2, and count in the placed figure
+       (53.5%); hold buffers beyond the allowance count the same way, with
+       room for about 450 more ``BUFx2``, and the abutted outline (179 um2
+       more) stays in reserve.
+     - the grade lane's utilization report at the floorplan and placed, and
+       the CI floorplan check
