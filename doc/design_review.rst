@@ -156,7 +156,9 @@ The 1.2 GHz grade
 The grade's plan (design specification, section "The 1.2 GHz grade") was read
 against the requirements and the released design's figures before its trial
 layouts, and again after its first draft, each time by a reviewer with no part
-in it. G1 to G3 come from the first reading, G4 to G9 from the draft.
+in it. G1 to G3 come from the first reading, G4 to G9 from the draft, and
+G10 to G19 from a reading of the changes that G4 to G9 brought (the current
+port, the particle port's clock, the clock gates and the lane port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,7 @@ in it. G1 to G3 come from the first reading, G4 to G9 from the draft.
        path is ``cur_valid`` into the pair station's clock gate, whose early
        clock the per-group figures do not see; the plan's gate rule
        (every gate within 40 ps of its registers) brings it to about
-       553 ps against the 580 ps budget.
+       553 ps, and G19 sets the output budget at 600 ps.
      - flat timing and the port-budget check of every group in all eight
        positions on the grade's routed layouts, at SS and FF
    * - G7
@@ -280,3 +282,91 @@ in it. G1 to G3 come from the first reading, G4 to G9 from the draft.
        more) stays in reserve.
      - the grade lane's utilization report at the floorplan and placed, and
        the CI floorplan check
+   * - G10
+     - The draft's current port refilled its second register only from
+       itself or from the FIFO when that register had been on show, so once
+       empty it never refilled: with ``c_ready`` high the port alternated
+       beat and gap, and 384 beats took 781 cycles.
+     - serious
+     - The port is given as a next-state table: the second register takes
+       the next beat when ``taken`` is set or it is empty.
+     - top bench: a sustained flush with ``c_ready`` high within 384 cycles
+       after the first beat plus the credit loop; the ready pattern of R1 as
+       a directed run
+   * - G11
+     - The first register kept a copy of each beat after it was taken, so
+       after a flush's last beat the port showed it again once ``taken``
+       fell.
+     - serious
+     - Both valid bits fall when no next beat exists; valid bits and
+       ``taken`` are ungated and update at every edge.
+     - top bench: ``c_ready`` high after a flush's last beat, and low on that
+       beat and then high, with nothing after the 384th beat
+   * - G12
+     - The second register had no way from the merge register, so every beat
+       after the first went through the FIFO and took 6 cycles, the bound,
+       leaving no spare.
+     - serious
+     - The next beat is the FIFO's head, else the merge register's beat.
+     - the latency check on the grade's assembled netlist for every beat of a
+       sustained flush, not only the first
+   * - G13
+     - The new outputs pass a 161-load select net from one flop, the fan-out
+       that defined the old ``c_ready`` class.
+     - serious
+     - ``taken`` is ten flops, each driving the selects of about 16 pins, and
+       the output class is timed at placement before the RTL is frozen.
+     - the grade's placed and routed timing of ``c_valid`` and ``c_data``
+   * - G14
+     - The gating rules kept the 1.0 port register's row, whose enable holds
+       ``c_ready``, and had no rows for the two new registers.
+     - minor
+     - The plan gives both new gates' rows, with no ``c_ready`` in either.
+     - the bench's gating rules on the grade's RTL
+   * - G15
+     - The draft advanced the particle port's registers by the whole of
+       release 1.3's padding (198 ps at SS), which would break the 100 ps
+       skew limit and cost the inputs as much setup as the buffers.
+     - serious
+     - Measured: the head register took the clock 30 ps after the input
+       reference at FF and fell 16 ps short before padding, so the 198 ps
+       are over-padding. The registers take the clock at the reference (at
+       most 30 ps earlier, inside the skew window), and the tree stage
+       reports each ``p_*`` path's padding and the reference it was repaired
+       against.
+     - the grade's tree stage report; the own clock-tree check of insertion
+       and skew
+   * - G16
+     - Paths that start at the advanced registers lose hold and paths that
+       end there lose setup, and the draft booked only the tile stage's gain.
+     - minor
+     - The 160 register-to-register paths from the head to stage 1 take the
+       padding, with most of a cycle of setup to give; the stall class and the
+       head's gate enables are reported after the tree.
+     - the grade's tree stage report, hold at FF in both modes
+   * - G17
+     - The gate rule alone did not close the top's gates: -113.6 ps with the
+       gate 110 ps early is -43.6 ps at 40 ps early, and splitting a gate
+       multiplies its enable's loads.
+     - serious
+     - Each enable's placed slack less 40 ps and the route's loss must stay
+       positive; a split gate gets its own copy of the enable logic; an enable
+       still short is computed a cycle earlier from state that predicts it.
+     - the grade's per-gate report after the tree: gate arrival against its
+       registers' mean and enable slack at SS
+   * - G18
+     - In the lane each bank hangs on the net that feeds its pipe's gate, so
+       the gate rule would pull the banks' early clock later and raise hold
+       padding on their inputs.
+     - minor
+     - The rule is the top's. The lane keeps the 1.0 grade's tree, and its
+       enables pass with LVT.
+     - the lane's tree report of bank arrivals and its hold-buffer count
+   * - G19
+     - The output budget's window took ``cur_valid`` at 513 ps, leaving out
+       the station gate's early clock, which the gate rule allows up to 40 ps;
+       with it the window is 553 to 638 ps and 580 ps left 27 ps outside.
+     - minor
+     - The output budget is 600 ps: 47 ps outside and 38 ps inside.
+     - flat timing and the port-budget check of every group in all eight
+       positions on the grade's routed layouts

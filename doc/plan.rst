@@ -1196,13 +1196,13 @@ first reading.
      - Trial, placed (ps)
    * - Lane arithmetic: plane products, operands and crossbar, setup products, terms and slot
      - Synthesis for 833 ps with LVT flops, which maps the adders and multipliers for the clock (243 um2 more cells, inside the outline's budget). SLVT by repair is the reserve.
-     - +17.8 to +66.0
+     - +32.2 to +148.3
    * - Lane bank add: forwarding and read data
      - The same. The banks keep taking the clock 11 to 42 ps before the registers' mean.
-     - +32.3 and +169.6
+     - +33.7 or more
    * - Lane clock gates, reset, output beat, FIFO
      - LVT
-     - +111.8 or more
+     - +118.2 or more
    * - Top foot: dispatch, tile stage, register port, stall, register read, registers, grant
      - Synthesis for 833 ps with LVT flops, and SLVT by repair on placed paths that miss (346 SLVT cells on the tile stage).
      - +46.0 (tile stage) to +141.7
@@ -1216,15 +1216,16 @@ first reading.
      - ``c_ready`` is registered at the pin, and the port shows one of two output registers (see "The current port"). This changes the current port's structure, not its cycle count.
      - +90.9 for the 1.0 structure's data paths; the new one leaves one flop on ``c_ready``
    * - Lane port budgets
-     - 430 ps in and 580 ps out (see "Lane port budgets" below)
-     - +88.3 (outputs)
+     - 430 ps in and 600 ps out (see "Lane port budgets" below)
+     - +64.3 (outputs)
 
-Both trial levels meet 833 ps at placement: the lane by +17.8 ps and the top
+Both trial levels meet 833 ps at placement: the lane by +32.2 ps and the top
 by +46.0 ps, against the goal of -42 ps before the clock tree. Those margins
-must carry the tree and the routes, and the lane's will not by itself: with
-release 1.0's loss of 28 ps from placement to route, the lane's arithmetic
-would end near -10 ps. The SLVT reserve is therefore expected to be spent on
-those classes. Swapping the cells of each class's 20 worst paths gained 9 to
+must carry the tree and the routes, and the lane's is thin: with release
+1.0's loss of 28 ps from placement to route, the lane's arithmetic would end
+near +4 ps, and an earlier placement of the same netlist stood at +17.8 ps,
+which would end near -10 ps. The SLVT reserve is therefore expected to be
+spent on those classes. Swapping the cells of each class's 20 worst paths gained 9 to
 38 ps with 56 to 273 cells a class, about 700 cells or 2.4% of the lane's,
 well inside the 10% that the plan allows. The classes that the trials cannot
 judge yet depend on the tree: the gates' enables and the particle port's hold
@@ -1287,22 +1288,40 @@ Clock gates are the second class that the tree decides. The tree builder
 puts a gate at the root of its own subtree, so the gate takes the clock
 earlier than its registers by the subtree's delay: 110 to 140 ps in release
 1.3's top, where a gate's enable then met 833 ps by -113.6 ps, and ``c_ready``
-into the current port's gate by -63.0 ps. The grade's tree stage builds each
-gated subtree shallow enough that the gate's clock arrives within 40 ps of its
-registers' mean, and splits a gate that drives more registers than one
-shallow subtree can take. The same holds for each pair station's gate on the
-current bus, whose enable is the lanes' ``cur_valid``.
+into the current port's gate by -63.0 ps. The grade's top tree builds each
+gated subtree shallow enough that the gate's clock arrives within 40 ps of
+its registers' mean. With ideal clocks the placed trial times each enable
+against its gate at the registers' time, so its slack less 40 ps, less the
+loss to the route, must stay positive. A gate that drives more registers than
+one shallow subtree can take is split, and each copy gets its own copy of the
+enable logic, so that the enable's loads do not grow. Where an enable still
+falls short, it is computed a cycle earlier from state that predicts it. The
+pair stations' gates on the current bus, whose enable is the lanes'
+``cur_valid``, follow the same rule. The lane's gates keep the 1.0 grade's
+tree, because each bank hangs on the net that feeds its pipe's gate and takes
+the clock early through it, and the lane's enables pass with LVT alone
+(+6.3 ps in release 1.2's routed lane at 833 ps, +256.2 ps placed in the
+trial).
 
 The particle port is the third. Its inputs may change 0 ps after the mean
-clock arrival, so at FF the head and skid registers need hold padding
-whenever they take the clock after that reference, and in release 1.3 that
-padding was 198 ps (at SS) on paths that then missed setup by 93.2 ps.
-Instead of buffers, the grade's tree gives these registers the clock early by
-the shortfall that the FF hold check shows after the tree. The inputs' setup
-pays for it from its +127.8 ps, and the tile stage, whose paths start at the
-head register, gains the same amount. The tree stage reports the particle
-port's hold at FF and its setup at SS after repair, with the delay of any
-hold buffer left on its paths.
+clock arrival, against which the input budget counts. In release 1.3 the head
+register took the clock 30 ps after that reference at FF (296.8 against
+266.4 ps), so a ``p_data`` bit fell 16 ps short of its hold check before
+padding. The repair then put up to six buffers on such paths (198 ps at SS),
+far more than that shortfall, and the padded path ended 37 ps above its check
+at FF, while its setup at 833 ps missed by 93.2 ps. So the grade does two
+things. The head and skid registers take the clock at the reference, not
+after it: that is at most 30 ps earlier at FF than in release 1.3, and it
+stays inside the skew window, since release 1.3's top registers took the
+clock at 451 to 508 ps against a latest sink of 522.5 ps and a skew limit of
+100 ps. And the tree stage reports the padding on every ``p_*`` path in each
+mode and corner, with the reference it was repaired against, so that a
+repair pass that pads against another reference is found and removed. At
+most one buffer a path is expected, about 30 ps at SS against the inputs'
++127.8 ps. The registers that the head and skid feed take their hold padding
+instead: the coordinates and charge go from the head to stage 1 register to
+register, and those 160 paths have most of a cycle of setup to give, at the
+cost of about 160 small buffers in the foot.
 
 Hold is judged at FF with the same 8 ps of uncertainty. LVT flops have a
 shorter clock to output than RVT ones, so hold margins between flops shrink
@@ -1355,12 +1374,12 @@ took 23% more area elsewhere, which would put the lane at 57% even in the
 largest outline.
 
 The trial lane spends 4,224 of the 4,257 um2 (3,805 um2 of cells), 33 um2
-under the budget, at 52.6% at the floorplan and 53.5% placed. The grade
+under the budget, at 52.6% at the floorplan and 53.8% placed. The grade
 carries release 1.2's spare cells from its first layout: 12 groups in the lane
 (252 spares and 24 tie cells, about 42 um2) and 15 at the top, the 14 of the
 specification's section "Spare cells" and one more in the foot's bottom rows.
 As in release 1.2 they are placed after the floorplan has sized the core, so
-they count in the placed figure (53.5% with them) and not in the floorplan's
+they count in the placed figure (53.8% with them) and not in the floorplan's
 53%. Hold buffers beyond the allowance of 1,440 count the same way, and the
 budget leaves room for about 450 more ``BUFx2``. Should the lane need more,
 two reserves are known: the abutted outline of 86.40 um holds 179 um2 more at
@@ -1400,37 +1419,66 @@ FIFO in the cycle it arrives (design review, finding R1), and at 833 ps that
 leaves it 353 ps: release 1.3 misses by 27.1 ps on those paths and by 63.0 ps
 into the port register's clock gate, and release 1.0 lost 114 ps on the class
 between placement and route. So the grade registers ``c_ready`` at the pin
-instead, in one ungated flop that holds whether the beat on the port was taken
-(``c_valid`` and ``c_ready`` both high). The port keeps two registers: the
-beat on show, and the beat after it. ``c_valid`` and ``c_data`` leave a 2:1
-mux of the two, selected by that flop:
+instead. A flop ``taken`` holds ``c_valid & c_ready`` of the last cycle, and
+the port keeps two registers, ``first`` and ``second``, each with a valid bit.
+``c_valid`` and ``c_data`` leave a 2:1 mux of the two, selected by
+``taken``. Let ``shown`` be the register that the mux selects, and ``next``
+the next beat: the FIFO's head, else the merge register's beat, else none.
+At each edge:
 
-* taken in the last cycle: the port shows the second register, which holds
-  the next beat;
-* not taken: the port shows the first register, which still holds the beat
-  it showed.
+===========================  ===============================  ===================================
+Before the edge              ``first`` takes                  ``second`` takes
+===========================  ===============================  ===================================
+``shown`` holds a beat,      the shown beat                   ``next``, which is consumed
+and ``taken`` is set or
+``second`` is empty
+``shown`` holds a beat,      the shown beat                   its own beat (holds)
+``taken`` is clear and
+``second`` holds a beat
+``shown`` holds none         ``next``, which is consumed      nothing (empty)
+===========================  ===============================  ===================================
 
-At each edge the first register takes the beat that was on show, unless the
-port showed none, in which case it takes the next beat. The second register
-takes the beat after the one on show, from itself or from the FIFO's head, and
-the FIFO is read when the second register was on show. Every one of these
-updates depends on flopped state only, so ``c_ready``'s whole cone is the one
-flop, and a beat that was not taken stays on the port for another cycle, as
-R1 requires. With a beat on the port, beats arriving every cycle and
+A beat of the merge register that is not consumed is written to the FIFO, as
+now. Every update depends on flopped state only, so ``c_ready``'s cone ends
+at ``taken``. If the receiver took the beat, the port shows ``second``, which
+holds the beat after it; if not, it shows ``first``, which holds the same
+beat, so ``c_valid`` and ``c_data`` stay as they were (R1). After the last beat
+of a flush both valid bits fall, because ``next`` is none, so no beat is
+shown twice. With a beat on the port, beats arriving every cycle and
 ``c_ready`` at 0,1,1,0,1,0,0,1,1,1, the receiver takes beats 0 to 5, once
-each and in order. A beat that reaches an empty port goes into the first register and is
-shown at the next edge, so the path stays at 5 cycles. The outputs now pass
-the select fan-out (161 mux selects) and the mux after the flop, within the
-353 ps that the 450 ps budget leaves inside. The output FIFO keeps its 16
-entries: the port now holds up to two beats beside it, so the credit loop of
-about 12 cycles is covered as before.
+each and in order, and with ``c_ready`` high a lane's 384 beats leave one a
+cycle, each one edge after the merge register, so the current path stays at
+5 cycles. The port holds up to two beats beside the
+16-entry FIFO, so the credit loop of about 12 cycles stays covered.
+
+``taken`` drives the 161 mux selects of ``c_valid`` and ``c_data``, which
+must reach the pins within the 353 ps that the 450 ps budget leaves inside.
+So ``taken`` is built as ten copies, each with D = ``c_valid & c_ready``,
+each placed beside and driving the selects of about 16 pins, and ``c_ready``
+fans out to those ten flops alone. The new output class is timed at placement
+before the grade's RTL is frozen, and after routing.
+
+The valid bits and ``taken`` are ungated. ``first`` and ``second`` replace
+the port register's clock gate with two gates of their own, whose enables
+hold no ``c_ready``:
+
+==============================  ===========================================================
+Gate                            Enabled when
+==============================  ===========================================================
+``first``'s data                ``taken``, or ``shown`` holds none and ``next`` holds a beat
+``second``'s data               ``shown`` holds a beat, ``taken`` is set or ``second`` is
+                                empty, and ``next`` holds a beat
+==============================  ===========================================================
 
 This changes the current port's RTL (``cdu_current_path``), so the grade
 keeps that module as a file of its own under ``rtl/grade_1200/`` (see
-"Sources of the grade"). The top bench's runs with random ``c_ready`` over
-flushes of every lane, with each beat checked once and in order, are what
-judge it, with ``c_ready`` also toggling every cycle and a transfer in the
-first cycle after reset.
+"Sources of the grade"). The top bench judges it with its runs of random
+``c_ready`` over flushes of every lane, each beat checked once and in order,
+and it must also run ``c_ready`` low from reset, toggling every cycle, high
+after a flush's last beat, low on that beat and then high, a sustained flush
+with ``c_ready`` high that takes no more than 384 cycles after the first beat
+plus the credit loop, and a transfer in the first cycle after reset. The
+bench's gating rules take the two new gates' rows.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1504,11 +1552,13 @@ path there. The inside figures are the lane's own timing and include the
 flat timing with the sign-off's parasitics and derates.
 
 An input budget holds if it is at least the largest outside use (273 ps) and
-at most the period less the largest inside use (582 ps). For outputs the
-window is 513 to 638 ps. The grade takes the middle of each window, to
-10 ps: 430 ps for inputs and 580 ps for outputs, in ``func``. ``shift`` keeps
-40% of its period. The trial lane placed under these budgets with +88.3 ps on
-its outputs and +273.8 ps on its inputs.
+at most the period less the largest inside use (582 ps), so the inputs get
+the middle, 430 ps. For outputs the table gives 513 to 638 ps, but
+``cur_valid``'s figure leaves out the early clock of the gate it feeds (below),
+which the plan's gate rule limits to 40 ps, so the window is 553 to 638 ps and
+the outputs get 600 ps, 47 ps above ``cur_valid``'s outside use and 38 ps
+below the period less the largest inside use. ``shift`` keeps 40% of its
+period.
 
 ``cur_valid`` needs the most outside because it reaches a clock gate: the
 pair station's gate on the current bus, whose enable it is. The flat check's
@@ -1518,6 +1568,6 @@ worst boundary path is that one, ``u_lane6/cur_valid`` into the gate of
 early clock (see "Sizing, placement and the clock tree"): the budgets count
 from the registers' mean, and the gate takes the clock well before it. With
 the gate held within 40 ps of its registers, ``cur_valid`` uses about 553 ps
-outside against the budget of 580. The flat check on the grade's routed
+outside against the budget of 600. The flat check on the grade's routed
 layouts confirms every group in all eight positions, at SS and FF, before the
 budgets are signed off.

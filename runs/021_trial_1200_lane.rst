@@ -314,34 +314,38 @@ Port budgets from the released boundary
 
 The trial began with budgets of 500 ps in and out. Flat timing of release
 1.3's boundary at 833 ps (run record "Release 1.3 at 833 ps") then showed the
-top using 513.1 ps outside the lane on ``cur_valid``, which gates the pair
-station's clock gate, against 273.4 ps on the slowest input. The grade's
-budgets are therefore 430 ps for inputs and 580 ps for outputs, the middles
-of the windows that both sides allow, and the lane's constraints and its
-configuration now hold them. ``make lane-1200-dpl lane-1200-report
-lane-1200-abstract lane-1200-early THREADS=4`` was run again with them, at
-commit 5cb74ad with the new budgets in the working tree (placed DEF sha256
-64ba91ee3de06951...):
+top using 513.1 ps outside the lane on ``cur_valid``, the enable of the pair
+station's clock gate, against 273.4 ps on the slowest input. The budgets
+became 430 ps for inputs and 580 ps for outputs, the middles of the windows
+that both sides allow, and then, after the plan's design review (finding
+G19), 600 ps for outputs, since the gate's early clock adds up to 40 ps to
+``cur_valid``'s use. ``make lane-1200-dpl lane-1200-report
+lane-1200-abstract lane-1200-early THREADS=4`` was run again with each, the
+first at commit 5cb74ad (placed DEF sha256 64ba91ee3de06951...) and the
+second at commit 50fdbb8 (4233366bd72a1e80...), each with its budgets in the
+working tree:
 
-==================  =====================  =====================
-Class               Budgets 500 / 500      Budgets 430 / 580
-==================  =====================  =====================
-plane_products      +24.0                  +17.8
-setup_h             +25.3                  +22.1
-setup_g             +26.2                  +23.2
-setup_terms         +37.3                  +23.4
-bank_add_read       +32.6                  +32.3
-plane_crossbar      +65.7                  +46.5
-outputs (ports)     +164 or more           +88.3
-inputs (ports)      +164 or more           +273.8
-==================  =====================  =====================
+==================  =================  =================  =================
+Class               Budgets 500 / 500  Budgets 430 / 580  Budgets 430 / 600
+==================  =================  =================  =================
+plane_products      +24.0              +17.8              +32.2
+setup_h             +25.3              +22.1              +41.6
+setup_g             +26.2              +23.2              +38.7
+setup_terms         +37.3              +23.4              +50.2
+bank_add_read       +32.6              +32.3              +33.7
+plane_crossbar      +65.7              +46.5              +77.7
+outputs (ports)     +164 or more       +88.3              +64.3
+inputs (ports)      +164 or more       +273.8             +279.2
+==================  =================  =================  =================
 
-Every class still meets, worst +17.8 ps, with no SLVT and hold at +12.6 ps
-with ideal clocks. The 6 ps lost on the plane products come from the
-placement, which moved with the port paths' new weights, not from the ports
-themselves. Utilization stands at 52.6% at the floorplan and 53.5% placed,
-the abstract's pins are unchanged, and the early sign-off passed the same
-five checks.
+Every class still meets in both, with no SLVT: worst +17.8 ps with hold at
++12.6 ps, and then +32.2 ps with hold at +8.0 ps, both with ideal clocks. The
+port budgets touch only the port paths, so the differences on the arithmetic
+classes (14 ps on the plane products between the two later runs) show how
+much the placement and repair move from one run to the next, not the
+budgets. Utilization stands at 52.6% at the floorplan and 53.8% placed in
+the last run, the abstract's pins are unchanged, and the early sign-off
+passed the same five checks each time.
 
 Not done, and weaknesses
 ------------------------

@@ -16,7 +16,7 @@ vars = { SDC_PORT_DRIVERS = "1" }
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.43]
-output_ns = [0.0, 0.58]
+output_ns = [0.0, 0.6]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

@@ -61,12 +61,13 @@ set_load 5 [all_outputs]
 # one budget holds for all of them, in each of the eight places of the lane.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-# Outputs get the larger share outside, because cur_valid reaches the pair
-# station through its merge gate: 513 ps outside against 273 ps for the
-# slowest input, in release 1.3's flat timing at 833 ps.
+# Outputs get the larger share outside, because cur_valid is the enable of the
+# pair station's clock gate: 513 ps outside, and up to 553 ps once the gate
+# takes the clock 40 ps early, against 273 ps for the slowest input, in
+# release 1.3's flat timing at 833 ps.
 if {$mode eq "func"} {
   set input_budget 430
-  set output_budget 580
+  set output_budget 600
 } else {
   set input_budget [expr {0.4 * $period}]
   set output_budget [expr {0.4 * $period}]
