@@ -9,7 +9,7 @@
  
    localparam logic [7:0] AddrId = 8'h00;
    localparam logic [7:0] AddrControl = 8'h01;
-@@ -1598,6 +1598,238 @@
+@@ -1806,6 +1806,234 @@
      expect_reg(AddrStatus, 32'h3ff, 32'h2ff, "STATUS after the backlog runs");
    endtask
  
@@ -102,8 +102,10 @@
 +`endif
 +  endfunction
 +
-+  // A DROPPED write with one stray particle released offset clk cycles after
-+  // reg_req rises, or before it for a negative offset. Returns the count read
++  // A DROPPED write with one stray particle accepted offset - 6 clk cycles
++  // after the edge that takes the request into clk (request_edge_ps), at any
++  // period and phase; at 1.0 ns and the default phase the particle is released
++  // offset - 0.5 cycles after reg_req rises. Returns the count read
 +  // afterwards, and where the particle was accepted: -1 before reg_req rose,
 +  // 1 after reg_ack rose, 0 in between.
 +  task automatic clear_with_drop(int offset, output logic [31:0] count, output int position);
@@ -111,25 +113,16 @@
 +    bit done;
 +    int index;
 +    real req_time, ack_time;
++    longint accept_ps;
 +
 +    index = feed_count;
 +    feed[feed_count] = stray_particle();
 +    feed_count++;
-+    @(negedge reg_clk);
-+    fork
-+      begin
-+        #(RegPeriod + (offset - 0.5) * period_ns);
-+        feed_limit = feed_count;
-+      end
-+      begin
-+        @(negedge reg_clk);
-+        reg_start(1'b1, AddrDropped, $urandom);
-+        reg_finish(value, done);
-+        req_time = req_rise_time;
-+        ack_time = ack_rise_time;
-+      end
-+    join
++    access_with_release(1'b1, AddrDropped, $urandom, offset - 6, value, done, accept_ps);
++    req_time = req_rise_time;
++    ack_time = ack_rise_time;
 +    while (accepted < feed_count) @(posedge clk);
++    check_placed(index, accept_ps, $sformatf("DROPPED write, offset %0d", offset));
 +    wait_path_empty();
 +    reg_rd(AddrDropped, count);
 +    position = accept_time[index] < req_time ? -1 : accept_time[index] > ack_time ? 1 : 0;
@@ -197,9 +190,11 @@
 +
 +    if (preset_on) count_to_bound();
 +
-+    // One drop at each clk offset across a DROPPED write. The count must read
-+    // 0 while the drop comes before the clear and 1 once it comes at or after
-+    // the clearing edge, so the reads switch from 0 to 1 exactly once.
++    // One drop at each clk offset across a DROPPED write, counted from the
++    // edge that takes the request into clk. The count must read 0 while the
++    // drop comes before the clear and 1 once it comes at or after the clearing
++    // edge, so the reads switch from 0 to 1 exactly once; with the preset
++    // module exactly one drop falls on the clearing edge.
 +    switched = 1'b0;
 +    late = 0;
 +    cleared = 0;
@@ -240,7 +235,8 @@
 +    end
 +    $display("saturate: drops at %0d offsets, %0d cleared and %0d counted", cleared + counted, cleared, counted);
 +    if (cleared == 0 || counted == 0) fail("the drops did not reach both sides of the clearing edge");
-+    if (preset_on && edge_hits == 0) fail("no drop fell on the clearing edge");
++    if (preset_on && edge_hits != 1)
++      fail($sformatf("%0d drops fell on the clearing edge, one at each offset should give exactly one", edge_hits));
 +
 +    expect_reg(AddrId, '1, IdValue, "ID after the saturate run");
 +  endtask
@@ -248,7 +244,7 @@
    // With no work left, no gated clock may pulse.
    task automatic check_idle_clocks();
      logic [31:0] value;
-@@ -1644,6 +1876,7 @@
+@@ -1861,6 +2089,7 @@
        "idle": run_idle();
        "clear": run_clear();
        "backlog": run_backlog();

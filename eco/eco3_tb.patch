@@ -9,7 +9,7 @@
  
    localparam logic [7:0] AddrId = 8'h00;
    localparam logic [7:0] AddrControl = 8'h01;
-@@ -257,7 +257,7 @@
+@@ -381,7 +381,7 @@
      end
    end
  
@@ -18,7 +18,7 @@
    int  c_ready_mode = 0;
    int  c_ready_left = 0;
    int  c_ready_kind = 0;
-@@ -267,6 +267,7 @@
+@@ -391,6 +391,7 @@
    always @(negedge clk) begin
      case (c_ready_mode)
        0: c_ready = 1'b1;
@@ -26,7 +26,7 @@
        default: begin
          if (c_ready_left == 0) begin
            c_ready_kind = $urandom % 5;
-@@ -1830,6 +1831,470 @@
+@@ -2034,6 +2035,461 @@
      expect_reg(AddrId, '1, IdValue, "ID after the saturate run");
    endtask
  
@@ -68,10 +68,10 @@
 +  task automatic late_reg_reset(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] value);
 +    bit done;
 +    reg_wait_idle();
-+    reg_rst_n = 1'b0;
-+    repeat (RegRstCycles) @(posedge reg_clk);
-+    @(negedge reg_clk);
-+    reg_rst_n = 1'b1;
++    set_reg_rst(1'b0);
++    repeat (RegRstCycles) reg_rise();
++    reg_fall();
++    set_reg_rst(1'b1);
 +    reg_start(write, address, data);
 +    reg_finish(value, done);
 +    if (!done) fail($sformatf("access to %h in the first cycle after reg_rst_n not completed", address));
@@ -89,13 +89,14 @@
 +    while (rst_low_edges < 4) @(posedge clk);
 +    feed_on = 1'b0;
 +    @(negedge clk);
++    step_off_edges();
 +    restart_feed();
 +    feed[0] = tile_particle(0, 1'b0);
 +    feed_count = 1;
 +    feed_limit = 1;
 +    feed_at_release = 1'b1;
 +    hold_rst();
-+    @(negedge reg_clk);
++    reg_fall();
 +    reg_start(write, address, data);
 +    reg_finish(value, done);
 +    if (!done) fail($sformatf("access to %h in the first cycle after rst_n not completed", address));
@@ -272,37 +273,29 @@
 +    if (value[9] !== 1'b1) fail($sformatf("STATUS %h: path not empty after reg_rst_n", value));
 +  endtask
 +
-+  // One particle for lane 0 released offset clk cycles after reg_req of a
-+  // TILE0 write rises (before it for a negative offset). The write makes
-+  // TILE0 invalid, so the particle is dropped if it is dispatched after the
-+  // write. Returns LATE_TILE_WRITE and DROPPED read afterwards, and where the
-+  // particle was accepted: -1 before reg_req rose, 1 after reg_ack rose, 0 in
-+  // between.
++  // One particle for lane 0 accepted offset - 6 clk cycles after the edge
++  // that takes the request of a TILE0 write into clk (request_edge_ps), at
++  // any period and phase; at 1.0 ns and the default phase it is released
++  // offset - 0.5 cycles after reg_req rises. The write makes TILE0 invalid,
++  // so the particle is dropped if it is dispatched after the write. Returns
++  // LATE_TILE_WRITE and DROPPED read afterwards, and where the particle was
++  // accepted: -1 before reg_req rose, 1 after reg_ack rose, 0 in between.
 +  task automatic late_offset(int offset, output bit late, output bit dropped, output int position);
 +    logic [31:0] value, valid_tile;
 +    bit done;
 +    int index;
 +    real req_time, ack_time;
++    longint accept_ps;
 +
 +    valid_tile = tile_shadow[0];
 +    index = feed_count;
 +    feed[feed_count] = tile_particle(0, 1'b0);
 +    feed_count++;
-+    @(negedge reg_clk);
-+    fork
-+      begin
-+        #(RegPeriod + (offset - 0.5) * period_ns);
-+        feed_limit = feed_count;
-+      end
-+      begin
-+        @(negedge reg_clk);
-+        reg_start(1'b1, AddrTile, {1'b0, valid_tile[30:0]});
-+        reg_finish(value, done);
-+        req_time = req_rise_time;
-+        ack_time = ack_rise_time;
-+      end
-+    join
++    access_with_release(1'b1, AddrTile, {1'b0, valid_tile[30:0]}, offset - 6, value, done, accept_ps);
++    req_time = req_rise_time;
++    ack_time = ack_rise_time;
 +    while (accepted < feed_count) @(posedge clk);
++    check_placed(index, accept_ps, $sformatf("TILE0 write, offset %0d", offset));
 +    wait_path_empty();
 +    reg_rd(AddrStatus, value);
 +    late = value[10];
@@ -315,34 +308,25 @@
 +    reg_wr(AddrTile, valid_tile);
 +  endtask
 +
-+  // One particle for lane 0 released offset clk cycles after reg_req of a
-+  // STATUS read rises; returns bit 9 of the value read and where the particle
-+  // was accepted, as above.
++  // One particle for lane 0 placed at the same offset from the edge that
++  // takes the request of a STATUS read; returns bit 9 of the value read and
++  // where the particle was accepted, as above.
 +  task automatic path_offset(int offset, output bit path_empty, output int position);
 +    logic [31:0] value;
 +    bit done;
 +    int index;
 +    real req_time, ack_time;
++    longint accept_ps;
 +
 +    index = feed_count;
 +    feed[feed_count] = tile_particle(0, 1'b0);
 +    feed_count++;
-+    @(negedge reg_clk);
-+    fork
-+      begin
-+        #(RegPeriod + (offset - 0.5) * period_ns);
-+        feed_limit = feed_count;
-+      end
-+      begin
-+        @(negedge reg_clk);
-+        reg_start(1'b0, AddrStatus, '0);
-+        reg_finish(value, done);
-+        req_time = req_rise_time;
-+        ack_time = ack_rise_time;
-+      end
-+    join
++    access_with_release(1'b0, AddrStatus, '0, offset - 6, value, done, accept_ps);
++    req_time = req_rise_time;
++    ack_time = ack_rise_time;
 +    path_empty = value[9];
 +    while (accepted < feed_count) @(posedge clk);
++    check_placed(index, accept_ps, $sformatf("STATUS read, offset %0d", offset));
 +    wait_path_empty();
 +    position = accept_time[index] < req_time ? -1 : accept_time[index] > ack_time ? 1 : 0;
 +  endtask
@@ -381,19 +365,21 @@
 +      if (!marks[i]) fail($sformatf("offset %0d: not %s, inside the run of offsets that are", offsets[i], what));
 +  endfunction
 +
-+  // A particle in the port register alone. One particle is released at each
-+  // clk offset across a STATUS read, and then across a TILE write. The read
-+  // shows bit 9 at 0 at the offsets at which the particle is in the path when
-+  // the read is performed; the last of them is the particle accepted in the
-+  // cycle before, so in the port register alone. The write must set the flag
-+  // at as many offsets, in one run whose last offset is again the particle in
-+  // the port register alone. At the offsets before the write's run the
-+  // particle goes by the old TILE0; from the second of the run on it goes by
-+  // the new one and is dropped.
++  // A particle in the port register alone. One particle is placed at each
++  // clk offset across a STATUS read, and then across a TILE write. Both
++  // sweeps count the offsets from the clk edge that takes the request, so an
++  // offset puts the particle at the same place in the path, against the cycle
++  // in which the access is performed, in both sweeps and at any period and
++  // phase. The read shows bit 9 at 0 at the offsets at which the particle is
++  // in the path when the read is performed; the last of them is the particle
++  // accepted in the cycle before, so in the port register alone. The write
++  // must set the flag at exactly those offsets. At the offsets before the
++  // write's run the particle goes by the old TILE0; from the second of the run
++  // on it goes by the new one and is dropped.
 +  task automatic late_port_sweep();
 +    bit busy_at [64], late_at [64], dropped_at [64];
 +    int position_at [64], offset_at [64];
-+    int count, after_ack, first, last, busy_first, busy_last;
++    int count, after_ack, first, last, busy_first, busy_last, busy_from, busy_to;
 +    bit path_empty;
 +
 +    for (int lane = 1; lane < 8; lane++) reg_wr(AddrTile + 8'(lane), 32'h0);
@@ -415,8 +401,10 @@
 +    end
 +    offset_run(busy_at, offset_at, count, "STATUS bit 9 read 0", busy_first, busy_last);
 +    if (busy_first < 0) return;
++    busy_from = offset_at[busy_first];
++    busy_to = offset_at[busy_last];
 +    $display("late_tile: STATUS read with one particle at offsets -6 to %0d: bit 9 read 0 from %0d to %0d",
-+             offset_at[count - 1], offset_at[busy_first], offset_at[busy_last]);
++             offset_at[count - 1], busy_from, busy_to);
 +    expect_late(1'b0, "after the STATUS reads of the sweep");
 +
 +    // Across a TILE write
@@ -436,11 +424,14 @@
 +    if (first < 0) return;
 +    $display("late_tile: TILE0 write with one particle at offsets -6 to %0d: LATE_TILE_WRITE set from %0d to %0d",
 +             offset_at[count - 1], offset_at[first], offset_at[last]);
-+    if (offset_at[last] - offset_at[first] != offset_at[busy_last] - offset_at[busy_first])
++    if (offset_at[last] - offset_at[first] != busy_to - busy_from)
 +      fail($sformatf("LATE_TILE_WRITE set at %0d offsets, but STATUS bit 9 reads 0 at %0d: %s",
-+                     offset_at[last] - offset_at[first] + 1, offset_at[busy_last] - offset_at[busy_first] + 1,
-+                     offset_at[last] - offset_at[first] < offset_at[busy_last] - offset_at[busy_first]
++                     offset_at[last] - offset_at[first] + 1, busy_to - busy_from + 1,
++                     offset_at[last] - offset_at[first] < busy_to - busy_from
 +                       ? "a particle in part of the path does not set it" : "it is set with the path empty"));
++    else if (offset_at[first] != busy_from)
++      fail($sformatf("LATE_TILE_WRITE set from offset %0d to %0d, but STATUS bit 9 reads 0 from %0d to %0d",
++                     offset_at[first], offset_at[last], busy_from, busy_to));
 +    for (int i = 0; i < count; i++) begin
 +      if (late_at[i] && position_at[i] > 0)
 +        fail($sformatf("offset %0d: LATE_TILE_WRITE set by a write acknowledged before the particle was accepted",
@@ -497,7 +488,7 @@
    // With no work left, no gated clock may pulse.
    task automatic check_idle_clocks();
      logic [31:0] value;
-@@ -1877,6 +2342,7 @@
+@@ -2090,6 +2546,7 @@
        "clear": run_clear();
        "backlog": run_backlog();
        "saturate": run_saturate();

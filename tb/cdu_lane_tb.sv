@@ -47,24 +47,44 @@ module cdu_lane_tb;
   );
 
   // Run options
-  real   period_ns = 1.0;
-  string test = "basic";
-  int    seed = 1;
+  real    period_ns = 1.0;
+  string  test = "basic";
+  int     seed = 1;
+  longint clk_period_ps = 1000;
+  bit     options_read = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test)) test = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    clk_period_ps = longint'(period_ns * 1000.0);
+    options_read = 1'b1;
   end
 
+  // Edge n of clk is at 1 ps + floor(n * period / 2) on the 1 ps grid, so clk
+  // rises every period exactly and its average period is the one asked for
+  // (an odd period in ps alternates its half periods): at +period_ns=0.833 it
+  // runs at 833 ps.
   initial begin
+    longint last, next, n;
+    wait (options_read);
     #0.001;
-    forever #(period_ns / 2.0) clk = ~clk;
+    last = 1;
+    clk = 1'b1;
+    n = 1;
+    forever begin
+      next = 1 + (n * clk_period_ps) / 2;
+      #((next - last) / 1000.0);
+      last = next;
+      clk = ~clk;
+      n++;
+    end
   end
 
   // Failure reporting
   int  errors = 0;
   longint cycle = 0;
+  longint last_rise_ps = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -76,6 +96,9 @@ module cdu_lane_tb;
   endfunction
 
   task automatic finish_run();
+    if (cycle > 1)
+      $display("clk: %0d rising edges, %0.3f ps apart on average", cycle,
+               real'(last_rise_ps - 1) / real'(cycle - 1));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first shown above", errors);
@@ -232,8 +255,12 @@ module cdu_lane_tb;
   // Monitors
   always @(posedge clk) begin
     int held;
+    real now;
 
     cycle = cycle + 1;
+    // through a variable: Verilator 5.046 takes $realtime as whole ns inside the cast's expression
+    now = $realtime;
+    last_rise_ps = longint'(now * 1000.0);
     if (!rst_n && reset_left > 0) reset_left = reset_left - 1;
 
     if (!rst_n) begin
@@ -419,9 +446,14 @@ module cdu_lane_tb;
   endtask
 
   initial begin
+    wait (options_read);
     void'($urandom(seed));
     wait_cycles(2);
-    $display("test %s, seed %0d, period %0.3f ns", test, seed, period_ns);
+    $display("test %s, seed %0d, period %0.3f ns (%0d ps)", test, seed, period_ns, clk_period_ps);
+    if (clk_period_ps < 10) begin
+      fail($sformatf("period %0d ps out of range (at least 10 ps)", clk_period_ps));
+      finish_run();
+    end
     case (test)
       "basic", "faces", "empty_flush": run_case(test);
       "same_cell": begin

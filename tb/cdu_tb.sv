@@ -18,7 +18,11 @@ module cdu_tb;
   localparam int RstCycles = 16;
   localparam int RegRstCycles = 4;
   localparam real RegPeriod = 10.0;
-  localparam real RegPhase = 3.7;
+  // Clocks on the 1 ps grid: clk first rises at ClkStartPs, reg_clk at
+  // +reg_phase_ps (default RegPhasePs), and reg_clk's period is RegPeriodPs.
+  localparam longint ClkStartPs = 300;
+  localparam longint RegPeriodPs = 10000;
+  localparam longint RegPhasePs = 3700;
   localparam int AckLimit = 300;
   // A STATUS read started this long after rst_n ends must show every lane ready.
   localparam int ReadyCycles = 250;
@@ -73,36 +77,153 @@ module cdu_tb;
     .scan_out  (scan_out)
   );
 
-  // Run options
-  real   period_ns = 1.0;
-  string test = "workload";
-  int    seed = 1;
+  // Run options. +reg_phase_ps=N puts reg_clk's first rising edge at N ps
+  // (1 to 10000); clk's first rising edge is at 300 ps.
+  real    period_ns = 1.0;
+  string  test = "workload";
+  int     seed = 1;
+  int     reg_phase_ps = int'(RegPhasePs);
+  longint clk_period_ps = 1000;
+  bit     options_read = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reg_phase_ps=%d", reg_phase_ps)) reg_phase_ps = int'(RegPhasePs);
+    clk_period_ps = longint'(period_ns * 1000.0);
+    options_read = 1'b1;
   end
 
-  // Clocks, with no edge of one at an edge of the other
+  // Clocks. Edge n of clk is at ClkStartPs + floor(n * period / 2) on the
+  // 1 ps grid, so clk rises every period exactly and its average period is the
+  // one asked for (an odd period in ps alternates its half periods): at
+  // +period_ns=0.833 it runs at 833 ps. reg_clk rises at reg_phase_ps + m * 10 ns.
+  // Unless both periods divide evenly, clk passes every phase of reg_clk, and
+  // edges of both clocks meet. The bench never drives or samples on its own at
+  // an edge (step_off_edges), and counts the offsets of its sweeps in clk
+  // cycles from the clk edge that takes a register request (request_edge_ps).
   initial begin
-    #0.3;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    #RegPhase;
+    longint last, next, n;
+    wait (options_read);
+    #(ClkStartPs / 1000.0);
+    last = ClkStartPs;
+    clk = 1'b1;
+    n = 1;
     forever begin
-      reg_clk = 1'b1;
-      #(RegPeriod / 2.0);
-      reg_clk = 1'b0;
-      #(RegPeriod / 2.0);
+      next = ClkStartPs + (n * clk_period_ps) / 2;
+      #((next - last) / 1000.0);
+      last = next;
+      clk = ~clk;
+      n++;
     end
   end
+
+  initial begin
+    longint last, next;
+    wait (options_read);
+    last = 0;
+    next = reg_phase_ps;
+    forever begin
+      #((next - last) / 1000.0);
+      last = next;
+      reg_clk = 1'b1;
+      next = next + RegPeriodPs / 2;
+      #((next - last) / 1000.0);
+      last = next;
+      reg_clk = 1'b0;
+      next = next + RegPeriodPs / 2;
+    end
+  end
+
+  // Times on the grid, in ps. $realtime goes through a variable: Verilator
+  // 5.046 takes it as whole ns inside the cast's expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Whether an edge of clk (of the given period) or of reg_clk (of the
+  // given phase) lies at t
+  function automatic bit edge_at(longint t, longint period_ps, longint phase_ps);
+    longint n;
+    if (t >= phase_ps && (t - phase_ps) % (RegPeriodPs / 2) == 0) return 1'b1;
+    if (t < ClkStartPs) return 1'b0;
+    n = ((t - ClkStartPs) * 2) / period_ps;
+    return ClkStartPs + (n * period_ps) / 2 == t || ClkStartPs + ((n + 1) * period_ps) / 2 == t;
+  endfunction
+
+  // First rising edge of clk, and first rising or falling edge of reg_clk, after t
+  function automatic longint clk_rise_after(longint t);
+    if (t < ClkStartPs) return ClkStartPs;
+    return ClkStartPs + ((t - ClkStartPs) / clk_period_ps + 1) * clk_period_ps;
+  endfunction
+
+  function automatic longint reg_edge_after(longint t, bit falling);
+    longint first;
+    first = reg_phase_ps + (falling ? RegPeriodPs / 2 : 0);
+    if (t < first) return first;
+    return first + ((t - first) / RegPeriodPs + 1) * RegPeriodPs;
+  endfunction
+
+  // Waits until target_ps (SettleAt), or until the next falling (SettleFall)
+  // or rising (SettleRise) edge of reg_clk, or not at all (SettleNow), and
+  // then moves on by a picosecond at a time until no edge of either clock is
+  // at that instant. A bench thread that an edge woke, or that a delay brought
+  // onto one, so drives and samples off the edges and cannot race one, in any
+  // simulator. The edges of reg_clk are found from the grid, not awaited as
+  // events, so a thread that an edge of clk woke at the same instant as one of
+  // reg_clk waits for the same edge in any simulator. The task takes the
+  // clocks' settings as arguments and is kept out of line, since every
+  // register access calls it several times.
+  localparam int SettleNow = 0;
+  localparam int SettleAt = 1;
+  localparam int SettleFall = 2;
+  localparam int SettleRise = 3;
+
+  task automatic settle(int mode, longint target_ps, longint period_ps, longint phase_ps);
+    /*verilator no_inline_task*/
+    longint start, t, first;
+    real now;
+    now = $realtime;
+    start = longint'(now * 1000.0);
+    t = start;
+    if (mode == SettleAt && target_ps > start) t = target_ps;
+    if (mode == SettleFall || mode == SettleRise) begin
+      first = phase_ps + (mode == SettleFall ? RegPeriodPs / 2 : 0);
+      t = start < first ? first : first + ((start - first) / RegPeriodPs + 1) * RegPeriodPs;
+    end
+    while (edge_at(t, period_ps, phase_ps)) t++;
+    if (t > start) #((t - start) / 1000.0);
+  endtask
+
+  task automatic step_off_edges();
+    settle(SettleNow, 0, clk_period_ps, reg_phase_ps);
+  endtask
+
+  task automatic delay_ns(real delay);
+    #(delay);
+    settle(SettleNow, 0, clk_period_ps, reg_phase_ps);
+  endtask
+
+  task automatic wait_until_ps(longint t);
+    settle(SettleAt, t, clk_period_ps, reg_phase_ps);
+  endtask
+
+  // To just after the next falling (or rising) edge of reg_clk
+  task automatic reg_fall();
+    settle(SettleFall, 0, clk_period_ps, reg_phase_ps);
+  endtask
+
+  task automatic reg_rise();
+    settle(SettleRise, 0, clk_period_ps, reg_phase_ps);
+  endtask
 
   // Failure reporting
   int     errors = 0;
   longint cycle = 0;
+  longint last_rise_ps = 0;
   longint reg_cycle = 0;
 
   function automatic void fail(string message);
@@ -115,6 +236,9 @@ module cdu_tb;
   endfunction
 
   task automatic finish_run();
+    if (cycle > 1)
+      $display("clk: %0d rising edges, %0.3f ps apart on average", cycle,
+               real'(last_rise_ps - ClkStartPs) / real'(cycle - 1));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first shown above", errors);
@@ -373,6 +497,7 @@ module cdu_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    last_rise_ps = now_ps();
 
     if (!rst_n) begin
       rst_low_edges = rst_low_edges + 1;
@@ -411,7 +536,7 @@ module cdu_tb;
 
   always @(posedge clk) begin
     if (cycle - last_progress > StallLimit) begin
-      fail($sformatf("watchdog: no particle or beat for %0d cycles (accepted %0d of %0d, beat %0d of %0d)",
+      fail($sformatf("watchdog: no particle, beat or register access for %0d cycles (accepted %0d of %0d, beat %0d of %0d)",
                      StallLimit, accepted, feed_limit, beat_index, expect_total));
       finish_run();
     end
@@ -437,10 +562,11 @@ module cdu_tb;
   assert property (beat_held) else fail("c_valid or c_data changed while c_ready was low");
 
   // Monitors on reg_clk
-  bit  req_pending = 1'b0;
-  bit  read_pending = 1'b0;
-  real req_rise_time = 0.0;
-  real ack_rise_time = 0.0;
+  bit     req_pending = 1'b0;
+  bit     read_pending = 1'b0;
+  real    req_rise_time = 0.0;
+  real    ack_rise_time = 0.0;
+  longint ack_fall_ps = 0;
   logic [31:0] ack_rdata = '0;
 
   always @(posedge reg_clk) begin
@@ -459,9 +585,14 @@ module cdu_tb;
       fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", ack_rdata, reg_rdata));
   end
 
+  // reg_ack changes at a rising edge of reg_clk. A particle accepted at a clk
+  // edge at the same instant counts as accepted neither before nor after it.
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
     ack_rdata = reg_rdata;
+    // A register access is progress for the watchdog, which counts clk cycles:
+    // the runs of register accesses alone take more of them at a shorter period.
+    last_progress = cycle;
     // An access that reg_rst_n abandoned may still be acknowledged before the reset takes hold.
     if (reg_started && !req_pending && reg_rst_n)
       fail($sformatf("reg_ack rose with no request (reg_rst_n %b, %0d edges low, %0d high)",
@@ -470,13 +601,17 @@ module cdu_tb;
   end
 
   always @(negedge reg_ack) begin
+    ack_fall_ps = now_ps();
     if (reg_started && reg_req && reg_rst_n && rst_quiet) fail("reg_ack fell while reg_req was still high");
   end
 
   // Register access: the requester holds the request until reg_ack, and is itself reset by reg_rst_n.
   bit abandon_on_reg_reset = 1'b1;
 
+  // The bench drives the register port just after a falling edge of reg_clk
+  // (reg_fall), and never at an edge of clk.
   task automatic reg_start(bit write, logic [7:0] address, logic [31:0] data);
+    step_off_edges();
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
@@ -491,6 +626,7 @@ module cdu_tb;
 
   // With reg_req low the payload names a real register, so that a payload taken late shows.
   task automatic reg_drop();
+    step_off_edges();
     reg_req = 1'b0;
     reg_write = 1'b1;
     case ($urandom % 3)
@@ -507,12 +643,12 @@ module cdu_tb;
     done = 1'b0;
     data = '0;
     forever begin
-      @(negedge reg_clk);
+      reg_fall();
       if (!reg_rst_n && abandon_on_reg_reset) begin
         reg_drop();
         req_pending = 1'b0;
         read_pending = 1'b0;
-        while (!reg_rst_n) @(negedge reg_clk);
+        while (!reg_rst_n) reg_fall();
         return;
       end
       if (reg_ack) break;
@@ -530,13 +666,13 @@ module cdu_tb;
       reg_write = 1'b1;
       reg_addr = AddrTile + 8'($urandom % 8);
       reg_wdata = $urandom;
-      @(negedge reg_clk);
+      reg_fall();
       if (!reg_rst_n || !reg_ack) break;
     end
     reg_drop();
     waited = 0;
     while (reg_ack) begin
-      @(negedge reg_clk);
+      reg_fall();
       waited++;
       if (waited > AckLimit) begin
         fail("reg_ack stayed high after reg_req fell");
@@ -548,8 +684,8 @@ module cdu_tb;
   endtask
 
   task automatic reg_wait_idle();
-    @(negedge reg_clk);
-    while (reg_ack || !reg_rst_n) @(negedge reg_clk);
+    reg_fall();
+    while (reg_ack || !reg_rst_n) reg_fall();
   endtask
 
   task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data_in, output logic [31:0] data_out);
@@ -576,8 +712,70 @@ module cdu_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
   endtask
 
-  // Resets
+  // Where a request is taken into clk. The bench's model of the crossing of
+  // the register port (interface specification, "Register handshake"): a
+  // request raised just after a falling edge of reg_clk is held at the next
+  // rising edge of reg_clk, the first flop of the synchronizer takes it at the
+  // first rising edge of clk after that (an edge at the same instant still
+  // sees the old value, as every flop in a simulation does), and the second
+  // flop at the next one. Offsets of the sweeps count clk cycles from that
+  // second edge, so they mean the same at any period and phase.
+  function automatic longint request_edge_ps(longint fall_ps);
+    return clk_rise_after(clk_rise_after(fall_ps + RegPeriodPs / 2));
+  endfunction
+
+  // The model holds only for a request raised once the acknowledge of the
+  // access before has come back through both synchronizers: the clk side
+  // drops it within three clk cycles after reg_ack falls, and the reg_clk
+  // side passes the fall at its second rising edge after that. Returns the
+  // first falling edge of reg_clk after not_before_ps at which a request may
+  // rise.
+  function automatic longint request_fall_ps(longint not_before_ps);
+    longint held_min, fall;
+    held_min = reg_edge_after(ack_fall_ps + 3 * clk_period_ps, 1'b0) + 2 * RegPeriodPs;
+    fall = reg_edge_after(not_before_ps, 1'b1);
+    while (fall + RegPeriodPs / 2 < held_min) fall = fall + RegPeriodPs;
+    return fall;
+  endfunction
+
+  // An access whose request is raised just after the second falling edge of
+  // reg_clk from now or later, as the model needs, with the particles up to
+  // feed_count released so that the first of them is presented at the falling
+  // edge of clk before the rising edge `offset` clk cycles after the edge that
+  // takes the request (before it for a negative offset). The port accepts it at
+  // that rising edge while p_ready is 1. Returns that edge's time.
+  task automatic access_with_release(bit write, logic [7:0] address, logic [31:0] data, int offset,
+                                     output logic [31:0] value, output bit done, output longint accept_ps);
+    longint fall, release_ps;
+    fall = request_fall_ps(reg_edge_after(now_ps(), 1'b1));
+    while (request_edge_ps(fall) + (offset - 1) * clk_period_ps <= now_ps()) fall = fall + RegPeriodPs;
+    accept_ps = request_edge_ps(fall) + offset * clk_period_ps;
+    release_ps = accept_ps - clk_period_ps;
+    fork
+      begin
+        wait_until_ps(release_ps);
+        feed_limit = feed_count;
+      end
+      begin
+        wait_until_ps(fall);
+        reg_start(write, address, data);
+        reg_finish(value, done);
+      end
+    join
+  endtask
+
+  // The particle of feed entry index must have been accepted where it was placed.
+  function automatic void check_placed(int index, longint accept_ps, string what);
+    if (index >= accepted)
+      fail($sformatf("%s: particle %0d not accepted yet", what, index));
+    else if (longint'(accept_time[index] * 1000.0) != accept_ps)
+      fail($sformatf("%s: particle accepted at %0.3f ns, not at %0.3f ns where it was placed",
+                     what, accept_time[index], accept_ps / 1000.0));
+  endfunction
+
+  // Resets. rst_n and reg_rst_n change off the edges of both clocks.
   task automatic assert_rst();
+    step_off_edges();
     rst_n = 1'b0;
     // A held write of ENABLE may still be performed after the reset.
     enable_may_be_on = reg_req && reg_write && reg_addr == AddrControl && reg_wdata[0];
@@ -591,15 +789,21 @@ module cdu_tb;
     @(posedge clk);
   endtask
 
+  task automatic set_reg_rst(bit level);
+    step_off_edges();
+    reg_rst_n = level;
+  endtask
+
   task automatic reset_both();
+    step_off_edges();
     feed_on = 1'b0;
     assert_rst();
-    reg_rst_n = 1'b0;
+    set_reg_rst(1'b0);
     reg_drop();
-    repeat (RegRstCycles + 1) @(posedge reg_clk);
+    repeat (RegRstCycles + 1) reg_rise();
     hold_rst();
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
+    reg_fall();
+    set_reg_rst(1'b1);
     shape_lanes.delete();
     shape_last.delete();
     shape_index = 0;
@@ -630,7 +834,7 @@ module cdu_tb;
         fail("FLUSH.BUSY stays high");
         finish_run();
       end
-      repeat (4) @(posedge reg_clk);
+      repeat (4) reg_rise();
     end
   endtask
 
@@ -858,13 +1062,13 @@ module cdu_tb;
     feed_count = 1;
     feed_limit = 1;
     assert_rst();
-    reg_rst_n = 1'b0;
-    repeat (RegRstCycles + 1) @(posedge reg_clk);
+    set_reg_rst(1'b0);
+    repeat (RegRstCycles + 1) reg_rise();
     while (rst_low_edges < RstCycles) @(posedge clk);
-    @(negedge reg_clk);
+    reg_fall();
     feed_at_release = 1'b1;
     rst_release_request = 1'b1;
-    reg_rst_n = 1'b1;
+    set_reg_rst(1'b1);
     reg_start(1'b0, AddrId, '0);
     reg_finish(value, done);
     if (value !== IdValue) fail($sformatf("ID read in the first cycle after reset: %h", value));
@@ -923,26 +1127,28 @@ module cdu_tb;
     for (int i = 0; i < 16; i++) feed[base + i] = burst[i];
     feed_count = base + 16;
 
-    // Offsets 0 to 7 start the burst that many clk cycles before reg_req
-    // rises, and later ones raise it once that many particles are in.
+    // Offsets 0 to 7 present the burst's first particle so that it is taken
+    // 6 + offset clk cycles before the edge that takes the FLUSH request into
+    // clk (request_edge_ps), at any period and phase; at 1.0 ns and the
+    // default phase that is offset + 0.5 cycles before reg_req rises. Later
+    // offsets raise the request once that many particles are in.
     if (offset < 8) begin
-      @(negedge reg_clk);
-      #(RegPeriod - (offset + 0.5) * period_ns);
-      feed_limit = feed_count;
-      @(negedge reg_clk);
+      longint first_accept_ps;
+      access_with_release(1'b1, AddrFlush, 32'(1 << lane), -6 - offset, value, done, first_accept_ps);
+      check_placed(base, first_accept_ps, $sformatf("lane %0d offset %0d, first of the burst", lane, offset));
     end else begin
       feed_limit = feed_count;
-      @(negedge reg_clk);
-      while (accepted - base < offset) @(negedge reg_clk);
+      reg_fall();
+      while (accepted - base < offset) reg_fall();
+      reg_start(1'b1, AddrFlush, 32'(1 << lane));
+      reg_finish(value, done);
     end
-    reg_start(1'b1, AddrFlush, 32'(1 << lane));
-    reg_finish(value, done);
 
     k_min = 0;
     k_max = 0;
     for (int i = 0; i < 16; i++) begin
       if (base + i < accepted && accept_time[base + i] < req_rise_time) k_min++;
-      if (base + i < accepted && accept_time[base + i] < ack_rise_time) k_max++;
+      if (base + i < accepted && accept_time[base + i] <= ack_rise_time) k_max++;
     end
 
     while (accepted < feed_count) @(posedge clk);
@@ -1014,6 +1220,7 @@ module cdu_tb;
     // The port may still take the word it holds until the reset reaches it.
     while (rst_low_edges < 4) @(posedge clk);
     @(negedge clk);
+    step_off_edges();
     restart_feed();
     feed[0] = ops[1][159:0];
     feed_count = 1;
@@ -1040,13 +1247,14 @@ module cdu_tb;
     run_ops(1, stopped);
     stop_particle = -1;
     if (!stopped) fail("workload ended before the reset");
+    // Somewhere in a clk cycle, at the same fraction of it at any period
     repeat ($urandom % 5) @(posedge clk);
-    #(0.1 + 0.1 * ($urandom % 7));
+    delay_ns((0.1 + 0.1 * ($urandom % 7)) * period_ns);
     $display("rst_n asserted with %0d particles accepted", accepted);
     reset_with_traffic();
 
     // A FLUSH of every lane in the first reg_clk cycle, while the lanes clear
-    @(negedge reg_clk);
+    reg_fall();
     expect_clear();
     expect_empty_flush(8'hff);
     reg_start(1'b1, AddrFlush, 32'hff);
@@ -1065,12 +1273,12 @@ module cdu_tb;
     run_ops(2, stopped);
     stop_beat = -1;
     if (!stopped) fail("workload ended before the second reset");
-    #(0.05 + 0.1 * ($urandom % 9));
+    delay_ns((0.05 + 0.1 * ($urandom % 9)) * period_ns);
     $display("rst_n asserted at beat %0d", beat_index);
     reset_with_traffic();
 
     // A read in the first reg_clk cycle, then the whole workload
-    @(negedge reg_clk);
+    reg_fall();
     reg_start(1'b0, AddrControl, '0);
     reg_finish(value, done);
     if (value !== 32'h0) fail($sformatf("CONTROL read in the first cycle after rst_n: %h", value));
@@ -1145,16 +1353,16 @@ module cdu_tb;
 
     // A write raised during reg_rst_n is held, and performed only after the reset.
     reg_wait_idle();
-    reg_rst_n = 1'b0;
-    repeat (3) @(negedge reg_clk);
+    set_reg_rst(1'b0);
+    repeat (3) reg_fall();
     abandon_on_reg_reset = 1'b0;
     reg_start(1'b1, AddrControl, 32'h1);
     fork
       reg_finish(value, done);
       begin
-        repeat (RegRstCycles) @(posedge reg_clk);
-        @(negedge reg_clk);
-        reg_rst_n = 1'b1;
+        repeat (RegRstCycles) reg_rise();
+        reg_fall();
+        set_reg_rst(1'b1);
       end
       begin
         // The clk side must not see the write while reg_rst_n holds.
@@ -1192,31 +1400,31 @@ module cdu_tb;
           end
           begin
             case (phase)
-              1: #(RegPeriod * (1 + $urandom % 3) + 1.0);
+              1: delay_ns(RegPeriod * (1 + $urandom % 3) + 1.0);
               2: begin
                 @(posedge reg_ack);
-                #1.0;
+                delay_ns(1.0);
               end
               3: begin
                 @(posedge reg_ack);
                 @(negedge reg_req);
-                #1.0;
+                delay_ns(1.0);
               end
               default: begin
                 @(posedge reg_ack);
                 @(negedge reg_ack);
-                #1.0;
+                delay_ns(1.0);
               end
             endcase
             if (phase == 2 && !(reg_req && reg_ack)) fail("phase 2 missed");
             if (phase == 3 && !(!reg_req && reg_ack)) fail("phase 3 missed");
-            reg_rst_n = 1'b0;
-            repeat (RegRstCycles) @(posedge reg_clk);
-            @(negedge reg_clk);
-            reg_rst_n = 1'b1;
+            set_reg_rst(1'b0);
+            repeat (RegRstCycles) reg_rise();
+            reg_fall();
+            set_reg_rst(1'b1);
             // The next access starts in the first cycle after the reset unless the requester still holds one.
             if (!abandon_on_reg_reset)
-              while (!requester_done || reg_ack) @(negedge reg_clk);
+              while (!requester_done || reg_ack) reg_fall();
             reg_start(1'b0, AddrId, '0);
             reg_finish(id_value, id_done);
             if (id_value !== IdValue) fail($sformatf("phase %0d: ID read after reg_rst_n gives %h", phase, id_value));
@@ -1240,12 +1448,12 @@ module cdu_tb;
       reg_wait_idle();
       assert_rst();
       while (rst_low_edges < 4) @(posedge clk);
-      @(negedge reg_clk);
+      reg_fall();
       reg_start(1'b0, address, 32'hffff_ffff);
       fork
         reg_finish(value, done);
         begin
-          repeat (3) @(posedge reg_clk);
+          repeat (3) reg_rise();
           hold_rst();
         end
       join
@@ -1324,7 +1532,7 @@ module cdu_tb;
           reg_finish(value, done);
           begin
             delay = RegPeriod * offset + 0.5 + 0.1 * ($urandom % 80);
-            #delay;
+            delay_ns(delay);
             case (kind)
               0: begin
                 assert_rst();
@@ -1332,36 +1540,36 @@ module cdu_tb;
                 hold_rst();
               end
               1: begin
-                reg_rst_n = 1'b0;
-                repeat (RegRstCycles) @(posedge reg_clk);
-                @(negedge reg_clk);
-                reg_rst_n = 1'b1;
+                set_reg_rst(1'b0);
+                repeat (RegRstCycles) reg_rise();
+                reg_fall();
+                set_reg_rst(1'b1);
               end
               2: begin
                 assert_rst();
-                reg_rst_n = 1'b0;
+                set_reg_rst(1'b0);
                 fork
                   begin
                     @(posedge clk);
                     hold_rst();
                   end
                   begin
-                    repeat (RegRstCycles) @(posedge reg_clk);
-                    @(negedge reg_clk);
-                    reg_rst_n = 1'b1;
+                    repeat (RegRstCycles) reg_rise();
+                    reg_fall();
+                    set_reg_rst(1'b1);
                   end
                 join
               end
               default: begin
                 // reg_rst_n first and released first
-                reg_rst_n = 1'b0;
-                #(RegPeriod * 2.5);
+                set_reg_rst(1'b0);
+                delay_ns(RegPeriod * 2.5);
                 assert_rst();
                 fork
                   begin
-                    repeat (RegRstCycles) @(posedge reg_clk);
-                    @(negedge reg_clk);
-                    reg_rst_n = 1'b1;
+                    repeat (RegRstCycles) reg_rise();
+                    reg_fall();
+                    set_reg_rst(1'b1);
                   end
                   begin
                     @(posedge clk);
@@ -1414,12 +1622,12 @@ module cdu_tb;
     load_case("workload", 1'b1);
     restart_feed();
     assert_rst();
-    reg_rst_n = 1'b0;
-    repeat (RegRstCycles + 1) @(posedge reg_clk);
+    set_reg_rst(1'b0);
+    repeat (RegRstCycles + 1) reg_rise();
     hold_rst();
     released = cycle;
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
+    reg_fall();
+    set_reg_rst(1'b1);
 
     lanes_ready_at = -1;
     forever begin
@@ -1437,7 +1645,7 @@ module cdu_tb;
         fail($sformatf("lane_ready %b in STATUS read %0d cycles after reset", value[7:0], started - released));
         break;
       end
-      @(negedge reg_clk);
+      reg_fall();
     end
     $display("every lane ready in a STATUS read %0d cycles after reset", lanes_ready_at);
 
@@ -1474,7 +1682,7 @@ module cdu_tb;
     // TILE2 is written while rst_n holds, and ENABLE right after it.
     assert_rst();
     while (rst_low_edges < 4) @(posedge clk);
-    @(negedge reg_clk);
+    reg_fall();
     reg_start(1'b1, AddrTile + 8'd2, cfg[3]);
     fork
       reg_finish(value, done);
@@ -1529,7 +1737,7 @@ module cdu_tb;
     feed_on = 1'b1;
     while (accepted < feed_count) @(posedge clk);
     while (!p_ready) @(posedge clk);
-    @(negedge reg_clk);
+    reg_fall();
     reg_start(1'b1, AddrFlush, 32'(mask));
     for (int lane = 0; lane < 8; lane++) if (mask[lane]) lane_words[lane]++;
 
@@ -1610,21 +1818,30 @@ module cdu_tb;
     end
     repeat (20) @(posedge clk);
     @(negedge clk);
+    step_off_edges();
     if (p_valid || c_valid) fail("port traffic at the end");
 `ifdef CDU_RULES
     cdu_clock_gating::idle = 1'b1;
 `endif
     repeat (64) @(posedge clk);
     @(negedge clk);
+    step_off_edges();
 `ifdef CDU_RULES
     cdu_clock_gating::idle = 1'b0;
 `endif
   endtask
 
   initial begin
+    wait (options_read);
     void'($urandom(seed));
     for (int lane = 0; lane < 8; lane++) tile_shadow[lane] = '0;
-    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    $display("test %s, seed %0d, clk period %0.3f ns (%0d ps), reg_clk first rising edge at %0d ps",
+             test, seed, period_ns, clk_period_ps, reg_phase_ps);
+    if (clk_period_ps < 10 || reg_phase_ps < 1 || reg_phase_ps > RegPeriodPs) begin
+      fail($sformatf("period %0d ps or reg_clk phase %0d ps out of range (at least 10 ps; 1 to %0d ps)",
+                     clk_period_ps, reg_phase_ps, RegPeriodPs));
+      finish_run();
+    end
     case (test)
       "workload": begin
         run_file("workload", 0);
