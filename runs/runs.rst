@@ -251,3 +251,58 @@ fill, taps or macros.
      - 0
      - lane 4,199, lane with spares 4,230
      - 018_release_1_3.rst
+   * - 22
+     - f0c0fbf
+     - cdu_lane_eco2 and cdu_eco3 at 833 ps
+     - release 1.3's routed layouts timed under the 1.2 GHz grade's constraints with the sign-off's parasitics, by class of path (``make baseline-1200``); setup misses at SS, hold unchanged at FF
+     - lane -135.1, top -116.2
+     - lane -47,370, top -17,069
+     - lane +8.7, top +9.5
+     - n/a
+     - n/a
+     - as released
+     - 020_baseline_833.rst
+   * - 23
+     - f9d9009
+     - cdu_lane_1200
+     - 1.2 GHz trial lane to detailed placement, port budgets 500 / 500, ideal clocks
+     - +24.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,304
+     - 021_trial_1200_lane.rst
+   * - 24
+     - b2f222e
+     - cdu_lane_1200
+     - the same placed again under the port budgets of 430 / 600, ideal clocks (a run under 430 / 580 at 5cb74ad read +17.8)
+     - +32.2
+     - 0
+     - +8.0 (ideal clocks)
+     - n/a
+     - n/a
+     - 4,315
+     - 021_trial_1200_lane.rst
+   * - 25
+     - 2a311fc
+     - cdu_1200
+     - 1.2 GHz trial top to detailed placement with a stand-in lane abstract, ideal clocks
+     - +58.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,786 (rows)
+     - 022_trial_1200_top.rst
+   * - 26
+     - 16e2db9
+     - cdu_1200
+     - the same with the grade's own lane abstract, ideal clocks
+     - +46.0
+     - 0
+     - +13.5 (ideal clocks)
+     - n/a
+     - n/a
+     - 2,786 (rows)
+     - 022_trial_1200_top.rst
