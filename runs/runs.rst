@@ -282,7 +282,7 @@ fill, taps or macros.
      - +8.0 (ideal clocks)
      - n/a
      - n/a
-     - 4,315
+     - 4,346
      - 021_trial_1200_lane.rst
    * - 25
      - 2a311fc
