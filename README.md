@@ -76,11 +76,39 @@ the release bars, and every own check that the run made passed. The
   Both levels are signed off at their targets.
 * **RTL freeze** is at commit 101ae0e. The frozen RTL in `rtl/` has not
   changed since, and later functions are patches in `eco/`.
-* **1.2 GHz grade.** A 1.2 GHz grade (release 2.0) is being planned. Its plan
-  and a placed trial are in progress (design specification, section "The
-  1.2 GHz grade").
+* **1.2 GHz grade** (release 2.0) has its plan and placed trials of both
+  levels at 833 ps, below.
 
-Open items and known weaknesses:
+## The 1.2 GHz grade
+
+Release 2.0 will be Mestre-CDU at 1.2 GHz (833 ps at SS) with release 1.3's
+function, in release 1.3's slot: the same outline, pins and pin order, every
+1.0 GHz target met at the new clock. Its plan is the design specification's
+section "The 1.2 GHz grade", and the design review keeps its 19 findings (G1
+to G19). The limits are in `signoff/cdu_lane_1200.limits.toml` and
+`signoff/cdu_1200.limits.toml`, the configurations in
+`signoff/cdu_lane_1200.toml` and `signoff/cdu_1200.toml`. Nothing is routed
+yet: the figures below are release 1.3 timed at 833 ps (run 22,
+[record](runs/020_baseline_833.rst)) and the grade's trial netlists placed
+with ideal clocks (runs 24 and 26, [lane](runs/021_trial_1200_lane.rst),
+[top](runs/022_trial_1200_top.rst)).
+
+| Figure at 833 ps, SS | Lane | Top |
+|---|---|---|
+| Release 1.3, routed, sign-off parasitics | setup -135.1 ps (829 endpoints), hold +8.7 ps (FF) | setup -116.2 ps (491 endpoints), hold +9.5 ps (FF) |
+| Trial, placed (goal -42 ps before the clock tree) | +32.2 ps, every class met | +46.0 ps, every class met |
+| Logic cells, synthesized (planned 26,000 and 14,000) | 26,784 | 11,749 |
+| Standard-cell area, synthesized | 3,805 um2 | 2,108.5 um2 |
+| Threshold voltages, placed | LVT 66.2%, RVT 33.8%, SLVT 0% | LVT 45.7%, RVT 50.3%, SLVT 4.0% |
+| Outline | 158.976 x 84.240 um (13,392 um2, goal 13,393), the largest in the slot | 362.286 x 359.910 um, release 1.3's, pins compared |
+| Utilization | 52.6% at the floorplan (budget 4,257 um2, 4,224 used), 53.8% placed | rows 17.4% |
+| Lane port budgets | 430 ps in, 600 ps out | |
+| Early sign-off | 5 passed | 5 passed |
+
+
+## Open items
+
+Of the released design:
 
 * Release 1.3's flag is held in a spare flop that stays off the scan chains,
   so it is not scan-tested. The sign-off's mutant draw put no mutant in the
@@ -139,6 +167,26 @@ Open items and known weaknesses:
   extraction rules.
 * No test patterns exist yet.
 
+Of the 1.2 GHz grade:
+
+* No clock tree, route or sign-off has been run at either level; the trials'
+  slacks are placed timing with ideal clocks. Release 1.0's lane lost 28 ps
+  and its top's `c_ready` class 114 ps between placement and route, so the
+  lane's SLVT reserve is expected to be spent.
+* The current port's new structure (a registered `c_ready` and two output
+  registers) and the particle port's clocking are planned, not built: the
+  trial top is release 1.3's RTL.
+* The lane's netlist spends 4,224 of the 4,257 um2 that 53% leaves in the
+  largest outline; spares and hold buffers beyond the allowance come on top.
+* The trial top is timed with release 1.2's lane Liberty at 1.0 GHz, so no
+  path into or out of the lanes was timed at 833 ps with the grade's lane.
+  The early sign-off of the top therefore judged no lane paths.
+* The top's [frozen] table (release 1.3's outline, ports, pins and pin order)
+  has not been run, since it needs the grade's lane views; the top's
+  floorplan stage compares every pin with release 1.3's meanwhile.
+* The gates' enables and the particle port's hold padding depend on the
+  clock tree and are judged only after it.
+
 ## Using the repository
 
 The design needs these installed tools: the `signoff` command (the project's
@@ -150,7 +198,7 @@ want results to survive a fresh checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every sign-off configuration read, benches with coverage and mutants at both levels, on the ECO'd top and on release 1.3's top (with its faults), the lane through placement, equivalence, early sign-off at both levels and the floorplan check |
+| `make ci` | the test command: every sign-off configuration read, benches with coverage and mutants at both levels, on the ECO'd top and on release 1.3's top (with its faults), the lane through placement, equivalence, early sign-off at both levels and the floorplan check, and the 1.2 GHz grade's lane through placement with its reports and both of the grade's levels through early sign-off |
 | `make signoff` | both levels rebuilt to GDS, release 1.1's ECO, release 1.2's spares and release 1.3's metal-only fix applied, the whole sign-off of all six configurations, and every own check on each released top, with one line for each (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make eco3 eco3-paths eco3-checks` | release 1.3's fix on the top's spares, to GDS, its timing before and after, and every own check on it; `make eco3-map-selftest` shows the mapping's proofs fail on a bad patch |
 | `make eco1-gds eco1-paths` | release 1.1's ECO on the routed top, to its assembled GDS, and the touched paths before and after |
@@ -162,6 +210,10 @@ want results to survive a fresh checkout.
 | `make lane-final lane-views` | the lane to GDS, LEF, Liberty and constraints |
 | `make top-gds` | the top routed and assembled with eight lanes |
 | `make model-check` | the reference model's proofs and self-test |
+| `make sim-sweep` | every run of both benches, releases 1.0 to 1.3, at several clock periods and `reg_clk` phases |
+| `make baseline-1200` | release 1.3's routed layouts timed at 833 ps by class of path, with the tables in doc/generated |
+| `make lane-1200-dpl lane-1200-report lane-1200-early` | the 1.2 GHz grade's lane synthesized at 833 ps and placed in its slot, its reports and its early sign-off |
+| `make top-1200-place top-1200-early` | the grade's top synthesized at 833 ps and placed in release 1.3's slot, and its early sign-off (reads release 1.3's routed top and release 1.2's lane views) |
 
 Release 1.1's and 1.3's patches are in `eco/`, release 1.2's spare settings
 in `flow/eco2/spares.json`, and release 1.3's patch on spares in
