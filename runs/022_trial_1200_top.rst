@@ -305,6 +305,16 @@ against 45). The early sign-off passed the same five checks. The picture in
 ``doc/trial_1200_top.png`` is this run's. The placed DEF has sha256
 e7e980f5e133403f...
 
+The project's SLVT check then read both placed trials together (``make
+run-slvt`` on ``build/cdu_1200/5_dpl.odb`` and ``build/cdu_lane_1200/5_dpl.odb``,
+the lane of run 24)::
+
+    slvt_share: cdu in build/cdu_1200/5_dpl.odb: 14038 cells, 551 SLVT (3.9 %), 6260 LVT, 7227 RVT
+    slvt_share: cdu_lane in build/cdu_lane_1200/5_dpl.odb: 29550 cells, 0 SLVT (0.0 %), 19382 LVT, 10168 RVT
+    slvt_share: PASS SLVT 0.0 % of the lane's cells, 3.9 % of the top's, 0.2 % of the assembled 250438 (limit 25 %)
+
+The check counts the spare and tie cells, which the flow's 4.0% leaves out.
+
 What failed or went unchecked
 -----------------------------
 
