@@ -175,15 +175,13 @@ module cdu_tb;
   // simulator. The edges of reg_clk are found from the grid, not awaited as
   // events, so a thread that an edge of clk woke at the same instant as one of
   // reg_clk waits for the same edge in any simulator. The task takes the
-  // clocks' settings as arguments and is kept out of line, since every
-  // register access calls it several times.
+  // clocks' settings as arguments.
   localparam int SettleNow = 0;
   localparam int SettleAt = 1;
   localparam int SettleFall = 2;
   localparam int SettleRise = 3;
 
   task automatic settle(int mode, longint target_ps, longint period_ps, longint phase_ps);
-    /*verilator no_inline_task*/
     longint start, t, first;
     real now;
     now = $realtime;
