@@ -197,7 +197,7 @@ port, the particle port's clock, the clock gates and the lane port budgets).
        channels of 2.16 um) and its budget of 4,257 um2 at 53%, builds the
        lane from LVT and RVT with LVT flops, and closes by threshold swaps
        before sizing. The lane's outline goal is 13,393 um2.
-     - trial lane at 833 ps: 4,224 of 4,257 um2, 52.6% at the floorplan
+     - trial lane at 833 ps: 4,247 of 4,257 um2, 52.8% at the floorplan
        (run record "Trial of the lane at 1.2 GHz, to detailed placement");
        own utilization check and floorplan check in CI
    * - G3
@@ -277,9 +277,8 @@ port, the particle port's clock, the clock gates and the lane port budgets).
      - minor
      - Figures corrected. The spares are placed after the floorplan has
        sized the core, as in release 1.2, and count in the placed figure
-       (53.5%); hold buffers beyond the allowance count the same way, with
-       room for about 450 more ``BUFx2``, and the abutted outline (179 um2
-       more) stays in reserve.
+       (53.8%), as do hold buffers beyond the allowance; the abutted outline
+       (179 um2 more) stays in reserve.
      - the grade lane's utilization report at the floorplan and placed, and
        the CI floorplan check
    * - G10

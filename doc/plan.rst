@@ -1195,7 +1195,7 @@ first reading.
      - Fix
      - Trial, placed (ps)
    * - Lane arithmetic: plane products, operands and crossbar, setup products, terms and slot
-     - Synthesis for 833 ps with LVT flops, which maps the adders and multipliers for the clock (243 um2 more cells, inside the outline's budget). SLVT by repair is the reserve.
+     - Synthesis for 833 ps with LVT flops, which maps the adders and multipliers for the clock (265 um2 more cells than the 1.0 grade's, inside the outline's budget). SLVT by repair is the reserve.
      - +32.2 to +148.3
    * - Lane bank add: forwarding and read data
      - The same. The banks keep taking the clock 11 to 42 ps before the registers' mean.
@@ -1373,16 +1373,17 @@ grade closes by threshold swaps before sizing: timing-driven sizing at 800 ps
 took 23% more area elsewhere, which would put the lane at 57% even in the
 largest outline.
 
-The trial lane spends 4,224 of the 4,257 um2 (3,805 um2 of cells), 33 um2
-under the budget, at 52.6% at the floorplan and 53.8% placed. The grade
+The trial lane spends 4,247 of the 4,257 um2 (3,827 um2 of cells), 10 um2
+under the budget, at 52.8% at the floorplan and 53.8% placed. The grade
 carries release 1.2's spare cells from its first layout: 12 groups in the lane
 (252 spares and 24 tie cells, about 42 um2) and 15 at the top, the 14 of the
 specification's section "Spare cells" and one more in the foot's bottom rows.
 As in release 1.2 they are placed after the floorplan has sized the core, so
 they count in the placed figure (53.8% with them) and not in the floorplan's
-53%. Hold buffers beyond the allowance of 1,440 count the same way, and the
-budget leaves room for about 450 more ``BUFx2``. Should the lane need more,
-two reserves are known: the abutted outline of 86.40 um holds 179 um2 more at
+53%. Hold buffers beyond the allowance of 1,440 count the same way. Neither
+moves the floorplan's figure, which the utilization check judges, but both
+fill the core, where release 1.0's lane was 55.3% full once routed. Should
+the lane need more, two reserves are known: the abutted outline of 86.40 um holds 179 um2 more at
 53%, and a netlist with SLVT priced into synthesis fits one height step lower
 for about 11 ps of placed slack.
 

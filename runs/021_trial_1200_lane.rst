@@ -343,8 +343,10 @@ Every class still meets in both, with no SLVT: worst +17.8 ps with hold at
 port budgets touch only the port paths, so the differences on the arithmetic
 classes (14 ps on the plane products between the two later runs) show how
 much the placement and repair move from one run to the next, not the
-budgets. Utilization stands at 52.6% at the floorplan and 53.8% placed in
-the last run, the abstract's pins are unchanged, and the early sign-off
+budgets. Synthesis reads the budgets too, so the last run's netlist is not
+the first one's: 27,157 logic cells and 3,827.0 um2 of cells (LVT 54.6%, RVT
+45.4%), which count 4,246.7 of the outline's 4,256.8 um2 and stand at 52.8%
+at the floorplan. Placed, the lane stands at 53.8% in the last run, the abstract's pins are unchanged, and the early sign-off
 passed the same five checks each time.
 
 Not done, and weaknesses

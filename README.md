@@ -97,11 +97,11 @@ with ideal clocks (runs 24 and 26, [lane](runs/021_trial_1200_lane.rst),
 |---|---|---|
 | Release 1.3, routed, sign-off parasitics | setup -135.1 ps (829 endpoints), hold +8.7 ps (FF) | setup -116.2 ps (491 endpoints), hold +9.5 ps (FF) |
 | Trial, placed (goal -42 ps before the clock tree) | +32.2 ps, every class met | +46.0 ps, every class met |
-| Logic cells, synthesized (planned 26,000 and 14,000) | 26,784 | 11,749 |
-| Standard-cell area, synthesized | 3,805 um2 | 2,108.5 um2 |
+| Logic cells, synthesized (planned 26,000 and 14,000) | 27,157 | 11,749 |
+| Standard-cell area, synthesized | 3,827 um2 | 2,108.5 um2 |
 | Threshold voltages, placed | LVT 66.2%, RVT 33.8%, SLVT 0% | LVT 45.7%, RVT 50.3%, SLVT 4.0% |
 | Outline | 158.976 x 84.240 um (13,392 um2, goal 13,393), the largest in the slot | 362.286 x 359.910 um, release 1.3's, pins compared |
-| Utilization | 52.6% at the floorplan (budget 4,257 um2, 4,224 used), 53.8% placed | rows 17.4% |
+| Utilization | 52.8% at the floorplan (budget 4,257 um2, 4,247 used), 53.8% placed | rows 17.4% |
 | Lane port budgets | 430 ps in, 600 ps out | |
 | Early sign-off | 5 passed | 5 passed |
 
@@ -176,7 +176,7 @@ Of the 1.2 GHz grade:
 * The current port's new structure (a registered `c_ready` and two output
   registers) and the particle port's clocking are planned, not built: the
   trial top is release 1.3's RTL.
-* The lane's netlist spends 4,224 of the 4,257 um2 that 53% leaves in the
+* The lane's netlist spends 4,247 of the 4,257 um2 that 53% leaves in the
   largest outline; spares and hold buffers beyond the allowance come on top.
 * The trial top is timed with release 1.2's lane Liberty at 1.0 GHz, so no
   path into or out of the lanes was timed at 833 ps with the grade's lane.
