@@ -1284,7 +1284,7 @@ taller, which lengthens the lane's own tree by a few picoseconds, and the
 pair pitch falls from 88.56 to 86.40 um, which shortens the trunk below the
 middle of the spine by a little more. The budget is therefore unchanged.
 
-Clock gates are the second class that the tree decides. The tree builder
+Two classes depend on the tree. The first is the clock gates. The tree builder
 puts a gate at the root of its own subtree, so the gate takes the clock
 earlier than its registers by the subtree's delay: 110 to 140 ps in release
 1.3's top, where a gate's enable then met 833 ps by -113.6 ps, and ``c_ready``
@@ -1303,7 +1303,7 @@ the clock early through it, and the lane's enables pass with LVT alone
 (+6.3 ps in release 1.2's routed lane at 833 ps, +256.2 ps placed in the
 trial).
 
-The particle port is the third. Its inputs may change 0 ps after the mean
+The second is the particle port. Its inputs may change 0 ps after the mean
 clock arrival, against which the input budget counts. In release 1.3 the head
 register took the clock 30 ps after that reference at FF (296.8 against
 266.4 ps), so a ``p_data`` bit fell 16 ps short of its hold check before
