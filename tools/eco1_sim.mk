@@ -33,7 +33,7 @@ $(ECO1_PRESET_OUT)/bench.f: designs/cdu_eco1.json $(SIM_MACRO_MODELS) FORCE
 eco1-sim-preset: $(ECO1_TREE)/stamp $(ECO1_PRESET_OUT)/bench.f
 	@log=$(ECO1_PRESET_OUT)/test=saturate.log; \
 	$(SIM) sim -f $(ECO1_PRESET_OUT)/bench.f --timescale 1ns/1ps --top cdu_tb --seed $(SIM_SEED) \
-	  --threads $(THREADS) +test=saturate +require_preset +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  --threads $(THREADS) +test=saturate +require_preset $(SIM_SETTINGS) > $$log 2>&1 < /dev/null; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	  grep -h '^saturate:' $$log; echo "eco1-sim-preset: PASS"; \

@@ -3,6 +3,10 @@
 #   make sim-lane                 every run that designs/cdu_lane.json lists
 #   make sim-top SIM_ONLY=test=r5 the runs whose plusargs contain test=r5
 #   make sim-faults               the benches against designs with broken ports
+#   make sim-top SIM_PERIOD_NS=0.834 SIM_REG_PHASE_PS=300
+#                                 at another clk period and reg_clk phase (the
+#                                 top's benches put reg_clk's first rising edge
+#                                 at SIM_REG_PHASE_PS; the lane's has no reg_clk)
 #
 # Runs and files come from the design descriptions. A run passes when Poppy
 # exits 0 and the log ends with BENCH PASS. Runs that the sign-off starts from
@@ -18,7 +22,10 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM_OUT = $(BUILD)/sim
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 1.0
+SIM_REG_PHASE_PS ?=
 SIM_ONLY ?=
+# The settings every run gets last
+SIM_SETTINGS = +period_ns=$(SIM_PERIOD_NS)$(if $(SIM_REG_PHASE_PS), +reg_phase_ps=$(SIM_REG_PHASE_PS))
 
 # The kit's model of the clock gate cell, which Poppy reads as it is, and the
 # project's model of the register file macro
@@ -50,7 +57,7 @@ define sim_bench
 	  args=$$(echo "$$plusargs" | sed 's/+verilator+[^ ]*//g'); \
 	  log=$(SIM_OUT)/$(1)/$$name.log; \
 	  $(SIM) sim -f $(SIM_OUT)/$(1).f --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) $$start \
-	    $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	    $$args $(SIM_SETTINGS) > $$log 2>&1 < /dev/null; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "pass $$name"; \
@@ -121,7 +128,7 @@ sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
 	  test=$$(echo $$entry | cut -d: -f3); message=$$(echo $$entry | cut -d: -f4-); \
 	  log=$(SIM_OUT)/faults/$$level.fault$$fault.log; \
 	  $(SIM) sim -f $(SIM_OUT)/faults/$$level.f --timescale 1ns/1ps --top $${level}_tb --seed $(SIM_SEED) \
-	    +test=$$test +fault=$$fault +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	    +test=$$test +fault=$$fault $(SIM_SETTINGS) > $$log 2>&1 < /dev/null; \
 	  if grep -q -E "$$message" $$log && { [ $$fault -ne 0 ] || [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; }; then \
 	    passed=$$((passed + 1)); echo "pass $$level fault $$fault"; \
 	  else \
