@@ -184,7 +184,7 @@ port, the particle port's clock, the clock gates and the lane port budgets).
        at an edge of either clock, and count their sweeps' offsets in ``clk``
        cycles from the edge that takes the synchronized request.
      - the sweep of every run of both benches at several periods and phases
-       (run record "Benches at any clock period and phase"); every project
+       (run record "Benches at any clk period and reg_clk phase"); every project
        fault of releases 1.0 to 1.3 still failing; the release run of the six
        released configurations
    * - G2

@@ -1521,7 +1521,7 @@ The grade's constraints are ``flow/sdc/cdu_lane_1200.sdc`` and
 ``flow/sdc/cdu_1200.sdc``, and its layout scripts ``flow/lane_1200/`` and
 ``flow/top_1200/``, which began as copies of the 1.0 grade's stages 2 to 5.
 The benches are release 1.3's, fixed to hold at any clock period and phase
-(run record "Benches at any clock period and phase").
+(run record "Benches at any clk period and reg_clk phase").
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -306,3 +306,25 @@ fill, taps or macros.
      - n/a
      - 2,786 (rows)
      - 022_trial_1200_top.rst
+   * - 27
+     - 797c383
+     - cdu_lane, cdu, cdu_eco1 and cdu_eco3 benches
+     - the fixed benches over clk periods 1.0, 0.834, 0.833, 0.9 and 0.8 ns and five reg_clk phases in the simulator (``make sim-sweep``), every project fault, and the sign-off's bench, coverage and mutants: all pass, every fault still fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 019_bench_phases.rst
+   * - 28
+     - 85bc1db
+     - cdu_lane, cdu, cdu_eco1, cdu_lane_eco2, cdu_eco2 and cdu_eco3
+     - releases 1.0 to 1.3 rebuilt from a clean checkout with the fixed benches, whole sign-off with the release bars and every own check: five configurations PASS in ``make signoff``, ``cdu_eco1`` PASS in a run of its own after its folder held an aborted attempt's files; layouts equal to run 21
+     - lane +31.9, top +67.2, ECO'd top +51.4, lane with spares +32.0, top with spares +53.9, release 1.3 top +50.8
+     - 0
+     - lane +9.2, top +10.0, ECO'd top +10.0, lane with spares +8.8, top with spares +9.7, release 1.3 top +9.7
+     - 0
+     - 0
+     - as run 21
+     - 023_release_benches.rst

@@ -76,6 +76,14 @@ the release bars, and every own check that the run made passed. The
   Both levels are signed off at their targets.
 * **RTL freeze** is at commit 101ae0e. The frozen RTL in `rtl/` has not
   changed since, and later functions are patches in `eco/`.
+* **Benches fixed.** The benches of releases 1.0 to 1.3 now hold at any clock
+  period and `reg_clk` phase ([record](runs/019_bench_phases.rst), run 27,
+  `make sim-sweep`). Commit 85bc1db rebuilt the released line from a clean
+  checkout with them (run 28, [record](runs/023_release_benches.rst)): every
+  configuration gave SIGNOFF PASS with the release bars, five in `make
+  signoff` and `cdu_eco1` in a run of its own, since an aborted attempt had
+  left files in its folder; every own check passed and the layouts equal run
+  21's byte for byte. No layout or released RTL changed.
 * **1.2 GHz grade** (release 2.0) has its plan and placed trials of both
   levels at 833 ps, below.
 
