@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.030]
+
+# Outline in the chip slot
+[[goal]]
+figure = "die_area_um2"
+max = 13393                    # the largest lane in the 1.0 GHz grade's slot: its width, 158.976 um, and 39 rows
+                               # of 2.16 um (84.24 um), leaving channels of 2.16 um between stacked lanes

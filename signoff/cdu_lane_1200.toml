@@ -34,10 +34,3 @@ files = ["tb/cdu_clock_gating_rules.sv", "tb/cdu_lane_rules.sv", "tb/cdu_lane_tb
 defines = ["CDU_RULES"]
 timescale = "1ns/1ps"
 plusargs = ["+test=basic", "+test=faces", "+test=same_cell", "+test=flush_behind", "+test=empty_flush", "+test=credits +seed=3", "+test=reset +seed=5"]
-
-# Outline
-# The largest lane that the top's slot holds: the 1.0 grade's width and 39 rows
-# of 2.16 um, which leaves channels of 2.16 um between stacked lanes.
-[[goal]]
-figure = "die_area_um2"
-max = 13393                    # 158.976 x 84.240 um
