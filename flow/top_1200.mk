@@ -1,7 +1,11 @@
-# Trial of the top at 1.2 GHz, from synthesis to detailed placement
+# Top of the 1.2 GHz grade, from synthesis to the routed top's views
 #
 #   make top-1200-synth           synthesis at 833 ps
 #   make top-1200-place           to detailed placement, with its picture
+#   make top-1200-final           clock tree, routing, ECO, fill and the GDS with the lanes
+#   make top-1200-views           abstract, Liberty of SS, TT and FF and the mode SDCs
+#   make top-1200-classes         routed timing by path class at SS and FF
+#   make top-1200-layout-picture  doc/layout_1200.png from the routed GDS
 #   make top-1200-early           early sign-off of the placed top
 #   make top-1200-picture         doc/trial_1200_top.png from the placed top
 #   make top-1200-pins-selftest   the pin check refuses a bad reference
@@ -43,6 +47,8 @@ TOP_1200_LANE_SOURCE ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane.lef
 TOP_1200_LANE_LEF ?= $(if $(wildcard $(BUILD)/cdu_lane_1200/cdu_lane.lef),$(BUILD)/cdu_lane_1200/cdu_lane.lef,$(TOP_1200_STAND_IN))
 TOP_1200_LANE_LIB ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_ss.lib
 TOP_1200_LANE_LIB_FF ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_ff.lib
+TOP_1200_LANE_LIB_TT ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_tt.lib
+TOP_1200_LANE_GDS ?= $(BUILD)/eco2_view/cdu_lane/9_final.gds
 TOP_1200_PIN_REFERENCE ?= $(BUILD)/cdu_eco3/9_eco.def
 TOP_1200_SPARES ?= $(FLOW_DIR)/eco2/spares.json
 
@@ -168,3 +174,131 @@ top-1200-picture:
 	  > $(TOP_1200_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_1200_BUILD)/logs/picture.log; exit 1; }
 	@tail -n 1 $(TOP_1200_BUILD)/logs/picture.log
+
+# Clock tree to the final layout
+# The ECO stage always runs, and reports what it changed even when that is
+# nothing. The final layout is 10_final (filled), which the sign-off reads.
+.PHONY: top-1200-cts top-1200-grt top-1200-drt top-1200-eco top-1200-fill top-1200-final
+top-1200-cts: $(TOP_1200_BUILD)/6_cts.odb
+top-1200-grt: $(TOP_1200_BUILD)/7_grt.odb
+top-1200-drt: $(TOP_1200_BUILD)/8_drt.odb
+top-1200-eco: $(TOP_1200_BUILD)/9_eco.odb
+top-1200-fill: $(TOP_1200_BUILD)/10_final.odb
+top-1200-final: $(TOP_1200_BUILD)/10_final.gds
+
+$(eval $(call top_1200_inputs,$(TOP_1200_BUILD)/6_cts.odb,$(TOP_1200_BUILD)/5_dpl.odb $(TOP_1200_FLOW)/6_cts.tcl $(top_1200_common)))
+$(TOP_1200_BUILD)/6_cts.odb $(TOP_1200_BUILD)/6_cts.def &: $(TOP_1200_BUILD)/6_cts.inputs
+	$(call top_1200_stage,6_cts)
+
+$(eval $(call top_1200_inputs,$(TOP_1200_BUILD)/7_grt.odb,$(TOP_1200_BUILD)/6_cts.odb $(TOP_1200_FLOW)/7_grt.tcl $(top_1200_common)))
+$(TOP_1200_BUILD)/7_grt.odb:
+	$(call top_1200_stage,7_grt)
+
+$(eval $(call top_1200_inputs,$(TOP_1200_BUILD)/8_drt.odb,$(TOP_1200_BUILD)/7_grt.odb $(TOP_1200_FLOW)/8_drt.tcl $(top_1200_common)))
+$(TOP_1200_BUILD)/8_drt.odb $(TOP_1200_BUILD)/8_drt.spef &: $(TOP_1200_BUILD)/8_drt.inputs
+	$(call top_1200_stage,8_drt)
+
+$(eval $(call top_1200_inputs,$(TOP_1200_BUILD)/9_eco.odb,$(TOP_1200_BUILD)/8_drt.odb $(TOP_1200_BUILD)/8_drt.spef \
+  $(TOP_1200_FLOW)/9_eco.tcl $(top_1200_common)))
+$(TOP_1200_BUILD)/9_eco.odb $(TOP_1200_BUILD)/9_eco.spef &: $(TOP_1200_BUILD)/9_eco.inputs
+	$(call top_1200_stage,9_eco)
+
+$(eval $(call top_1200_inputs,$(TOP_1200_BUILD)/10_final.odb,$(TOP_1200_BUILD)/9_eco.odb $(TOP_1200_FLOW)/10_final.tcl \
+  $(top_1200_common)))
+$(TOP_1200_BUILD)/10_final.odb $(TOP_1200_BUILD)/10_final.def $(TOP_1200_BUILD)/10_final.v $(TOP_1200_BUILD)/10_final.spef &: \
+  $(TOP_1200_BUILD)/10_final.inputs
+	$(call top_1200_stage,10_final)
+
+# Stream out
+# KLayout merges the final DEF with the cells' and the lane's layouts, by the
+# installed flow's merge script, as for the 1.0 grade. The technology file
+# names its LEFs from the DEF's folder, or the vias are lost with only a
+# warning. The register file has no layout, so the banks stay empty cells.
+$(TOP_1200_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_1200_LANE_LEF)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_1200_LANE_LEF) \
+	  --reference-dir $(TOP_1200_BUILD)
+
+# The stream has a stamp of its own name, apart from the final stage's.
+$(TOP_1200_BUILD)/10_stream.inputs: STAMP_FILES = $(TOP_1200_BUILD)/10_final.def $(TOP_1200_BUILD)/klayout.lyt $(TOP_1200_LANE_GDS)
+$(TOP_1200_BUILD)/10_stream.inputs: $(TOP_1200_BUILD)/10_final.def $(TOP_1200_BUILD)/klayout.lyt
+$(TOP_1200_BUILD)/10_final.gds: $(TOP_1200_BUILD)/10_stream.inputs
+	@echo "top 1200 stream, lanes from $(TOP_1200_LANE_GDS)"
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=cdu -rd in_def=$(TOP_1200_BUILD)/10_final.def \
+	  -rd tech_file=$(TOP_1200_BUILD)/klayout.lyt \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_1200_LANE_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_1200_BUILD)/logs/10_final_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_1200_BUILD)/logs/10_final_gds.log; rm -f $@; exit 1; }
+
+# Views
+# The abstract once, and each corner's timing view and each mode's constraints
+# in a session of its own, as release 1.3's views were written.
+top_1200_views = $(TOP_1200_BUILD)/cdu.lef $(foreach corner,ss tt ff,$(TOP_1200_BUILD)/cdu_$(corner).lib) \
+  $(foreach mode,func shift,$(TOP_1200_BUILD)/cdu_$(mode).sdc)
+top_1200_view_inputs = $(TOP_1200_BUILD)/10_final.odb $(TOP_1200_BUILD)/10_final.spef $(TOP_1200_FLOW)/11_views.tcl \
+  $(top_1200_common) $(TOP_1200_LANE_LIB_TT)
+
+define top_1200_view
+	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(TOP_1200_BUILD)/logs
+	@echo "top 1200 views $(1)"
+	@start=$$(date +%s); \
+	$(top_1200_environment) VIEW=$(1) LANE_LIB_TT=$(TOP_1200_LANE_LIB_TT) $(PNR) $(TOP_1200_FLOW)/11_views.tcl \
+	  > $(TOP_1200_BUILD)/logs/11_views_$(1).log 2>&1; \
+	status=$$?; \
+	echo "11_views_$(1) took $$(( $$(date +%s) - start )) s" >> $(TOP_1200_BUILD)/logs/11_views_$(1).log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(TOP_1200_BUILD)/logs/11_views_$(1).log; exit $$status; fi
+endef
+
+.PHONY: top-1200-views
+top-1200-views: $(top_1200_views)
+
+$(foreach view,$(top_1200_views),$(eval $(call top_1200_inputs,$(view),$(top_1200_view_inputs))))
+$(TOP_1200_BUILD)/cdu.lef:
+	$(call top_1200_view,abstract)
+
+$(TOP_1200_BUILD)/cdu_%.lib:
+	$(call top_1200_view,$*)
+
+$(TOP_1200_BUILD)/cdu_%.sdc:
+	$(call top_1200_view,$*)
+
+# Timing by path class
+# The sign-off's timer (OpenROAD) on the final DEF with the flow's extracted
+# parasitics: setup at SS and hold at FF, each in both modes and a session of
+# its own.
+TOP_1200_CLASSES = $(TOP_1200_BUILD)/classes
+top_1200_class_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_1200_LANE_LEF)
+top_1200_lane_lib.SS = $(TOP_1200_LANE_LIB)
+top_1200_lane_lib.FF = $(TOP_1200_LANE_LIB_FF)
+
+.PHONY: top-1200-classes
+top-1200-classes: $(TOP_1200_BUILD)/10_final.def $(TOP_1200_BUILD)/10_final.spef
+	@rm -rf $(TOP_1200_CLASSES) && mkdir -p $(TOP_1200_CLASSES)
+	@for session in SS_func FF_func SS_shift FF_shift; do \
+	  corner=$${session%_*}; mode=$${session#*_}; \
+	  lane_lib=$$( [ $$corner = SS ] && echo $(top_1200_lane_lib.SS) || echo $(top_1200_lane_lib.FF) ); \
+	  env LEVEL=cdu DATABASE=$(TOP_1200_BUILD)/10_final.def LEFS="$(top_1200_class_lefs)" \
+	    SPEF=$(TOP_1200_BUILD)/10_final.spef SDC=$(TOP_1200_SDC) LANE_LIB=$$lane_lib CORNER=$$corner MODE=$$mode \
+	    PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(TOP_1200_CLASSES)/$$session.tsv REPORT=$(TOP_1200_CLASSES)/$$session.rpt \
+	    $(OPENROAD) checks/path_classes.tcl > $(TOP_1200_CLASSES)/$$session.log 2>&1; \
+	  grep -h '^path_classes: \(PASS\|FAIL\)' $(TOP_1200_CLASSES)/$$session.log \
+	    || { tail -n 5 $(TOP_1200_CLASSES)/$$session.log; echo "path_classes: $$session did not finish"; exit 1; }; \
+	done
+
+# Picture of the assembled top
+# Drawn from the GDS already in the build folder, never remaking it, because
+# the picture names the run whose layout it shows.
+TOP_1200_LAYOUT_PICTURE ?= doc/layout_1200.png
+
+.PHONY: top-1200-layout-picture
+top-1200-layout-picture:
+	@test -f $(TOP_1200_BUILD)/10_final.gds || { echo "$(TOP_1200_BUILD)/10_final.gds is missing (make top-1200-final)"; exit 1; }
+	@env QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(FLOW_DIR)/top/assembled_picture.py \
+	  -rd gds_file=$(TOP_1200_BUILD)/10_final.gds -rd bank_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  -rd picture=$(TOP_1200_LAYOUT_PICTURE) -rd width=560 > $(TOP_1200_BUILD)/logs/layout_picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_1200_BUILD)/logs/layout_picture.log; exit 1; }
+	@tail -n 1 $(TOP_1200_BUILD)/logs/layout_picture.log

@@ -3,10 +3,11 @@ include = ["signoff/cdu_1200.limits.toml", "signoff/cdu_1200.timing.toml", "sign
 design = "designs/cdu_1200.json"
 patience = 3
 
+# The final layout is the routed top after its ECO stage and fill.
 [files]
 synth = "build/cdu_1200/1_synth.v"
-def = "build/cdu_1200/8_drt.def"
-gds = "build/cdu_1200/9_final.gds"
+def = "build/cdu_1200/10_final.def"
+gds = "build/cdu_1200/10_final.gds"
 
 # The slot
 # The grade takes release 1.3's place in the chip floorplan, so its top keeps

@@ -31,6 +31,7 @@ check_constraints
 estimate_parasitics -placement
 report_stage 5_dpl
 report_spare_reach $reports/5_dpl.spares.rpt
+report_current_outputs $reports/5_dpl.current_outputs.rpt
 
 write_db $build_dir/5_dpl.odb
 write_def $build_dir/5_dpl.def

@@ -107,6 +107,31 @@ proc repair_design_with_test_ports {args} {
   set_case_analysis 0 $test_ports
 }
 
+# Hold in scan shift
+# Shift times both resets as inputs into their synchronizers, where func has
+# no hold check, so hold is repaired once more under shift's constraints.
+# Reading adds to what is there, so the resets' exceptions of func go first,
+# and their input delays of shift before func's constraints are read back.
+proc repair_shift_hold {tree_built {margin 5}} {
+  read_shift_constraints $tree_built
+  repair_timing -hold -hold_margin $margin
+  read_func_constraints $tree_built
+}
+
+proc read_shift_constraints {tree_built} {
+  foreach port {rst_n reg_rst_n} {
+    unset_path_exceptions -from [get_ports $port]
+  }
+  read_constraints $tree_built shift
+}
+
+proc read_func_constraints {tree_built} {
+  foreach {port clock} {rst_n clk reg_rst_n reg_clk} {
+    unset_input_delay -clock $clock [get_ports $port]
+  }
+  read_constraints $tree_built
+}
+
 # check_setup also lists endpoints whose only bound is a set_max_delay from an
 # unclocked port, such as the reset synchronizers. Those that report_checks does
 # time are taken off the list; the rest stop the stage.
@@ -132,6 +157,21 @@ proc check_constraints {} {
   if {[llength $unconstrained]} {
     puts [join [lrange $unconstrained 0 19] \n]
     error "[llength $unconstrained] unconstrained endpoints"
+  }
+}
+
+# A global route passes when no gcell edge is short of tracks. Overflow against
+# the capacity kept back for detailed routing is only reported.
+proc route_globally {args} {
+  tee -quiet -variable text [list global_route {*}$args]
+  puts $text
+  set short 0
+  foreach {- count} [regexp -all -inline {(\d+) edges short of tracks} $text] {
+    set short $count
+  }
+  set lacking [regexp {GRT-9010\][^\n]*} $text line]
+  if {$short > 0 || ($lacking && ![string match "*all have free tracks*" $line])} {
+    error "global route left gcell edges short of tracks"
   }
 }
 
@@ -234,6 +274,30 @@ proc load_stage {stage {tree_built 0} {corners SS}} {
   read_constraints $tree_built
   set_cell_choice
   set_wire_values
+}
+
+# A routed stage reads its constraints only once the extracted wires are in,
+# since the reference pin of the port budgets is the register nearest the
+# mean clock arrival, which the session picks as it reads them. Read earlier,
+# the pick came from wires that the route no longer had, and the particle
+# port's inputs read 9 ps worse than against the sign-off's pick.
+proc load_routed {stage {spef ""}} {
+  global build_dir
+  read_libraries {SS FF}
+  read_db $build_dir/$stage.odb
+  check_macros
+  set_wire_values
+  if {$spef ne ""} {
+    read_extracted $spef
+  }
+}
+
+proc read_extracted {spef} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  read_constraints 1
+  set_cell_choice
 }
 
 # Cell area over the rows, which lie in the spine and the clock band only.
@@ -564,4 +628,197 @@ proc report_spare_reach {file} {
       [expr {$region eq "stations" ? "45 um" : "40 um"}] [join $line ", "]]
   }
   close $out
+}
+
+# Clock tree reports
+# Arrivals are the late rising edge of the session's slowest corner, as the
+# padding reads them.
+proc late_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_gates {} {
+  return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+    [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+}
+
+proc gate_registers {gate} {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  return [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+}
+
+# Each gate's clock against its registers' mean, and its enable's setup slack.
+# A gate more than 40 ps ahead of its registers is marked.
+proc report_clock_gates {file} {
+  set out [open $file w]
+  puts $out [format "%-58s %-24s %9s %10s %10s %10s %11s" gate cell registers "gate (ps)" "mean (ps)" \
+    "ahead (ps)" "enable (ps)"]
+  set worst_ahead -1e9
+  set worst_enable 1e9
+  set over 0
+  set gates [clock_gates]
+  foreach gate $gates {
+    set registers [gate_registers $gate]
+    if {![llength $registers]} continue
+    set clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] arrival_max_rise]
+    set mean [late_latency $registers]
+    set ahead [expr {$mean - $clock}]
+    set enable [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] slack_max]
+    set mark [expr {$ahead > 40.0 ? "  over 40 ps" : ""}]
+    if {$ahead > 40.0} { incr over }
+    set worst_ahead [expr {max($worst_ahead, $ahead)}]
+    set worst_enable [expr {min($worst_enable, $enable)}]
+    puts $out [format "%-58s %-24s %9d %10.1f %10.1f %10.1f %11.1f%s" [get_full_name $gate] \
+      [get_property $gate ref_name] [llength $registers] $clock $mean $ahead $enable $mark]
+  }
+  puts $out [format "\n%d gates, %d more than 40 ps ahead; most ahead %.1f ps, least enable slack %.1f ps" \
+    [llength $gates] $over $worst_ahead $worst_enable]
+  close $out
+  puts [format "clock gates: %d, %d more than 40 ps ahead; most ahead %.1f ps, least enable slack %.1f ps" \
+    [llength $gates] $over $worst_ahead $worst_enable]
+}
+
+# The particle port's padding
+# For every p_* input, its worst hold path: the cells between the port's own
+# buffer and the register, hold buffers among them, and the slacks. The
+# reference pin and the mean are the constraints' own.
+proc report_particle_port {file mode} {
+  set out [open $file a]
+  set reference [at_mean_arrival clk]
+  set pin [lindex $reference [expr {[lsearch $reference -reference_pin] + 1}]]
+  puts $out "mode $mode, inputs counted from [get_full_name $pin]"
+  puts $out [format "  mean clock arrival %.1f ps at SS, %.1f ps at FF; reference late at SS %.1f ps, early at FF %.1f ps" \
+    [mean_clock_arrival clk SS] [mean_clock_arrival clk FF] [get_property $pin arrival_max_rise] \
+    [get_property $pin arrival_min_rise]]
+  # Each register's clock midway between early and late, against the mean of
+  # all, at each corner, as the sign-off's window of 30 ps is judged
+  set sinks [::clock_arrival::sinks clk]
+  foreach corner [dict keys $sinks] {
+    set arrivals [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $arrivals]
+    set offsets [dict create]
+    dict for {clock_pin time} $arrivals {
+      set name [get_full_name $clock_pin]
+      foreach owner {u_foot.u_particle_port.head_data u_foot.u_particle_port.skid_data} {
+        if {[string match $owner* $name]} { dict lappend offsets $owner [expr {$time - $mean}] }
+      }
+    }
+    foreach owner {u_foot.u_particle_port.head_data u_foot.u_particle_port.skid_data} {
+      if {![dict exists $offsets $owner]} { error "no registers $owner* among the clock's sinks" }
+      set values [dict get $offsets $owner]
+      puts $out [format "  %s %-36s %4d registers, %.1f to %.1f ps from the mean of %.1f ps" $corner $owner \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    }
+  }
+  puts $out [format "  %-14s %-44s %6s %8s %8s %9s  %s" input endpoint buffers "pad (ps)" "hold FF" "setup SS" cells]
+  set most 0
+  set padded 0
+  set worst_hold 1e9
+  set worst_setup 1e9
+  foreach port [get_ports {p_valid p_data[*]}] {
+    set path [lindex [find_timing_paths -path_delay min -from $port -group_path_count 1] 0]
+    if {$path eq ""} { error "no hold path from [get_full_name $port]" }
+    set setup [lindex [find_timing_paths -path_delay max -from $port -group_path_count 1] 0]
+    set hold_slack [get_property $path slack]
+    set setup_slack [get_property $setup slack]
+    set buffers 0
+    set pad 0.0
+    set cells {}
+    set previous {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+        set previous $arrival
+        continue
+      }
+      set cell [get_cells -of_objects $point_pin]
+      set ref [get_property $cell ref_name]
+      lappend cells $ref
+      if {[regexp {^hold\d+} [get_full_name $cell]]} {
+        incr buffers
+        set pad [expr {$pad + $arrival - $previous}]
+      }
+      set previous $arrival
+    }
+    set most [expr {max($most, $buffers)}]
+    if {$buffers} { incr padded }
+    set worst_hold [expr {min($worst_hold, $hold_slack)}]
+    set worst_setup [expr {min($worst_setup, $setup_slack)}]
+    puts $out [format "  %-14s %-44s %6d %8.1f %8.1f %9.1f  %s" [get_full_name $port] \
+      [get_full_name [get_property $path endpoint]] $buffers $pad $hold_slack $setup_slack [join $cells " "]]
+  }
+  set summary [format "mode %s: %d of 161 inputs padded, at most %d hold buffers on a path; hold %.1f ps (FF), setup %.1f ps (SS)" \
+    $mode $padded $most $worst_hold $worst_setup]
+  puts $out "  $summary\n"
+  close $out
+  puts "particle port: $summary"
+}
+
+# Worst setup and hold of a group of paths, given by start and end patterns
+proc report_group {name from to} {
+  set from_cells [get_cells -quiet $from]
+  set to_cells [get_cells -quiet $to]
+  if {![llength $from_cells] || ![llength $to_cells]} { error "$name: no cells match" }
+  set line [format "%-22s" $name]
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -from $from_cells -to $to_cells -group_path_count 1] 0]
+    if {$path eq ""} {
+      append line [format " %s none" $delay]
+      continue
+    }
+    append line [format " %s %8.1f ps  %s -> %s" [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  return $line
+}
+
+# The current port's outputs, whose select fans out to every c_data pin
+proc report_current_outputs {file} {
+  set ports [get_ports {c_valid c_data[*]}]
+  report_checks -path_delay max -to $ports -group_path_count 5 -fields {slew capacitance fanout} > $file
+  set path [lindex [find_timing_paths -path_delay max -to $ports -group_path_count 1] 0]
+  set failing [llength [find_timing_paths -path_delay max -to $ports -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+  puts [format "current outputs: c_valid and c_data %.1f ps, %d failing, worst from %s" [get_property $path slack] \
+    $failing [get_full_name [get_property $path startpoint]]]
+}
+
+# The router's markers, and nets left without wires, stop the stage.
+proc check_routes {markers} {
+  set stream [open $markers]
+  set text [read $stream]
+  close $stream
+  if {[string trim $text] ne ""} {
+    error "detailed routing left markers, see $markers"
+  }
+  set open_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend open_nets [$net getName]
+    }
+  }
+  if {[llength $open_nets]} {
+    error "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]"
+  }
+}
+
+# Reports of a routed stage, on extracted wires
+proc report_routed {stage} {
+  global reports
+  report_stage $stage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  tee -file $reports/$stage.clock_skew.rpt {report_clock_skew}
+  report_clock_gates $reports/$stage.gates.rpt
+  report_current_outputs $reports/$stage.current_outputs.rpt
+  file delete $reports/$stage.particle_port.rpt
+  report_particle_port $reports/$stage.particle_port.rpt func
+  read_shift_constraints 1
+  report_particle_port $reports/$stage.particle_port.rpt shift
+  read_func_constraints 1
 }

@@ -1,0 +1,125 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_routed 8_drt $build_dir/8_drt.spef
+set block [ord::get_db_block]
+keep_port_buffers
+
+# Before
+# Each cell's master and place, and each net's pins, so that the changes can
+# be found afterwards.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Small changes only: sizes, threshold voltages and buffers. Pins are not
+# swapped, gates not copied and no buffer is taken out, so that the routed
+# nets around a change stay as they are.
+global_route -start_incremental
+repair_design_with_test_ports -case_ports
+set_cell_choice 1
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_cell_choice
+repair_timing -hold -hold_margin 0
+repair_shift_hold 1 0
+set_cell_choice 1
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_cell_choice
+
+# Legalize
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+
+# Reroute
+# Wires of nets whose pins changed or moved are destroyed, and the router
+# draws them again from new guides.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 1] ne [[$iterm getInst] getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  lappend touched $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set channel [open $reports/9_eco.changes.rpt w]
+puts $channel "cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted [llength $touched]"
+puts $channel [join $touched \n]
+close $channel
+puts "ECO: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted [llength $touched]"
+
+route_globally -end_incremental
+check_placement
+check_supplies
+check_constraints
+detailed_route -output_drc $reports/9_eco.drc.rpt -verbose 1
+check_routes $reports/9_eco.drc.rpt
+
+write_db $build_dir/9_eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/9_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/9_eco.spef
+}
+# The reference pin stays the one picked on the route before the ECO, which
+# moved a few cells only. The final stage picks it afresh.
+report_routed 9_eco
