@@ -1,0 +1,249 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/repair.tcl
+
+load_stage 5_dpl {SS FF}
+set_layout_rules
+read_constraints
+check_constraints
+
+# The tree's wires run on M5, not at the platform's average clock wire.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# The banks' clock pins leave the tree builder, which would give them leaf
+# buffers of their own, and hang on the register tree afterwards.
+set bank_roots {}
+foreach bank [sram_instances] {
+  foreach pin {rclk wclk} {
+    set iterm [$bank findITerm $pin]
+    dict set bank_roots [$bank getName] [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# LVT buffers. The builder spends skew on timing unless -max_skew bounds it,
+# and the port registers must stay near the mean.
+clock_tree_synthesis -no_inverters -max_skew 30 -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Registers that write a bank's inputs, through buffers and inverters
+proc bank_registers {bank} {
+  set found {}
+  foreach iterm [$bank getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set step 0} {$step < 8} {incr step} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} { lappend found $inst; break }
+      if {![is_repeater $inst]} break
+      set net [input_net $inst]
+    }
+  }
+  lsort -unique $found
+}
+
+# Up the tree from a register to the net that feeds its first clock gate,
+# or to the root where no gate stands between
+proc ungated_source {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {[is_gate $inst]} { return [[$inst findITerm CLK] getNet] }
+    if {![is_repeater $inst]} { return $net }
+    set net [input_net $inst]
+  }
+}
+
+# The clock gate nearest above a register, or none
+proc gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[is_gate $inst]} { return $inst }
+    if {![is_repeater $inst]} { return "" }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
+# The gate's input net must come from the bank's own clock net through
+# buffers alone, or the bank would see another clock.
+proc reaches {net root} {
+  while {$net ne $root} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} { return 0 }
+    set net [input_net [$driver getInst]]
+  }
+  return 1
+}
+
+# Each bank's clock pins hang, behind a buffer of their own, on the net that
+# feeds its registers' clock gate, so the bank takes the clock early. Its
+# inputs' hold and its read path gain from that, while its inputs' setup has
+# most of the cycle to spare.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+foreach bank [sram_instances] {
+  set votes {}
+  foreach register [bank_registers $bank] { dict incr votes [ungated_source $register] }
+  if {![dict size $votes]} { fail "no registers found for [$bank getName]" }
+  set source [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+  if {![reaches $source [dict get $bank_roots [$bank getName]]]} {
+    fail "[$source getName] does not come from the clock of [$bank getName]"
+  }
+  set net [odb::dbNet_create $block bank_clock_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$index]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} { [$bank findITerm $pin] connect $net }
+  set box [$bank getBBox]
+  $buffer setLocation [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
+  puts "[$bank getName] clocked from [$source getName]"
+  incr index
+}
+detailed_placement
+
+# Spare flops
+# Each must sit on a leaf that a tree buffer drives with no gate above it, so
+# that a metal-only fix needs neither a clock buffer nor an enable. Once
+# there, they are kept as they are, like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_g* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+    fail "spare flop [$inst getName] is on [$net getName], which no tree buffer drives"
+  }
+  if {[gate_of $inst] ne ""} {
+    fail "spare flop [$inst getName] is behind the clock gate [[gate_of $inst] getName]"
+  }
+  puts "spare flop [$inst getName] on leaf [$net getName] of [[$driver getInst] getName]"
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+if {$spare_flops != 24} { fail "$spare_flops spare flops found, not 24" }
+
+# The constraints again, with the tree built
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+time_scan_paths
+
+# Banks against the registers' mean
+# Each bank's clock must arrive before the mean, by at most a third of the
+# period.
+proc report_banks {} {
+  set mean [mean_clock_arrival clk SS]
+  set window [expr {[get_property [get_clocks clk] period] / 3.0}]
+  set off {}
+  foreach bank [sram_instances] {
+    foreach pin {rclk wclk} {
+      set name [$bank getName]/$pin
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      puts [format "bank %s: clock at %.1f ps, registers' mean %.1f ps, %.1f ps early (window %.1f ps)" \
+        $name $arrival $mean [expr {$mean - $arrival}] $window]
+      if {$arrival > $mean || $arrival < $mean - $window} { lappend off $name }
+    }
+  }
+  if {[llength $off]} { puts "banks out of their window: $off" }
+  set ::banks_off $off
+}
+
+# Clock gates against their registers' mean, with the enable's slack
+proc report_gates {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [is_gate $inst] || [$inst findITerm CLK] eq "NULL"} continue
+    set gate [gate_of $inst]
+    if {$gate ne ""} { dict lappend registers [$gate getName] [$inst getName] }
+  }
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_gate $inst]} continue
+    set name [$inst getName]
+    incr gates
+    if {![dict exists $registers $name]} {
+      puts "gate $name: no registers behind it"
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach register [dict get $registers $name] {
+      set sum [expr {$sum + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+      incr count
+    }
+    set mean [expr {$sum / $count}]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    puts [format "gate %s: clock at %.1f ps, its %d registers' mean %.1f ps, %.1f ps early, enable slack %+.1f ps" \
+      $name $arrival $count $mean [expr {$mean - $arrival}] $slack]
+  }
+  puts "gates: $gates"
+}
+
+proc report_tree {} {
+  report_gates
+  report_banks
+  report_hold_buffers 6_cts
+}
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+tee -file $build_dir/6_cts_tree_before_repair.rpt report_tree
+
+repair_setup_in_order
+repair_hold
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+check_supply_grid
+
+estimate_parasitics -placement
+report_stage 6_cts
+report_clock_skew
+report_clock_latency
+tee -file $build_dir/6_cts_tree.rpt report_tree
+if {[llength $::banks_off]} { fail "banks clocked out of their window: $::banks_off" }
+save_stage 6_cts
