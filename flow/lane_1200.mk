@@ -1,7 +1,8 @@
-# Trial of the lane at the 1.2 GHz grade, up to detailed placement
+# Lane of the 1.2 GHz grade
 #
 #   make lane-1200-dpl       synthesis at 833 ps, floorplan, grid, scan, spares, placement
-#   make lane-1200-abstract  abstract LEF of the placed lane, for the top's floorplan
+#   make lane-1200-final     clock tree, routes, the ECO on the routed lane, fill and GDS
+#   make lane-1200-views     abstract, Liberty of each corner, constraints of each mode, netlist and SPEF
 #   make lane-1200-report    placed timing by path class, utilization, SLVT share, floorplan check
 #   make lane-1200-picture   picture of the placed cells for the documents
 #   make lane-1200-early     early sign-off of the placed lane
@@ -36,16 +37,17 @@ lane_1200_environment = LEVEL=cdu_lane BUILD_DIR=$(LANE_1200_BUILD) FLOW_DIR=$(L
   SDC_FILE=$(LANE_1200_SDC) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 lane_1200_common = $(LANE_1200_FLOW)/common.tcl $(LANE_1200_FLOW)/floorplan_settings.tcl $(LANE_1200_SDC)
 
-# lane_1200_stage(script)
+# lane_1200_stage(script, log) keeps the log beside the database, by the
+# script's name unless another is given.
 define lane_1200_stage
 	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(LANE_1200_BUILD)
-	@echo "lane 1200 stage $(1)"
+	@echo "lane 1200 stage $(or $(2),$(1))"
 	@start=$$(date +%s); \
-	$(lane_1200_environment) $(PNR) $(LANE_1200_FLOW)/$(1).tcl > $(LANE_1200_BUILD)/$(1).log 2>&1; \
+	$(lane_1200_environment) $(PNR) $(LANE_1200_FLOW)/$(1).tcl > $(LANE_1200_BUILD)/$(or $(2),$(1)).log 2>&1; \
 	status=$$?; \
-	echo "$(1) took $$(( $$(date +%s) - start )) s" >> $(LANE_1200_BUILD)/$(1).log; \
-	if [ $$status -ne 0 ]; then tail -n 20 $(LANE_1200_BUILD)/$(1).log; exit $$status; fi
+	echo "$(or $(2),$(1)) took $$(( $$(date +%s) - start )) s" >> $(LANE_1200_BUILD)/$(or $(2),$(1)).log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(LANE_1200_BUILD)/$(or $(2),$(1)).log; exit $$status; fi
 endef
 
 lane_1200_stages = 2_floorplan:1_synth.v 3_pdn:2_floorplan.odb 3_scan:3_pdn.odb 4_gpl:3_scan.odb \
@@ -62,15 +64,73 @@ $(eval $(call stage_inputs,$(LANE_1200_BUILD)/5_dpl.odb,$(LANE_1200_BUILD)/4_spa
 $(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_BUILD)/5_dpl.def $(LANE_1200_BUILD)/5_dpl_placement.spef &: $(LANE_1200_BUILD)/5_dpl.inputs
 	$(call lane_1200_stage,5_dpl)
 
-$(eval $(call stage_inputs,$(LANE_1200_BUILD)/cdu_lane.lef,$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_FLOW)/5_abstract.tcl $(lane_1200_common)))
-$(LANE_1200_BUILD)/cdu_lane.lef:
-	$(call lane_1200_stage,5_abstract)
+# Clock tree, routes and the ECO on the routed lane
+lane_1200_repair = $(LANE_1200_FLOW)/repair.tcl
 
-.PHONY: lane-1200-synth lane-1200-dpl lane-1200-abstract lane-1200-report lane-1200-picture lane-1200-early
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/6_cts.odb,$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_FLOW)/6_cts.tcl $(lane_1200_repair) $(lane_1200_common)))
+$(LANE_1200_BUILD)/6_cts.odb:
+	$(call lane_1200_stage,6_cts)
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/7_grt.odb,$(LANE_1200_BUILD)/6_cts.odb $(LANE_1200_FLOW)/7_grt.tcl $(lane_1200_repair) $(lane_1200_common)))
+$(LANE_1200_BUILD)/7_grt.odb:
+	$(call lane_1200_stage,7_grt)
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/8_drt.odb,$(LANE_1200_BUILD)/7_grt.odb $(LANE_1200_FLOW)/8_drt.tcl $(lane_1200_common)))
+$(LANE_1200_BUILD)/8_drt.odb $(LANE_1200_BUILD)/8_drt.spef &: $(LANE_1200_BUILD)/8_drt.inputs
+	$(call lane_1200_stage,8_drt)
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/9_eco.odb,$(LANE_1200_BUILD)/8_drt.odb $(LANE_1200_BUILD)/8_drt.spef $(LANE_1200_FLOW)/9_eco.tcl $(lane_1200_repair) $(lane_1200_common)))
+$(LANE_1200_BUILD)/9_eco.odb $(LANE_1200_BUILD)/9_eco.spef &: $(LANE_1200_BUILD)/9_eco.inputs
+	$(call lane_1200_stage,9_eco)
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/9_final.odb,$(LANE_1200_BUILD)/9_eco.odb $(LANE_1200_FLOW)/9_final.tcl $(lane_1200_common)))
+$(LANE_1200_BUILD)/9_final.odb $(LANE_1200_BUILD)/9_final.def $(LANE_1200_BUILD)/9_final.v $(LANE_1200_BUILD)/9_final.spef &: $(LANE_1200_BUILD)/9_final.inputs
+	$(call lane_1200_stage,9_final)
+
+# The GDS as the 1.0 grade's lane streams it, the register file's cell left empty
+$(LANE_1200_BUILD)/9_stream.inputs: STAMP_FILES = $(LANE_1200_BUILD)/9_final.def $(LANE_FLOW)/stream.py
+$(LANE_1200_BUILD)/9_stream.inputs: $(LANE_1200_BUILD)/9_final.def
+$(LANE_1200_BUILD)/9_final.gds: $(LANE_1200_BUILD)/9_stream.inputs
+	@echo "lane 1200 stream"
+	@$(KLAYOUT) -zz -r $(LANE_FLOW)/stream.py -rd def_file=$(LANE_1200_BUILD)/9_final.def -rd gds_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) > $(LANE_1200_BUILD)/9_stream.log 2>&1 \
+	  || { tail -n 20 $(LANE_1200_BUILD)/9_stream.log; rm -f $@; exit 1; }
+
+# Views of the routed lane
+# The abstract once, and each corner's Liberty and each mode's constraints in
+# a session of its own
+lane_1200_view_inputs = $(LANE_1200_BUILD)/9_final.odb $(LANE_1200_BUILD)/9_final.spef $(lane_1200_common)
+
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/cdu_lane.lef,$(LANE_1200_BUILD)/9_final.odb $(LANE_1200_FLOW)/10_views.tcl $(lane_1200_common)))
+$(LANE_1200_BUILD)/cdu_lane.lef:
+	$(call lane_1200_stage,10_views,10_views_lef)
+
+$(foreach corner,ss tt ff,$(eval $(call stage_inputs,$(LANE_1200_BUILD)/cdu_lane_$(corner).lib,$(LANE_1200_FLOW)/10_views.tcl $(lane_1200_view_inputs))))
+$(LANE_1200_BUILD)/cdu_lane_%.lib:
+	$(call lane_1200_stage,10_views,10_views_$*)
+
+$(foreach mode,func shift,$(eval $(call stage_inputs,$(LANE_1200_BUILD)/cdu_lane_$(mode).sdc,$(LANE_1200_FLOW)/10_constraints.tcl $(lane_1200_view_inputs))))
+$(LANE_1200_BUILD)/cdu_lane_%.sdc:
+	$(call lane_1200_stage,10_constraints,10_constraints_$*)
+
+$(LANE_1200_BUILD)/cdu_lane.lef: lane_1200_environment += VIEW_CORNER=abstract
+$(LANE_1200_BUILD)/cdu_lane_%.lib: lane_1200_environment += VIEW_CORNER=$*
+$(LANE_1200_BUILD)/cdu_lane_%.sdc: lane_1200_environment += VIEW_MODE=$*
+
+lane_1200_views = $(addprefix $(LANE_1200_BUILD)/,cdu_lane.lef cdu_lane_ss.lib cdu_lane_tt.lib cdu_lane_ff.lib \
+  cdu_lane_func.sdc cdu_lane_shift.sdc 9_final.v 9_final.spef 9_final.gds)
+
+.PHONY: lane-1200-synth lane-1200-dpl lane-1200-cts lane-1200-grt lane-1200-drt lane-1200-eco lane-1200-final
+.PHONY: lane-1200-views lane-1200-report lane-1200-picture lane-1200-early
 .PHONY: lane-1200-floorplan-cases lane-1200-outline-case
 lane-1200-synth: $(LANE_1200_BUILD)/1_synth.v
 lane-1200-dpl: $(LANE_1200_BUILD)/5_dpl.def
-lane-1200-abstract: $(LANE_1200_BUILD)/cdu_lane.lef
+lane-1200-cts: $(LANE_1200_BUILD)/6_cts.odb
+lane-1200-grt: $(LANE_1200_BUILD)/7_grt.odb
+lane-1200-drt: $(LANE_1200_BUILD)/8_drt.odb
+lane-1200-eco: $(LANE_1200_BUILD)/9_eco.odb
+lane-1200-final: $(LANE_1200_BUILD)/9_final.gds
+lane-1200-views: $(lane_1200_views)
 
 # Reports of the placed lane
 # Timing is read with ideal clocks and the placement's wire estimates, by the
