@@ -33,16 +33,18 @@ top_1200_dont_use := $(DONT_USE_CELLS) DFFHQN*_ASAP7_75t_R
 $(TOP_1200_BUILD)/1_synth.inputs $(TOP_1200_BUILD)/1_synth.v: DONT_USE_CELLS = $(top_1200_dont_use)
 
 # Lane views
-# Until the grade's lane has its abstract, a stand-in is made at run time from
-# release 1.2's abstract with the outline and blockages stretched to the
-# grade's largest lane. The lane is timed by release 1.2's routed views, since
-# the grade's lane is not routed yet.
+# The grade's routed lane gives the abstract and the timing views once make
+# lane-1200-views has written them. Until then a stand-in is made at run time
+# from release 1.2's abstract with the outline and blockages stretched to the
+# grade's largest lane, and the lane is timed by release 1.2's routed views.
 TOP_1200_LANE_HEIGHT ?= 84.24
 TOP_1200_STAND_IN ?= $(TOP_1200_BUILD)/stand_in/cdu_lane.lef
 TOP_1200_LANE_SOURCE ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane.lef
-TOP_1200_LANE_LEF ?= $(if $(wildcard $(BUILD)/cdu_lane_1200/cdu_lane.lef),$(BUILD)/cdu_lane_1200/cdu_lane.lef,$(TOP_1200_STAND_IN))
-TOP_1200_LANE_LIB ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_ss.lib
-TOP_1200_LANE_LIB_FF ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_ff.lib
+TOP_1200_LANE_VIEWS ?= $(BUILD)/cdu_lane_1200
+top_1200_lane_view = $(if $(wildcard $(TOP_1200_LANE_VIEWS)/$(1)),$(TOP_1200_LANE_VIEWS)/$(1),$(2))
+TOP_1200_LANE_LEF ?= $(call top_1200_lane_view,cdu_lane.lef,$(TOP_1200_STAND_IN))
+TOP_1200_LANE_LIB ?= $(call top_1200_lane_view,cdu_lane_ss.lib,$(BUILD)/eco2_view/cdu_lane/cdu_lane_ss.lib)
+TOP_1200_LANE_LIB_FF ?= $(call top_1200_lane_view,cdu_lane_ff.lib,$(BUILD)/eco2_view/cdu_lane/cdu_lane_ff.lib)
 TOP_1200_PIN_REFERENCE ?= $(BUILD)/cdu_eco3/9_eco.def
 TOP_1200_SPARES ?= $(FLOW_DIR)/eco2/spares.json
 
