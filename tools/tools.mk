@@ -16,6 +16,9 @@ KLAYOUT = klayout
 
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad yosys verilator klayout signoff
 
+# Options of PNR's own for the repair steps that read them (flow/lane_1200)
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 comma = ,
 quoted_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
