@@ -34,7 +34,7 @@ $(LANE_1200_BUILD)/1_synth.v: DONT_USE_CELLS += DFFHQN*_R
 
 # Stages
 lane_1200_environment = LEVEL=cdu_lane BUILD_DIR=$(LANE_1200_BUILD) FLOW_DIR=$(LANE_1200_FLOW) \
-  SDC_FILE=$(LANE_1200_SDC) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+  SDC_FILE=$(LANE_1200_SDC) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS)
 lane_1200_common = $(LANE_1200_FLOW)/common.tcl $(LANE_1200_FLOW)/floorplan_settings.tcl $(LANE_1200_SDC)
 
 # lane_1200_stage(script, log) keeps the log beside the database, by the
@@ -65,7 +65,7 @@ $(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_BUILD)/5_dpl.def $(LANE_1200_BUILD)/5_d
 	$(call lane_1200_stage,5_dpl)
 
 # Clock tree, routes and the ECO on the routed lane
-lane_1200_repair = $(LANE_1200_FLOW)/repair.tcl
+lane_1200_repair = $(LANE_1200_FLOW)/repair.tcl $(PNR_HOOKS)
 
 $(eval $(call stage_inputs,$(LANE_1200_BUILD)/6_cts.odb,$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_FLOW)/6_cts.tcl $(lane_1200_repair) $(lane_1200_common)))
 $(LANE_1200_BUILD)/6_cts.odb:

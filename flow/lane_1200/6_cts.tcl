@@ -233,7 +233,11 @@ report_clock_latency
 tee -file $build_dir/6_cts_tree_before_repair.rpt report_tree
 
 repair_setup_in_order
-repair_hold
+
+# Hold is repaired here only where it fails, and the margin is kept from the
+# global routes on. The routes move hold by up to 8 ps against the
+# placement's estimate, so ends padded to the margin here were padded again.
+repair_hold 0
 detailed_placement
 check_placement -verbose
 

@@ -38,12 +38,11 @@ foreach net [$block getNets] {
 }
 
 # Repair with small changes
-# Cells keep their pins and places where they can: no pin swaps, no copies
-# of gates and no moves to make room.
+# Cells keep their pins where they can: no pin swaps and no copies of gates.
 global_route -start_incremental
 repair_design
-repair_setup_in_order {-skip_pin_swap -skip_gate_cloning -skip_cell_moves}
-repair_hold {-skip_cell_moves}
+repair_setup_in_order [list -skip_pin_swap -skip_gate_cloning {*}[dict get $repair_options small]]
+repair_hold
 
 # Threshold swaps keep the footprint, so their wires stand.
 proc same_footprint {first second} {
@@ -109,18 +108,19 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pins_of $net]}]
   foreach iterm [$net getITerms] {
     if {$touched} break
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set touched 1 }
   }
-  if {$touched} {
+  if {!$touched} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
+  incr rerouted
 }
-note "9_eco changes: $swapped cells swapped in threshold voltage, $resized resized, $added added, $removed removed, $moved moved, $rerouted nets rerouted"
+note "9_eco changes: $swapped cells swapped in threshold voltage, $resized resized, $added added, $removed removed, $moved moved, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $build_dir/9_eco_congestion.rpt
 
 set violations_file $build_dir/9_eco_violations.rpt

@@ -5,6 +5,14 @@
 set hold_margin 10
 set hold_allowance 1440
 
+# The place-and-route tool's own options for the steps below, where it has
+# them: slvt for the SLVT swaps, small for the ECO's setup repair, hold for
+# every hold repair. tools/ names them.
+set repair_options [dict create slvt {} small {} hold {}]
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Threshold swaps between LVT and RVT first, then SLVT while a path still
 # misses, then sizing and buffers with SLVT barred again. Flops stay LVT.
 # Options for the last step, such as those that keep an ECO small, pass through.
@@ -12,7 +20,7 @@ proc repair_setup_in_order {{options {}}} {
   repair_timing -setup -sequence vt_swap
   if {[worst_slack -max] < 0} {
     free_slvt_swaps
-    repair_timing -setup -sequence vt_swap
+    repair_timing -setup -sequence vt_swap {*}[dict get $::repair_options slvt]
     bar_slvt
   }
   if {[worst_slack -max] < 0} {
@@ -20,8 +28,9 @@ proc repair_setup_in_order {{options {}}} {
   }
 }
 
-proc repair_hold {{options {}}} {
-  repair_timing -hold -hold_margin $::hold_margin {*}$options
+proc repair_hold {{margin {}}} {
+  if {$margin eq ""} { set margin $::hold_margin }
+  repair_timing -hold -hold_margin $margin {*}[dict get $::repair_options hold]
 }
 
 # Hold buffers of every stage so far, by the name that hold repair gives them
