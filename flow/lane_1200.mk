@@ -67,7 +67,7 @@ $(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_BUILD)/5_dpl.def $(LANE_1200_BUILD)/5_d
 # Clock tree, routes and the ECO on the routed lane
 lane_1200_repair = $(LANE_1200_FLOW)/repair.tcl $(PNR_HOOKS)
 
-$(eval $(call stage_inputs,$(LANE_1200_BUILD)/6_cts.odb,$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_FLOW)/6_cts.tcl $(lane_1200_repair) $(lane_1200_common)))
+$(eval $(call stage_inputs,$(LANE_1200_BUILD)/6_cts.odb,$(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_FLOW)/6_cts.tcl $(LANE_1200_FLOW)/tree.tcl $(lane_1200_repair) $(lane_1200_common)))
 $(LANE_1200_BUILD)/6_cts.odb:
 	$(call lane_1200_stage,6_cts)
 
@@ -121,7 +121,8 @@ lane_1200_views = $(addprefix $(LANE_1200_BUILD)/,cdu_lane.lef cdu_lane_ss.lib c
   cdu_lane_func.sdc cdu_lane_shift.sdc 9_final.v 9_final.spef 9_final.gds)
 
 .PHONY: lane-1200-synth lane-1200-dpl lane-1200-cts lane-1200-grt lane-1200-drt lane-1200-eco lane-1200-final
-.PHONY: lane-1200-views lane-1200-report lane-1200-picture lane-1200-early
+.PHONY: lane-1200-views lane-1200-report lane-1200-routed-report lane-1200-routed-cases lane-1200-picture
+.PHONY: lane-1200-routed-picture lane-1200-early
 .PHONY: lane-1200-floorplan-cases lane-1200-outline-case
 lane-1200-synth: $(LANE_1200_BUILD)/1_synth.v
 lane-1200-dpl: $(LANE_1200_BUILD)/5_dpl.def
@@ -170,6 +171,83 @@ lane-1200-report: $(LANE_1200_BUILD)/5_dpl.odb $(LANE_1200_BUILD)/5_dpl_placemen
 	  $(PNR) $(LANE_1200_FLOW)/check_floorplan.tcl > $(lane_1200_reports)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -h '^MISS\|^check_floorplan' $(lane_1200_reports)/check_floorplan.log; exit $$status
 
+# Reports of the routed lane
+# Timing by path class at SS and FF on the final SPEF with the tree, in a
+# table beside the placed lane's, then the SLVT share, utilization at the
+# floorplan and routed, the spare groups against this outline's regions, the
+# tree on the extracted wires and the Vt mix of the stages from the tree on.
+lane_1200_routed = $(lane_1200_reports)/routed
+LANE_1200_CLASS_TABLE = doc/generated/lane_1200_routed_classes.rst
+
+# lane_1200_classes(corner)
+define lane_1200_classes
+	@env LEVEL=cdu_lane DATABASE=$(LANE_1200_BUILD)/9_final.odb SPEF=$(LANE_1200_BUILD)/9_final.spef \
+	  SDC=$(LANE_1200_SDC) CORNER=$(1) MODE=func PLATFORM_DIR=$(PLATFORM_DIR) SWAP_PATHS=0 \
+	  OUTPUT=$(lane_1200_routed)/classes_$(1).tsv REPORT=$(lane_1200_routed)/classes_$(1).rpt \
+	  $(PNR) checks/path_classes.tcl > $(lane_1200_routed)/classes_$(1).log 2>&1 \
+	  || { tail -n 20 $(lane_1200_routed)/classes_$(1).log; exit 1; }
+	@grep -h '^path_classes:' $(lane_1200_routed)/classes_$(1).log
+endef
+
+lane-1200-routed-report: lane-1200-report $(LANE_1200_BUILD)/9_final.odb $(LANE_1200_BUILD)/9_final.spef
+	@mkdir -p $(lane_1200_routed)
+	$(call lane_1200_classes,SS)
+	$(call lane_1200_classes,FF)
+	@$(PYTHON) $(LANE_1200_FLOW)/class_table.py --placed $(lane_1200_reports)/classes_ss_func.tsv \
+	  --setup $(lane_1200_routed)/classes_SS.tsv --hold $(lane_1200_routed)/classes_FF.tsv \
+	  --source "9_final.def $$(sha256sum $(LANE_1200_BUILD)/9_final.def | cut -c1-16)" --output $(LANE_1200_CLASS_TABLE)
+	@env DATABASE=$(LANE_1200_BUILD)/9_final.odb COUNTS=$(lane_1200_routed)/lane.counts \
+	  $(PNR) checks/slvt_share.tcl > $(lane_1200_routed)/slvt_share.log 2>&1 \
+	  || { tail -n 10 $(lane_1200_routed)/slvt_share.log; exit 1; }
+	@grep -h '^slvt_share:' $(lane_1200_routed)/slvt_share.log
+	@env DATABASE=$(LANE_1200_BUILD)/9_final.odb ROUTED_FIGURE=$(lane_1200_routed)/routed_utilization.txt \
+	  $(PNR) checks/lane_utilization.tcl > $(lane_1200_routed)/utilization_routed.log 2>&1 \
+	  || { tail -n 10 $(lane_1200_routed)/utilization_routed.log; exit 1; }
+	@env DATABASE=$(LANE_1200_BUILD)/2_floorplan.odb ROUTED_FIGURE_FILE=$(lane_1200_routed)/routed_utilization.txt \
+	  SETTINGS=$(LANE_1200_FLOW)/floorplan_settings.tcl \
+	  $(PNR) checks/lane_utilization.tcl > $(lane_1200_routed)/utilization.log 2>&1 \
+	  || { tail -n 10 $(lane_1200_routed)/utilization.log; exit 1; }
+	@grep -h '^lane_utilization:' $(lane_1200_routed)/utilization.log
+	@$(MAKE) --no-print-directory -f tools/checks.mk run-spares RUN_WORK=$(lane_1200_routed)/spares RUN_LEVEL=cdu_lane \
+	  RUN_DB=$(LANE_1200_BUILD)/9_final.odb SPARES_SETTINGS=$(LANE_1200_FLOW)/spares.json CHECK_THREADS=$(THREADS)
+	@$(lane_1200_environment) TREE_STAGE=9_final TREE_SPEF=$(LANE_1200_BUILD)/9_final.spef \
+	  TREE_REPORT=$(lane_1200_routed)/tree.rpt $(PNR) $(LANE_1200_FLOW)/routed_tree.tcl \
+	  > $(lane_1200_routed)/tree.log 2>&1 || { tail -n 10 $(lane_1200_routed)/tree.log; exit 1; }
+	@grep -h '^gate u_plane\|^bank .*8.*rclk\|^gates\|hold buffers' $(lane_1200_routed)/tree.rpt
+	@for stage in 6_cts 7_grt 9_eco; do \
+	  $(lane_1200_environment) VT_STAGE=$$stage $(PNR) $(LANE_1200_FLOW)/vt_mix.tcl > $(lane_1200_routed)/vt_mix_$$stage.log 2>&1 \
+	    || { tail -n 10 $(lane_1200_routed)/vt_mix_$$stage.log; exit 1; }; \
+	  grep -h '^vt_mix:' $(lane_1200_routed)/vt_mix_$$stage.log; \
+	done
+
+# The routed lane's own checks, each on a bad input. The tree check must
+# refuse a spare flop behind a clock gate, and the spare-cell check with this
+# outline's regions must refuse the placed lane, whose spare flops are not yet
+# on the tree nor dont_touch.
+lane_1200_cases = $(LANE_1200_BUILD)/routed_cases
+
+lane-1200-routed-cases: $(LANE_1200_BUILD)/9_final.odb $(LANE_1200_BUILD)/9_final.spef $(LANE_1200_BUILD)/5_dpl.odb
+	@rm -rf $(lane_1200_cases) && mkdir -p $(lane_1200_cases)
+	@CASE_SOURCE=$(LANE_1200_BUILD)/9_final.odb CASE_OUTPUT=$(lane_1200_cases)/gated_spare.odb \
+	  $(PNR) tests/cases/lane_1200_gated_spare.tcl > $(lane_1200_cases)/gated_spare.log 2>&1 \
+	  || { tail -n 5 $(lane_1200_cases)/gated_spare.log; echo "case gated_spare: no input made"; exit 1; }
+	@if $(lane_1200_environment) BUILD_DIR=$(lane_1200_cases) TREE_STAGE=gated_spare \
+	    TREE_SPEF=$(LANE_1200_BUILD)/9_final.spef TREE_REPORT=$(lane_1200_cases)/tree.rpt \
+	    $(PNR) $(LANE_1200_FLOW)/routed_tree.tcl >> $(lane_1200_cases)/gated_spare.log 2>&1; then \
+	  echo "case gated_spare: the tree check passed a spare flop behind a clock gate"; exit 1; \
+	fi
+	@grep -q "is behind the clock gate" $(lane_1200_cases)/gated_spare.log \
+	  || { tail -n 5 $(lane_1200_cases)/gated_spare.log; echo "case gated_spare: the check failed for another reason"; exit 1; }
+	@echo "case gated_spare: refused, $$(grep -m1 -o 'ERROR: .*' $(lane_1200_cases)/gated_spare.log)"
+	@if $(MAKE) --no-print-directory -f tools/checks.mk run-spares RUN_WORK=$(lane_1200_cases)/placed_spares \
+	    RUN_LEVEL=cdu_lane RUN_DB=$(LANE_1200_BUILD)/5_dpl.odb SPARES_SETTINGS=$(LANE_1200_FLOW)/spares.json \
+	    CHECK_THREADS=$(THREADS) > $(lane_1200_cases)/placed_spares.log 2>&1; then \
+	  echo "case placed_spares: the spare-cell check passed the placed lane"; exit 1; \
+	fi
+	@grep -q "spare_g01_dff_1 is not dont_touch" $(lane_1200_cases)/placed_spares.log \
+	  || { tail -n 5 $(lane_1200_cases)/placed_spares.log; echo "case placed_spares: the check failed for another reason"; exit 1; }
+	@echo "case placed_spares: refused, $$(grep -m1 'not dont_touch' $(lane_1200_cases)/placed_spares.log | sed 's/^ *//')"
+
 # The floorplan check refuses the 1.0 grade's damaged copies of a placed lane.
 lane-1200-floorplan-cases: $(LANE_1200_BUILD)/5_dpl.odb
 	@for case in $(floorplan_cases); do \
@@ -204,6 +282,14 @@ lane-1200-picture: $(LANE_1200_BUILD)/5_dpl.def $(LANE_1200_FLOW)/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(lane_1200_environment) PICTURE_DEF=$< PICTURE=doc/trial_1200_lane.png \
 	  PICTURE_WIDTH=800 $(OPENROAD) $(LANE_1200_FLOW)/picture.tcl > $(LANE_1200_BUILD)/5_dpl_picture.log 2>&1 \
 	  || { tail -n 20 $(LANE_1200_BUILD)/5_dpl_picture.log; exit 1; }
+
+# Picture of the routed lane for the documents, drawn from its GDS as the 1.0
+# grade's lane is
+lane-1200-routed-picture: $(LANE_1200_BUILD)/9_final.gds $(LANE_FLOW)/lane_picture.py
+	@env QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(LANE_FLOW)/lane_picture.py -rd gds_file=$< \
+	  -rd bank_lef=$(SRAM_LEF) -rd picture=doc/lane_1200.png -rd width=800 > $(LANE_1200_BUILD)/9_final_picture.log 2>&1 \
+	  || { tail -n 20 $(LANE_1200_BUILD)/9_final_picture.log; exit 1; }
+	@tail -n 1 $(LANE_1200_BUILD)/9_final_picture.log
 
 lane-1200-early: $(LANE_1200_BUILD)/5_dpl.def
 	$(SIGNOFF) run signoff/cdu_lane_1200.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane_1200.early
