@@ -149,6 +149,15 @@ Global route left 38 gcell edges over the capacity less the 25% adjustment,
 by 39 tracks in all, along the banks' lower edge and west of the first
 channel, and each of them had free tracks. Detailed route ended clean in 15 s.
 
+The ECO stage was also run by hand on its own output, into a scratch
+folder. It padded the one end left under the margin (1 buffer, 2 nets routed
+again). Run once more on that, it found nothing to repair, changed nothing and
+wrote its report in 10 s::
+
+    9_eco changes: 0 cells swapped in threshold voltage, 0 resized, 0 added, 0 removed, 0 moved, 0 nets routed again
+    9_eco router violations 0
+    9_eco after: hold FF wns +10.1 ps, 0 endpoints failing
+
 ``make lane-1200-routed-cases`` showed both new checks failing on a bad
 input::
 
