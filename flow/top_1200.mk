@@ -37,31 +37,17 @@ top_1200_dont_use := $(DONT_USE_CELLS) DFFHQN*_ASAP7_75t_R
 $(TOP_1200_BUILD)/1_synth.inputs $(TOP_1200_BUILD)/1_synth.v: DONT_USE_CELLS = $(top_1200_dont_use)
 
 # Lane views
-# Until the grade's lane has its abstract, a stand-in is made at run time from
-# release 1.2's abstract with the outline and blockages stretched to the
-# grade's largest lane. The lane is timed by release 1.2's routed views, since
-# the grade's lane is not routed yet.
-TOP_1200_LANE_HEIGHT ?= 84.24
-TOP_1200_STAND_IN ?= $(TOP_1200_BUILD)/stand_in/cdu_lane.lef
-TOP_1200_LANE_SOURCE ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane.lef
-TOP_1200_LANE_LEF ?= $(if $(wildcard $(BUILD)/cdu_lane_1200/cdu_lane.lef),$(BUILD)/cdu_lane_1200/cdu_lane.lef,$(TOP_1200_STAND_IN))
-TOP_1200_LANE_LIB ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_ss.lib
-TOP_1200_LANE_LIB_FF ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_ff.lib
-TOP_1200_LANE_LIB_TT ?= $(BUILD)/eco2_view/cdu_lane/cdu_lane_tt.lib
-TOP_1200_LANE_GDS ?= $(BUILD)/eco2_view/cdu_lane/9_final.gds
+# The grade's routed lane, as make lane-1200-views writes them into its build
+# folder. They are read, never made here: a missing view stops the stage that
+# stamps it, and no rule of the top waits on the lane's own rules.
+TOP_1200_LANE_VIEWS ?= $(BUILD)/cdu_lane_1200
+TOP_1200_LANE_LEF ?= $(TOP_1200_LANE_VIEWS)/cdu_lane.lef
+TOP_1200_LANE_LIB ?= $(TOP_1200_LANE_VIEWS)/cdu_lane_ss.lib
+TOP_1200_LANE_LIB_TT ?= $(TOP_1200_LANE_VIEWS)/cdu_lane_tt.lib
+TOP_1200_LANE_LIB_FF ?= $(TOP_1200_LANE_VIEWS)/cdu_lane_ff.lib
+TOP_1200_LANE_GDS ?= $(TOP_1200_LANE_VIEWS)/9_final.gds
 TOP_1200_PIN_REFERENCE ?= $(BUILD)/cdu_eco3/9_eco.def
 TOP_1200_SPARES ?= $(FLOW_DIR)/eco2/spares.json
-
-# It is written again on every call but replaced only when it changes, so that
-# the stages' stamps see the source's changes and nothing else.
-$(TOP_1200_STAND_IN): FORCE
-	@test -f $(TOP_1200_LANE_SOURCE) || { echo "stand-in lane: $(TOP_1200_LANE_SOURCE) is missing"; exit 1; }
-	@mkdir -p $(@D)
-	@awk -v height=$(TOP_1200_LANE_HEIGHT) ' \
-	  /^ *SIZE / { old = $$4; sub(/BY [0-9.]+ ;/, "BY " height " ;") } \
-	  /^ *RECT +0 +0 / && $$5 == old { sub(/ [0-9.]+ ;$$/, " " height " ;") } { print }' $(TOP_1200_LANE_SOURCE) > $@.new
-	@grep -q "SIZE .* BY $(TOP_1200_LANE_HEIGHT) ;" $@.new || { echo "stand-in lane: no SIZE set in $@"; rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: stand-in of $(TOP_1200_LANE_HEIGHT) um from $(TOP_1200_LANE_SOURCE)"; fi
 
 # Stages
 top_1200_environment = LEVEL=cdu BUILD_DIR=$(TOP_1200_BUILD) FLOW_DIR=$(TOP_1200_FLOW) SDC_FILE=$(TOP_1200_SDC) \
@@ -148,7 +134,7 @@ top-1200-early: $(TOP_1200_BUILD)/5_dpl.def
 TOP_1200_SELFTEST = $(TOP_1200_BUILD)/pins_selftest
 
 .PHONY: top-1200-pins-selftest
-top-1200-pins-selftest: $(TOP_1200_BUILD)/1_synth.v $(TOP_1200_LANE_LEF)
+top-1200-pins-selftest: $(TOP_1200_BUILD)/1_synth.v
 	@rm -rf $(TOP_1200_SELFTEST) && mkdir -p $(TOP_1200_SELFTEST)
 	@sed -f tests/cases/top_1200_pins_swapped.sed $(TOP_1200_PIN_REFERENCE) > $(TOP_1200_SELFTEST)/reference.def
 	@! cmp -s $(TOP_1200_PIN_REFERENCE) $(TOP_1200_SELFTEST)/reference.def || { echo "pins self-test: the case changed nothing"; exit 1; }
@@ -214,7 +200,7 @@ $(TOP_1200_BUILD)/10_final.odb $(TOP_1200_BUILD)/10_final.def $(TOP_1200_BUILD)/
 # installed flow's merge script, as for the 1.0 grade. The technology file
 # names its LEFs from the DEF's folder, or the vias are lost with only a
 # warning. The register file has no layout, so the banks stay empty cells.
-$(TOP_1200_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_1200_LANE_LEF)
+$(TOP_1200_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_1200_BUILD)/10_final.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_1200_LANE_LEF) \
