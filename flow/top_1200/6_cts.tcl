@@ -19,15 +19,16 @@ proc centre {inst} {
 # ahead of theirs by its own delay alone, which must stay within 40 ps at SS.
 # Each gate is split into groups of registers by place, each copy drives its
 # group from the group's centre, and each copy gets its own copy of the cell
-# that drives the enable. ICGx8DC stays within 40 ps up to about 14
-# registers, but its enable needs 117 ps of setup. Gates whose enable has
+# that drives the enable. ICGx8DC stays within 40 ps up to about ten
+# registers of the FIFO's interleaved entries, but its enable needs 117 ps of
+# setup. Gates whose enable has
 # less than 300 ps placed take the LVT ICGx4 in groups of eight instead,
 # with 46 ps of setup and 29 to 36 ps of delay. The RVT ICGx5 needs 66 ps of
 # setup and still came 42 ps ahead of five registers beside it.
 proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
-set gate_group [setting GATE_GROUP 14]
+set gate_group [setting GATE_GROUP 10]
 set gate_master [$db findMaster [setting GATE_CELL ICGx8DC_ASAP7_75t_R]]
 set tight_group [setting TIGHT_GATE_GROUP 8]
 set tight_master [$db findMaster [setting TIGHT_GATE_CELL ICGx4_ASAP7_75t_L]]
@@ -446,13 +447,22 @@ puts [format "leaves padded to %.1f ps" $leaf_target]
 # the clock between the two (42 ps: derates that reconvergence cannot take
 # back, since the input's clock path is the reference's). The sign-off holds
 # registers on port paths within 30 ps of the mean.
-set port_advance [expr {[info exists ::env(PORT_ADVANCE)] ? $::env(PORT_ADVANCE) : 24.0}]
+#
+# The tile stage's registers are padded to more, because the stage, which
+# starts at the head register, lost 12 to 14 ps from the tree to the route
+# and ended 4 to 10 ps short, while the paths that start there, the stall
+# back into the port and dispatch, kept 138 and 78 ps. Derates on the two
+# branches below their common buffer take back about a third of the delay.
+set port_advance [setting PORT_ADVANCE 24.0]
+set tile_delay [setting TILE_DELAY 30.0]
 proc leaf_target_of {leaf} {
-  global leaves leaf_target port_advance
-  set pin [lindex [dict get $leaves $leaf] 0]
-  if {[string match u_foot.u_particle_port.head_data* [get_full_name $pin]] ||
-      [string match u_foot.u_particle_port.skid_data* [get_full_name $pin]]} {
+  global leaves leaf_target port_advance tile_delay
+  set name [get_full_name [lindex [dict get $leaves $leaf] 0]]
+  if {[string match u_foot.u_particle_port.head_data* $name] || [string match u_foot.u_particle_port.skid_data* $name]} {
     return [expr {$leaf_target - $port_advance}]
+  }
+  if {[string match u_foot.u_tile_stage.* $name]} {
+    return [expr {$leaf_target + $tile_delay}]
   }
   return $leaf_target
 }
@@ -529,7 +539,7 @@ global_route -start_incremental
 set_cell_choice 1
 repair_timing -setup
 set_cell_choice
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 repair_shift_hold 1
 # Hold cells push their neighbours aside where the rows are full, so setup is
 # repaired once more behind them.
@@ -557,9 +567,9 @@ read_shift_constraints 1
 report_particle_port $reports/6_cts.particle_port.rpt shift
 read_func_constraints 1
 set out [open $reports/6_cts.stall.rpt w]
-puts $out [report_group stall {u_foot.u_tile_stage.* u_foot.u_dispatch.* u_foot.u_particle_port.*} \
-  {u_foot.u_particle_port.* u_foot.u_tile_stage.*}]
-puts $out [report_group head_to_stage_1 {u_foot.u_particle_port.head_data*} {u_foot.u_tile_stage.*}]
+puts $out [report_group stall {u_foot.u_tile_stage.* u_foot.u_dispatch.*} {u_foot.u_particle_port.* u_foot.u_tile_stage.*}]
+puts $out [report_group stall_in_port {u_foot.u_particle_port.*} {u_foot.u_particle_port.*}]
+puts $out [report_group head_to_stage_1 {u_foot.u_particle_port.*} {u_foot.u_tile_stage.*}]
 foreach gate [clock_gates] {
   if {![string match u_foot.u_particle_port.* [get_full_name $gate]]} continue
   set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]

@@ -15,14 +15,16 @@ report_worst_slack -min
 # No repair_design here: on global routes it buffers every net whose guides
 # touch a lane, and the buffers crowd the foot. Slew and load were repaired
 # at the tree.
+# Setup is repaired to 10 ps over, the loss from global to detailed routes
+# that the first routed pass showed (+8.0 to -4.1 ps).
 global_route -start_incremental
 set_cell_choice 1
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 set_cell_choice
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 repair_shift_hold 1
 set_cell_choice 1
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 set_cell_choice
 detailed_placement
 route_globally -end_incremental

@@ -27,17 +27,47 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Particle port padding
+# Hold buffers on a p_* input that misses setup are taken out one at a time
+# where the paths through the buffer keep their hold at FF without it. Hold
+# repair before the route padded these inputs on global routes, and the
+# routed inputs kept up to 13 ps of hold in the sign-off's timer while setup
+# missed by as much.
+global_route -start_incremental
+set trimmed {}
+for {set round 0} {$round < 4} {incr round} {
+  set removed_now 0
+  foreach port [get_ports {p_valid p_data[*]}] {
+    set path [lindex [find_timing_paths -path_delay max -from $port -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= 0} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^hold\d+$} [get_full_name $cell]]} continue
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      if {[get_property $pin slack_min] - $delay < 2.0} continue
+      lappend trimmed [get_full_name $cell]
+      remove_buffers [list $cell]
+      incr removed_now
+      break
+    }
+  }
+  if {!$removed_now} break
+}
+puts "particle port: [llength $trimmed] hold buffers taken out"
+
 # Repair
 # Small changes only: sizes, threshold voltages and buffers. Pins are not
 # swapped, gates not copied and no buffer is taken out, so that the routed
 # nets around a change stay as they are.
-global_route -start_incremental
 repair_design_with_test_ports -case_ports
 set_cell_choice 1
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_cell_choice
 repair_timing -hold -hold_margin 0
-repair_shift_hold 1 0
+repair_shift_hold 1
 set_cell_choice 1
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_cell_choice
@@ -79,11 +109,16 @@ foreach inst [$block getInsts] {
 
 # Reroute
 # Wires of nets whose pins changed or moved are destroyed, and the router
-# draws them again from new guides.
+# draws them again from new guides. Repair also takes the wires off nets it
+# tried and left as they were, so those count as rerouted too.
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend touched $name
+    continue
+  }
   set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
@@ -101,7 +136,7 @@ foreach net [$block getNets] {
   }
 }
 set channel [open $reports/9_eco.changes.rpt w]
-puts $channel "cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted [llength $touched]"
+puts $channel "cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted [llength $touched]; particle port hold buffers taken out [llength $trimmed]"
 puts $channel [join $touched \n]
 close $channel
 puts "ECO: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted [llength $touched]"

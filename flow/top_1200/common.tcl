@@ -33,7 +33,8 @@ proc read_libraries {{corners SS}} {
 
 # DFFHQx4 has no scan twin, and flops and clock gates are only placed on
 # purpose. SLVT stays barred but where a stage frees it for timing repair, so
-# that it goes only to paths that miss.
+# that it goes only to paths that miss. Setup repair may also size LVT scan
+# flops, whose x1 drive left 90 ps of slew on the head register's loads.
 proc set_cell_choice {{slvt 0}} {
   unset_dont_use *_ASAP7_75t_SL
   set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DFFHQx4*}
@@ -41,6 +42,9 @@ proc set_cell_choice {{slvt 0}} {
     lappend barred *_ASAP7_75t_SL
   }
   set_dont_use $barred
+  if {$slvt} {
+    unset_dont_use {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+  }
 }
 
 proc set_wire_values {} {
@@ -112,7 +116,7 @@ proc repair_design_with_test_ports {args} {
 # no hold check, so hold is repaired once more under shift's constraints.
 # Reading adds to what is there, so the resets' exceptions of func go first,
 # and their input delays of shift before func's constraints are read back.
-proc repair_shift_hold {tree_built {margin 5}} {
+proc repair_shift_hold {tree_built {margin 0}} {
   read_shift_constraints $tree_built
   repair_timing -hold -hold_margin $margin
   read_func_constraints $tree_built
