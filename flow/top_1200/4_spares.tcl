@@ -208,13 +208,14 @@ foreach group $spare_groups {
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      # The flop's CLK is a CLOCK pin, not a SIGNAL one, so it is taken first.
       if {[$mterm getName] eq "CLK"} {
         $iterm connect $clock_net
-      } else {
-        $iterm connect [lindex $tie_nets [expr {$next % $tie_count}]]
-        incr next
+        continue
       }
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      $iterm connect [lindex $tie_nets [expr {$next % $tie_count}]]
+      incr next
     }
     if {[$inst findITerm CLK] eq "NULL"} {
       $inst setDoNotTouch 1

@@ -521,6 +521,13 @@ foreach net $trunk_nets {
   }
 }
 
+# Spare flops are kept like the other spares once the tree has its sinks.
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repair with the tree in place
 # Slew and load on placement estimates, as before the tree. Setup and hold
 # then on global routes, which the padding and the port budgets' mean arrival
@@ -534,6 +541,7 @@ estimate_parasitics -global_routing
 
 # Port budgets count from the mean clock arrival once the tree stands.
 read_constraints 1
+add_port_hold_reference
 
 global_route -start_incremental
 set_cell_choice 1

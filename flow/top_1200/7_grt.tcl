@@ -1,13 +1,16 @@
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage 6_cts 1 {SS FF}
-keep_port_buffers
+load_routed 6_cts
 
 # Global route
 # Detailed routing starts only from a route with no gcell edge short of
 # tracks; overflow into the share kept back for detailed routing is reported.
 route_globally -verbose -congestion_report_file $reports/7_grt.congestion.rpt
 estimate_parasitics -global_routing
+read_constraints 1
+set_cell_choice
+add_port_hold_reference
+keep_port_buffers
 report_worst_slack -max
 report_worst_slack -min
 

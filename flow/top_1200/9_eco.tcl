@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_routed 8_drt $build_dir/8_drt.spef
+add_port_hold_reference
 set block [ord::get_db_block]
 keep_port_buffers
 
@@ -66,8 +67,10 @@ repair_design_with_test_ports -case_ports
 set_cell_choice 1
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_cell_choice
-repair_timing -hold -hold_margin 0
-repair_shift_hold 1
+# Hold is repaired to 3 ps over, since the sign-off's own extraction read a
+# scan path 0.3 ps short where the flow's read it met.
+repair_timing -hold -hold_margin 3
+repair_shift_hold 1 3
 set_cell_choice 1
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_cell_choice

@@ -826,3 +826,36 @@ proc report_routed {stage} {
   report_particle_port $reports/$stage.particle_port.rpt shift
   read_func_constraints 1
 }
+
+# Hold reference of the particle port
+# The SDC counts the inputs from the register nearest the mean clock
+# arrival, and the pick differs between timers and extractions: the flow and
+# the sign-off's timer picked two registers 10 ps apart in their early edge at
+# FF, which is what the inputs' hold is counted from. Hold of the p_* inputs
+# is therefore also timed from the earliest of the registers within 1 ps of
+# the best pick, so that repair pads against any of them.
+proc add_port_hold_reference {} {
+  set sinks [::clock_arrival::sinks clk]
+  set gaps [dict create]
+  foreach corner [dict keys $sinks] {
+    set arrivals [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $arrivals]
+    dict for {pin time} $arrivals {
+      set gap [expr {abs($time - $mean)}]
+      if {![dict exists $gaps $pin] || $gap > [dict get $gaps $pin]} { dict set gaps $pin $gap }
+    }
+  }
+  set best [tcl::mathfunc::min {*}[dict values $gaps]]
+  set earliest ""
+  set candidates 0
+  dict for {pin gap} $gaps {
+    if {$gap > $best + 1.0} continue
+    incr candidates
+    set early [get_property $pin arrival_min_rise]
+    if {$earliest eq "" || $early < [lindex $earliest 1]} { set earliest [list $pin $early] }
+  }
+  lassign $earliest pin early
+  set_input_delay -clock clk -reference_pin $pin -min 0 -add_delay [get_ports {p_valid p_data[*]}]
+  puts [format "particle port hold also from %s, early at FF %.1f ps, the earliest of %d registers within 1 ps of the mean" \
+    [get_full_name $pin] $early $candidates]
+}
