@@ -3,7 +3,7 @@
   "files": [
     "rtl/cdu.sv",
     "rtl/cdu_axis.sv",
-    "rtl/cdu_current_path.sv",
+    "rtl/grade_1200/cdu_current_path.sv",
     "rtl/cdu_dispatch.sv",
     "rtl/cdu_foot.sv",
     "rtl/cdu_particle_port.sv",

@@ -13,9 +13,11 @@ TOP_1200_FLOW ?= $(FLOW_DIR)/top_1200
 TOP_1200_SDC ?= $(FLOW_DIR)/sdc/cdu_1200.sdc
 
 # Synthesis
-# Release 1.3's RTL is rtl/ with the grade's register block in place of its own.
+# Release 1.3's RTL is rtl/ with the grade's register block and current path
+# in place of its own.
 cdu_1200.level = cdu
-cdu_1200.rtl = $(filter-out rtl/cdu_registers.sv,$(TOP_RTL)) rtl/grade_1200/cdu_registers.sv
+cdu_1200.rtl = $(filter-out rtl/cdu_registers.sv rtl/cdu_current_path.sv,$(TOP_RTL)) \
+  rtl/grade_1200/cdu_registers.sv rtl/grade_1200/cdu_current_path.sv
 cdu_1200.sdc = $(TOP_1200_SDC)
 cdu_1200.params =
 cdu_1200.blackboxes = cdu_lane
