@@ -81,6 +81,20 @@ cdu_lane,setup_slack_ns,0.031949
 cdu_lane,synth_cells,24403
 cdu_lane,timed_endpoints,19012
 cdu_lane,wire_length_um,224119
+cdu_lane_1200,bench_cycles,3275
+cdu_lane_1200,bench_lane_cycles_per_particle,9
+cdu_lane_1200,cell_area_um2,4539.86
+cdu_lane_1200,core_area_um2,12906.9
+cdu_lane_1200,die_area_um2,13392.1
+cdu_lane_1200,excepted_endpoints,0
+cdu_lane_1200,exceptions,2
+cdu_lane_1200,hold_slack_ns,0.008052
+cdu_lane_1200,period_ns,0.833
+cdu_lane_1200,power_mw,109.015
+cdu_lane_1200,setup_slack_ns,0.020801
+cdu_lane_1200,synth_cells,27163
+cdu_lane_1200,timed_endpoints,19012
+cdu_lane_1200,wire_length_um,230636
 cdu_lane_eco2,bench_cycles,3275
 cdu_lane_eco2,bench_lane_cycles_per_particle,9
 cdu_lane_eco2,cell_area_um2,4229.6
