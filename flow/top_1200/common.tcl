@@ -58,6 +58,15 @@ proc set_wire_values {} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
+# Every cell keeps one site free on each side in placement and legalization.
+# With the grade's current port the foot's bottom 30 um, which holds the
+# particle and current ports under their pins, left 6,743 violations after
+# detailed routing, most of them pin access on M2 to M4, while the spine's
+# rows are a fifth full.
+proc set_cell_padding {} {
+  set_placement_padding -global -left 1 -right 1
+}
+
 # Every object that the SDC names must exist. The getters are wrapped while the
 # file is read, so that an empty match stops the stage instead of warning.
 proc read_constraints {{tree_built 0} {mode func}} {
@@ -278,6 +287,7 @@ proc load_stage {stage {tree_built 0} {corners SS}} {
   read_constraints $tree_built
   set_cell_choice
   set_wire_values
+  set_cell_padding
 }
 
 # A routed stage reads its constraints only once the extracted wires are in,
@@ -291,6 +301,7 @@ proc load_routed {stage {spef ""}} {
   read_db $build_dir/$stage.odb
   check_macros
   set_wire_values
+  set_cell_padding
   if {$spef ne ""} {
     read_extracted $spef
   }
