@@ -142,6 +142,14 @@ lists them in ``reports/9_eco.changes.rpt``. Hold after the ECO is padded to
 3 ps over, because the sign-off's own extraction found a scan path 0.3 ps
 short that the flow's read as met.
 
+The stage was also run once more on its own output, in a scratch folder
+(``build/cdu_1200/eco_again``). It ran and reported, resized 12 cells on the
+tile stage and rerouted 692 nets, and setup went from -4.00 to -4.74 ps in
+the flow's timer. So the ECO's setup repair does not converge on this miss,
+and the miss is left to the next layout run rather than to more ECO rounds::
+
+    ECO: cells added 0, removed 0, resized 12, moved 0; nets rerouted 692
+
 Results
 -------
 
