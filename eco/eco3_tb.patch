@@ -33,10 +33,10 @@
 +  // late_tile: STATUS bit 10, LATE_TILE_WRITE (release 1.3). A write to any
 +  // TILE register performed in a cycle in which STATUS bit 9 reads 0 sets it;
 +  // any STATUS write and rst_n clear it, and reg_rst_n alone leaves it. The
-+  // run sets it with particles held at stage 2 behind a flush that c_ready
-+  // holds, with particles flowing, and with one particle in the port register
-+  // alone, and shows that a TILE write with the path empty, or with a particle
-+  // presented but not accepted, leaves it.
++  // run sets it with a particle held in stage 1's register behind a flush that
++  // c_ready holds, with particles flowing, and with one particle in the port
++  // register alone, and shows that a TILE write with the path empty, or with a
++  // particle presented but not accepted, leaves it.
 +  function automatic logic [159:0] tile_particle(int lane, bit charged);
 +    logic [159:0] word;
 +    int coordinate;
@@ -174,10 +174,10 @@
 +  endtask
 +
 +  // Lane 0 flushes while c_ready holds the current port low, so the particles
-+  // for lane 0 sent after the flush fill its queue, the next one waits at
-+  // stage 2 for a particle credit and the ones behind it stop the port. In
-+  // that state nothing moves, so STATUS reads the same before and after each
-+  // access.
++  // for lane 0 sent after the flush fill its queue, the next one waits in
++  // stage 1's register for a particle credit and the ones behind it stop the
++  // port. In that state nothing moves, so STATUS reads the same before and
++  // after each access.
 +  task automatic late_held();
 +    logic [31:0] at_start, at_write, value;
 +    logic [31:0] clear_data [4];
@@ -218,7 +218,7 @@
 +    // Each TILE register sets it, and STATUS writes of any data clear it.
 +    for (int lane = 0; lane < 8; lane++) begin
 +      reg_wr(AddrTile + 8'(lane), tile_shadow[lane]);
-+      read_late(1'b1, $sformatf("after a TILE%0d write with a particle held at stage 2", lane), at_write);
++      read_late(1'b1, $sformatf("after a TILE%0d write with a particle held in stage 1's register", lane), at_write);
 +      if (at_write[9] !== 1'b0 || accepted != held)
 +        fail($sformatf("STATUS %h after the TILE%0d write: the path did not stay held", at_write, lane));
 +      if (lane == 0) begin
