@@ -9,8 +9,8 @@
  
    localparam logic [7:0] AddrId = 8'h00;
    localparam logic [7:0] AddrControl = 8'h01;
-@@ -1806,6 +1806,234 @@
-     expect_reg(AddrStatus, 32'h3ff, 32'h2ff, "STATUS after the backlog runs");
+@@ -2087,6 +2087,234 @@
+     flush_after_reset(8'h81, 300, "flush after both resets");
    endtask
  
 +  // saturate: DROPPED counts up to 0xFFFF_FFFF and stays there until a write.
@@ -244,10 +244,10 @@
    // With no work left, no gated clock may pulse.
    task automatic check_idle_clocks();
      logic [31:0] value;
-@@ -1861,6 +2089,7 @@
-       "idle": run_idle();
-       "clear": run_clear();
-       "backlog": run_backlog();
+@@ -2146,6 +2374,7 @@
+       "ready_pattern": run_ready_pattern();
+       "ready_edges": run_ready_edges();
+       "first_cycle": run_first_cycle();
 +      "saturate": run_saturate();
        default: fail($sformatf("unknown test %s", test));
      endcase

@@ -9,24 +9,25 @@
  
    localparam logic [7:0] AddrId = 8'h00;
    localparam logic [7:0] AddrControl = 8'h01;
-@@ -381,7 +381,7 @@
+@@ -379,7 +379,8 @@
      end
    end
  
--  // Current port
-+  // Current port: ready (0), random (1) or held low (2)
+-  // Current port: ready (0), random (1), driven by the run (3) or toggling (4)
++  // Current port: ready (0), random (1), held low (2), driven by the run (3)
++  // or toggling (4)
+   localparam int ReadyByRun = 3;
+   localparam int ReadyToggle = 4;
    int  c_ready_mode = 0;
-   int  c_ready_left = 0;
-   int  c_ready_kind = 0;
-@@ -391,6 +391,7 @@
+@@ -391,6 +392,7 @@
    always @(negedge clk) begin
      case (c_ready_mode)
        0: c_ready = 1'b1;
 +      2: c_ready = 1'b0;
+       ReadyByRun: ;
+       ReadyToggle: c_ready = !c_ready;
        default: begin
-         if (c_ready_left == 0) begin
-           c_ready_kind = $urandom % 5;
-@@ -2034,6 +2035,461 @@
+@@ -2315,6 +2317,461 @@
      expect_reg(AddrId, '1, IdValue, "ID after the saturate run");
    endtask
  
@@ -488,9 +489,9 @@
    // With no work left, no gated clock may pulse.
    task automatic check_idle_clocks();
      logic [31:0] value;
-@@ -2090,6 +2546,7 @@
-       "clear": run_clear();
-       "backlog": run_backlog();
+@@ -2375,6 +2832,7 @@
+       "ready_edges": run_ready_edges();
+       "first_cycle": run_first_cycle();
        "saturate": run_saturate();
 +      "late_tile": run_late_tile();
        default: fail($sformatf("unknown test %s", test));

@@ -379,7 +379,9 @@ module cdu_tb;
     end
   end
 
-  // Current port
+  // Current port: ready (0), random (1), driven by the run (3) or toggling (4)
+  localparam int ReadyByRun = 3;
+  localparam int ReadyToggle = 4;
   int  c_ready_mode = 0;
   int  c_ready_left = 0;
   int  c_ready_kind = 0;
@@ -389,6 +391,8 @@ module cdu_tb;
   always @(negedge clk) begin
     case (c_ready_mode)
       0: c_ready = 1'b1;
+      ReadyByRun: ;
+      ReadyToggle: c_ready = !c_ready;
       default: begin
         if (c_ready_left == 0) begin
           c_ready_kind = $urandom % 5;
@@ -490,6 +494,12 @@ module cdu_tb;
     endcase
   endfunction
 
+  // Port record of the current-port runs. While it is on, a beat shown once
+  // every expected beat is taken fails, and each transfer is kept.
+  bit           port_record = 1'b0;
+  longint       transfer_cycle [$];
+  logic [159:0] transfer_beat [$];
+
   // Monitors on clk
   bit enable_may_be_on = 1'b0;
 
@@ -523,7 +533,13 @@ module cdu_tb;
       accepted = accepted + 1;
       last_progress = cycle;
     end
+    if (port_record && c_valid && beat_mode == BeatExpect && beat_index >= expect_total)
+      fail($sformatf("beat shown with every expected beat taken (%0d): %h", expect_total, c_data));
     if (c_valid && c_ready) begin
+      if (port_record) begin
+        transfer_cycle.push_back(cycle);
+        transfer_beat.push_back(c_data);
+      end
       check_beat(c_data);
       last_progress = cycle;
     end
@@ -1804,6 +1820,273 @@ module cdu_tb;
     expect_reg(AddrStatus, 32'h3ff, 32'h2ff, "STATUS after the backlog runs");
   endtask
 
+  // Current-port runs, on flushes of empty tiles
+
+  // A beat's place in its lane's flush, from its address
+  function automatic int beat_number(logic [159:0] beat);
+    return int'({beat[129:128], beat[132:130], beat[136:135], beat[134:133]});
+  endfunction
+
+  task automatic port_start();
+    reset_both();
+    restart_feed();
+    beat_mode = BeatExpect;
+    transfer_cycle.delete();
+    transfer_beat.delete();
+    port_record = 1'b1;
+  endtask
+
+  task automatic port_flush(logic [7:0] mask);
+    expect_empty_flush(mask);
+    reg_wr(AddrFlush, {24'h0, mask});
+    last_mask = mask;
+  endtask
+
+  // Every expected beat, then quiet_cycles in which none may be shown
+  task automatic port_finish(int quiet_cycles);
+    wait_beats(expect_total);
+    repeat (quiet_cycles) @(posedge clk);
+    wait_flush_idle();
+  endtask
+
+  // sustained: c_ready high over a flush of each lane alone, of every lane and
+  // of every other lane (G10). A lane's 384 beats must leave on consecutive
+  // cycles, and its first beat may follow the last beat of the lane before by
+  // the credit loop at most, so a flush of n lanes lasts at most
+  // n * 384 + (n - 1) * CreditLoop cycles from its first beat to its last. The
+  // loop is bounded by the 16 FIFO entries that cover it.
+  localparam int CreditLoop = 16;
+
+  task automatic sustained_flush(logic [7:0] mask);
+    int lanes [$];
+    int first, total, slowest_switch;
+    longint gap, length, limit;
+
+    for (int lane = 0; lane < 8; lane++) if (mask[lane]) lanes.push_back(lane);
+    first = transfer_cycle.size();
+    port_flush(mask);
+    port_finish(64);
+    total = transfer_cycle.size() - first;
+    if (total != FlushBeats * lanes.size()) begin
+      fail($sformatf("flush of mask %h: %0d beats taken, expected %0d", mask, total, FlushBeats * lanes.size()));
+      return;
+    end
+
+    slowest_switch = 0;
+    for (int i = 1; i < total; i++) begin
+      gap = transfer_cycle[first + i] - transfer_cycle[first + i - 1];
+      if (i % FlushBeats != 0 && gap != 1)
+        fail($sformatf("lane %0d: %0d cycles without a beat between its beats %0d and %0d with c_ready high",
+                       lanes[i / FlushBeats], gap - 1, i % FlushBeats - 1, i % FlushBeats));
+      if (i % FlushBeats == 0) begin
+        if (gap > slowest_switch) slowest_switch = int'(gap);
+        if (gap > CreditLoop)
+          fail($sformatf("lane %0d's first beat %0d cycles after lane %0d's last, beyond the credit loop of %0d",
+                         lanes[i / FlushBeats], gap, lanes[i / FlushBeats - 1], CreditLoop));
+      end
+    end
+
+    length = transfer_cycle[first + total - 1] - transfer_cycle[first] + 1;
+    limit = lanes.size() * FlushBeats + (lanes.size() - 1) * CreditLoop;
+    $display("sustained: mask %h, %0d beats in %0d cycles from the first (limit %0d)%s", mask, total, length, limit,
+             lanes.size() > 1 ? $sformatf(", each lane's first beat at most %0d cycles after the last of the lane before",
+                                          slowest_switch) : "");
+    if (length > limit)
+      fail($sformatf("flush of mask %h: %0d cycles from its first beat to its last, over %0d", mask, length, limit));
+  endtask
+
+  task automatic run_sustained();
+    c_ready_mode = 0;
+    port_start();
+    for (int lane = 0; lane < 8; lane++) sustained_flush(8'(1 << lane));
+    sustained_flush(8'hff);
+    sustained_flush(8'h5a);
+  endtask
+
+  // ready_pattern: review finding R1 as a directed run. With a beat on the
+  // port and beats arriving every cycle, c_ready at 0,1,1,0,1,0,0,1,1,1 must
+  // take the next six beats, once each and in order. It is applied at each
+  // lane's first beat and again from its beat 100 on.
+  task automatic apply_ready_pattern(string where);
+    int first, start;
+    bit in_order;
+    string seen;
+
+    // Called at a falling edge of clk with a beat on the port
+    first = transfer_beat.size();
+    start = beat_number(c_data);
+    for (int i = 0; i < 10; i++) begin
+      if (i > 0) @(negedge clk);
+      if (!c_valid) fail($sformatf("%s: no beat on the port in cycle %0d of the ready pattern", where, i));
+      c_ready = ReadyPattern[i];
+    end
+    @(negedge clk);
+    c_ready = 1'b1;
+
+    seen = "";
+    in_order = transfer_beat.size() - first == 6;
+    for (int i = first; i < transfer_beat.size(); i++) begin
+      seen = {seen, $sformatf(" %0d", beat_number(transfer_beat[i]))};
+      if (beat_number(transfer_beat[i]) != start + i - first) in_order = 1'b0;
+    end
+    $display("ready pattern at %s: beats%s taken", where, seen);
+    if (!in_order)
+      fail($sformatf("ready pattern at %s: beats%s taken, expected %0d to %0d", where, seen, start, start + 5));
+  endtask
+
+  task automatic run_ready_pattern();
+    int base;
+
+    c_ready_mode = ReadyByRun;
+    port_start();
+    for (int lane = 0; lane < 8; lane++) begin
+      @(negedge clk);
+      c_ready = 1'b0;
+      base = beat_index;
+      fork
+        port_flush(8'(1 << lane));
+        begin
+          @(negedge clk);
+          while (!c_valid) @(negedge clk);
+          apply_ready_pattern($sformatf("lane %0d's first beat", lane));
+          while (beat_index < base + 100 || !c_valid) @(negedge clk);
+          apply_ready_pattern($sformatf("lane %0d's beat %0d", lane, beat_index - base));
+        end
+      join
+      port_finish(64);
+    end
+  endtask
+
+  // ready_edges: the ends of a flush (G11). c_ready low from reset until the
+  // port and the FIFO are full, c_ready toggling every cycle, c_ready high
+  // after a flush's last beat, and c_ready low on that beat and then high. No
+  // beat may be shown after the last one.
+  task automatic run_ready_edges();
+    c_ready_mode = ReadyByRun;
+    c_ready = 1'b0;
+    port_start();
+
+    // Low from reset
+    port_flush(8'h08);
+    while (!c_valid) @(negedge clk);
+    repeat (100) @(negedge clk);
+    if (beat_index != 0 || !c_valid)
+      fail($sformatf("c_ready low from reset: %0d beats taken, c_valid %b", beat_index, c_valid));
+    c_ready = 1'b1;
+    port_finish(64);
+
+    // Toggling, over every lane and on after the last beat
+    c_ready_mode = ReadyToggle;
+    port_flush(8'hff);
+    port_finish(64);
+    c_ready_mode = ReadyByRun;
+
+    // Random, and high from the last beat on
+    fork
+      port_flush(8'h81);
+      forever begin
+        @(negedge clk);
+        if (beat_index >= expect_total) break;
+        c_ready = ($urandom % 2) == 0;
+      end
+    join
+    c_ready = 1'b1;
+    port_finish(64);
+
+    // High, then low on the last beat, then high
+    fork
+      port_flush(8'h40);
+      forever begin
+        @(negedge clk);
+        if (beat_index == expect_total - 1 && c_valid) break;
+        c_ready = 1'b1;
+      end
+    join
+    c_ready = 1'b0;
+    if (c_data[141] !== 1'b1) fail($sformatf("beat held for the end is not the flush's last: %h", c_data));
+    repeat (8) @(negedge clk);
+    c_ready = 1'b1;
+    port_finish(64);
+  endtask
+
+  // first_cycle: c_ready high from the first cycle after every reset. We read
+  // the interface specification as follows. rst_n ends the flush in progress
+  // and empties the port and the output FIFO, and the port takes no transfer
+  // while its logic is in reset, so from the reset on no beat may be shown
+  // until a flush started after it sends one. That flush's first beat must be
+  // taken at the first edge that shows it, and the rest once each and in
+  // order. reg_rst_n alone leaves the clk domain, so the flush that it meets
+  // goes on and ends exactly. Each reset but the first meets a flush whose
+  // beats wait at the port with c_ready low.
+  task automatic hold_flush(logic [7:0] mask);
+    @(negedge clk);
+    c_ready = 1'b0;
+    port_flush(mask);
+    while (!c_valid) @(negedge clk);
+    repeat (40) @(negedge clk);
+  endtask
+
+  // c_ready rises at the falling edge of clk that releases rst_n.
+  task automatic ready_at_release();
+    fork
+      begin
+        @(posedge rst_n);
+        c_ready = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic flush_after_reset(logic [7:0] mask, int quiet_cycles, string what);
+    int first;
+    longint shown_edge;
+
+    repeat (quiet_cycles) @(negedge clk);
+    first = transfer_cycle.size();
+    fork
+      port_flush(mask);
+      begin
+        @(negedge clk);
+        while (!c_valid) @(negedge clk);
+        shown_edge = cycle + 1;
+      end
+    join
+    port_finish(64);
+    if (transfer_cycle.size() == first) fail($sformatf("%s: no beat taken", what));
+    else if (transfer_cycle[first] != shown_edge)
+      fail($sformatf("%s: first beat shown at edge %0d, taken at %0d", what, shown_edge, transfer_cycle[first]));
+  endtask
+
+  task automatic run_first_cycle();
+    c_ready_mode = ReadyByRun;
+    ready_at_release();
+    port_start();
+    flush_after_reset(8'hff, 0, "flush right after both resets");
+
+    // rst_n alone
+    hold_flush(8'hff);
+    assert_rst();
+    while (rst_low_edges < 4) @(posedge clk);
+    expect_clear();
+    ready_at_release();
+    hold_rst();
+    flush_after_reset(8'h24, 300, "flush after rst_n");
+
+    // reg_rst_n alone
+    hold_flush(8'h03);
+    set_reg_rst(1'b0);
+    repeat (RegRstCycles) reg_rise();
+    reg_fall();
+    set_reg_rst(1'b1);
+    c_ready = 1'b1;
+    port_finish(64);
+
+    // Both
+    hold_flush(8'hc0);
+    ready_at_release();
+    reset_both();
+    flush_after_reset(8'h81, 300, "flush after both resets");
+  endtask
+
   // With no work left, no gated clock may pulse.
   task automatic check_idle_clocks();
     logic [31:0] value;
@@ -1859,6 +2142,10 @@ module cdu_tb;
       "idle": run_idle();
       "clear": run_clear();
       "backlog": run_backlog();
+      "sustained": run_sustained();
+      "ready_pattern": run_ready_pattern();
+      "ready_edges": run_ready_edges();
+      "first_cycle": run_first_cycle();
       default: fail($sformatf("unknown test %s", test));
     endcase
     check_idle_clocks();
