@@ -27,6 +27,20 @@ bind cdu_dispatch cdu_clock_gate_rule #(.GROUP("dispatch register")) u_gating_ru
   .gated_clk(dispatch_clock)
 );
 
+`ifdef CDU_GRADE_1200
+// The 1.2 GHz grade's port shows first or second, as taken selects, and the
+// next beat is the FIFO's head, else the merge register's. Neither data gate
+// may depend on c_ready.
+bind cdu_current_path cdu_clock_gate_rule #(.GATES(19),
+    .GROUP("current path (0 merge, 1 first, 2 second, 3 to 18 FIFO entries)")) u_gating_rule (
+  .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
+  .condition({{16{merge_valid}} & write_position,
+              (taken[0] ? second_valid : first_valid) && (taken[0] || !second_valid) && (!fifo_empty || merge_valid),
+              taken[0] || (!(taken[0] ? second_valid : first_valid) && (!fifo_empty || merge_valid)),
+              bus_valid}),
+  .gated_clk({entry_clock, second_clock, first_clock, merge_clock})
+);
+`else
 bind cdu_current_path cdu_clock_gate_rule #(.GATES(18), .GROUP("current path (0 merge, 1 port, 2 to 17 FIFO entries)")) u_gating_rule (
   .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
   .condition({{16{merge_valid}} & write_position,
@@ -34,3 +48,4 @@ bind cdu_current_path cdu_clock_gate_rule #(.GATES(18), .GROUP("current path (0 
               bus_valid}),
   .gated_clk({entry_clock, port_clock, merge_clock})
 );
+`endif
