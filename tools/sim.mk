@@ -3,6 +3,7 @@
 #   make sim-lane                 every run that designs/cdu_lane.json lists
 #   make sim-top SIM_ONLY=test=r5 the runs whose plusargs contain test=r5
 #   make sim-faults               the benches against designs with broken ports
+#   make sim-gating-selftest      the 1.2 GHz grade's port gating rule on bad pulses
 #   make sim-top SIM_PERIOD_NS=0.834 SIM_REG_PHASE_PS=300
 #                                 at another clk period and reg_clk phase (the
 #                                 top's benches put reg_clk's first rising edge
@@ -24,6 +25,7 @@ SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 1.0
 SIM_REG_PHASE_PS ?=
 SIM_ONLY ?=
+SIM_THREADS ?= 1
 # The settings every run gets last
 SIM_SETTINGS = +period_ns=$(SIM_PERIOD_NS)$(if $(SIM_REG_PHASE_PS), +reg_phase_ps=$(SIM_REG_PHASE_PS))
 
@@ -56,7 +58,8 @@ define sim_bench
 	  case "$$plusargs" in *+verilator+rand+reset+2*) start="--two-state=random:$(SIM_SEED) --two-state-module $(3)";; esac; \
 	  args=$$(echo "$$plusargs" | sed 's/+verilator+[^ ]*//g'); \
 	  log=$(SIM_OUT)/$(1)/$$name.log; \
-	  $(SIM) sim -f $(SIM_OUT)/$(1).f --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) $$start \
+	  $(SIM) sim -f $(SIM_OUT)/$(1).f --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$start \
 	    $$args $(SIM_SETTINGS) > $$log 2>&1 < /dev/null; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
@@ -108,7 +111,11 @@ SIM_FAULTS = \
   cdu:7:rst:beyond.the.0.expected \
   cdu:8:workload:neither.9.nor.4.5 \
   cdu:9:r5:matches.no.split \
-  cdu:10:match:credit_limit:.the.flush.engine.holds
+  cdu:10:match:credit_limit:.the.flush.engine.holds \
+  cdu:11:sustained:cycles.without.a.beat.between.its.beats \
+  cdu:12:ready_edges:beat.shown.with.every.expected.beat.taken \
+  cdu:13:ready_pattern:ready.pattern.at.lane.0.s.first.beat:.beats.0.0.2.3.3.4.taken \
+  cdu:14:first_cycle:beat.shown.with.every.expected.beat.taken..0.
 
 $(SIM_OUT)/faults/%.f: designs/%.json $(SIM_MACRO_MODELS) FORCE
 	@mkdir -p $(@D)
@@ -128,6 +135,7 @@ sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
 	  test=$$(echo $$entry | cut -d: -f3); message=$$(echo $$entry | cut -d: -f4-); \
 	  log=$(SIM_OUT)/faults/$$level.fault$$fault.log; \
 	  $(SIM) sim -f $(SIM_OUT)/faults/$$level.f --timescale 1ns/1ps --top $${level}_tb --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	    +test=$$test +fault=$$fault $(SIM_SETTINGS) > $$log 2>&1 < /dev/null; \
 	  if grep -q -E "$$message" $$log && { [ $$fault -ne 0 ] || [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; }; then \
 	    passed=$$((passed + 1)); echo "pass $$level fault $$fault"; \
@@ -137,6 +145,38 @@ sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
 	done; \
 	echo "fault runs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Gating rule of the 1.2 GHz grade's current port, bound into a module that
+# only carries the names it reads (tests/cases/gating_1200). The good mode
+# must pass, and each bad mode must fail once for every pulse it prints.
+SIM_GATING_CASE = tests/cases/gating_1200
+SIM_GATING_OUT = $(SIM_OUT)/gating_1200
+
+.PHONY: sim-gating-selftest
+sim-gating-selftest:
+	@mkdir -p $(SIM_GATING_OUT)
+	@status=0; \
+	for entry in good:0:none first:1:first second:2:second; do \
+	  mode=$${entry%%:*}; gate=$$(echo $$entry | cut -d: -f2); \
+	  log=$(SIM_GATING_OUT)/$$mode.log; \
+	  $(SIM) sim tb/cdu_clock_gating_rules.sv tb/cdu_top_rules.sv $(SIM_GATING_CASE)/cdu_current_path.sv \
+	    $(SIM_GATING_CASE)/gating_tb.sv -v $(SIM_CELL_MODELS) +define+CDU_GRADE_1200 --timescale 1ns/1ps \
+	    --top gating_tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +mode=$$mode > $$log 2>&1 < /dev/null; \
+	  exit_status=$$?; \
+	  pulses=$$(sed -n 's/^gating_tb: mode [a-z]*, [0-9]* gated pulses, \([0-9]*\) of them.*/\1/p' $$log); \
+	  caught=$$(grep -c "clock gating: current path .* $$gate pulsed with its condition false" $$log); \
+	  if ! grep -q '^BENCH PASS$$' $$log || [ -z "$$pulses" ]; then \
+	    echo "fail $$mode: the bench did not finish, see $$log"; status=1; \
+	  elif [ $$mode = good ] && [ $$exit_status -eq 0 ] && ! grep -q 'clock gating' $$log; then \
+	    echo "pass good: no rule error"; \
+	  elif [ $$mode != good ] && [ $$exit_status -ne 0 ] && [ $$pulses -gt 0 ] && [ $$caught -eq $$pulses ]; then \
+	    echo "pass $$mode: the rule failed at all $$pulses pulses with gate $$gate disabled"; \
+	  else \
+	    echo "fail $$mode: exit $$exit_status, $$caught rule errors for $$pulses bad pulses, see $$log"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sim-gating-selftest: PASS"; else echo "sim-gating-selftest: FAIL"; fi; \
+	exit $$status
 
 .PHONY: FORCE
 FORCE:

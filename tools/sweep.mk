@@ -16,6 +16,12 @@
 # they meet as clk drifts. The preset bench gets +require_preset, so that its
 # saturate run cannot fall back to the port checks.
 #
+# Each word of SWEEP_ADDED_RUNS is one more run for every top bench (cdu_tb)
+# but the preset bench, unless its configuration lists it already. So the
+# current-port runs of the 1.2 GHz grade reach the benches of releases 1.0 to
+# 1.3, whose configurations stay as released. Each Poppy run is held to
+# SIM_THREADS threads, so the sweep takes SWEEP_JOBS x SIM_THREADS cores.
+#
 # A run passes when Poppy exits 0, the log has no BENCH FAIL, its last line is
 # BENCH PASS, and the bench printed the period and phase it was given. The
 # sweep fails on any failed run and on any run without a verdict.
@@ -25,7 +31,8 @@ SWEEP_MK_READ = 1
 
 SWEEP_PERIODS ?= 1.0 0.834 0.833 0.9 0.8
 SWEEP_PHASES ?= default 0 0.25 0.5 0.75
-SWEEP_CONFIGS ?= cdu_lane cdu cdu_eco1 cdu_eco3
+SWEEP_CONFIGS ?= cdu_lane cdu cdu_eco1 cdu_eco3 cdu_1200
+SWEEP_ADDED_RUNS ?= +test=sustained +test=ready_pattern +test=ready_edges +test=first_cycle
 SWEEP_ONLY ?=
 SWEEP_JOBS ?= 4
 SWEEP_OUT ?= $(SIM_OUT)/sweep
@@ -33,7 +40,7 @@ SWEEP_OUT ?= $(SIM_OUT)/sweep
 # Writes the .f files, one script for each run, and the list of runs.
 define SWEEP_PLAN
 import json, pathlib, shlex, sys, tomllib
-out, seed, cells, periods, phases, configs, only = sys.argv[1:8]
+out, seed, cells, periods, phases, configs, only, added, threads = sys.argv[1:10]
 out = pathlib.Path(out)
 jobs = out / "jobs"
 jobs.mkdir(parents=True, exist_ok=True)
@@ -51,6 +58,8 @@ for config in configs.split():
         benches.append((name, extra["top"], extra["files"], defines, extra["plusargs"]))
     has_reg_clk = any(clock["port"] == "reg_clk" for clock in design["clocks"])
     for bench, top, files, defines, plusargs in benches:
+        if top == "cdu_tb" and bench != "preset":
+            plusargs = plusargs + [run for run in added.split() if run not in plusargs]
         listing = out / f"{config}.{bench}.f"
         lines = design["files"] + models + files + [f"-v {cells}"] + [f"+define+{name}" for name in defines]
         listing.write_text("\n".join(lines) + "\n")
@@ -82,6 +91,7 @@ for config in configs.split():
                     folder.mkdir(parents=True, exist_ok=True)
                     log = folder / f"{name}.log"
                     command = ["poppy", "sim", "-f", str(listing), "--cache", str(out / "cache"),
+                               "--threads", threads, "--build-threads", threads,
                                "--timescale", "1ns/1ps", "--top", top, "--seed", seed] + start + words
                     script = jobs / f"{len(runs):05d}.sh"
                     script.write_text(
@@ -153,7 +163,7 @@ export SWEEP_REPORT
 sim-sweep: $(ECO1_TREE)/stamp $(ECO3_TREE)/stamp
 	@mkdir -p $(SWEEP_OUT)
 	@python3 -c "$$SWEEP_PLAN" $(SWEEP_OUT) $(SIM_SEED) $(SIM_CELL_MODELS) '$(SWEEP_PERIODS)' '$(SWEEP_PHASES)' \
-	  '$(SWEEP_CONFIGS)' '$(SWEEP_ONLY)'
+	  '$(SWEEP_CONFIGS)' '$(SWEEP_ONLY)' '$(SWEEP_ADDED_RUNS)' $(SIM_THREADS)
 	@start=$$(date +%s); \
 	ls $(SWEEP_OUT)/jobs/ | sed 's|^|$(SWEEP_OUT)/jobs/|' | xargs -r -P $(SWEEP_JOBS) -n 1 bash; \
 	echo "sim-sweep took $$(( ($$(date +%s) - start) / 60 )) min"
