@@ -60,7 +60,7 @@ equiv-top: $(TOP_BUILD)/equiv_synth/verdict.txt
 
 # Sign-off checks
 # Each run has a folder of its own, so that runs side by side never share one.
-.PHONY: bench-lane bench-top bench-eco1 bench-eco3 early-lane early-top
+.PHONY: bench-lane bench-top bench-eco1 bench-eco3 bench-1200 early-lane early-top
 bench-lane:
 	$(SIGNOFF) run signoff/cdu_lane.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane.bench
 
@@ -74,6 +74,11 @@ bench-eco1: eco1-tree
 # Release 1.3's bench, with its faults, runs on its patched tree.
 bench-eco3: eco3-tree
 	$(SIGNOFF) run signoff/cdu_eco3.toml --only $(BENCH_CHECKS),faults -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_eco3.bench
+
+# The 1.2 GHz grade's top, with its current-port faults, also runs release
+# 1.3's bench from the patched tree.
+bench-1200: eco3-tree
+	$(SIGNOFF) run signoff/cdu_1200.toml --only $(BENCH_CHECKS),faults -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_1200.bench
 
 early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/cdu_lane.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_lane.early
