@@ -4,6 +4,7 @@
 #   make sim-top SIM_ONLY=test=r5 the runs whose plusargs contain test=r5
 #   make sim-faults               the benches against designs with broken ports
 #   make sim-gating-selftest      the 1.2 GHz grade's port gating rule on bad pulses
+#   make sim-port-1200            the current-port runs on the 1.2 GHz grade's top
 #   make sim-top SIM_PERIOD_NS=0.834 SIM_REG_PHASE_PS=300
 #                                 at another clk period and reg_clk phase (the
 #                                 top's benches put reg_clk's first rising edge
@@ -145,6 +146,36 @@ sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
 	done; \
 	echo "fault runs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Current-port runs on the 1.2 GHz grade's top, from its own file list and
+# release 1.3's patched bench, at its clk period, without the internal rules.
+# The grade's faults in signoff/cdu_1200.toml run it, because the sign-off's
+# bench check runs the main bench alone, which has no room for these runs.
+SIM_PORT_RUNS = +test=sustained +test=ready_pattern +test=ready_edges +test=first_cycle
+SIM_PORT_OUT = $(SIM_OUT)/cdu_1200_port
+
+$(SIM_PORT_OUT)/bench.f: designs/cdu_1200.json $(SIM_MACRO_MODELS) FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' $< $(SIM_MACRO_MODELS) > $@
+	@echo "-v $(SIM_CELL_MODELS)" >> $@
+
+.PHONY: sim-port-1200
+sim-port-1200: eco3-tree $(SIM_PORT_OUT)/bench.f
+	@period=$$(python3 -c 'import json; print(json.load(open("designs/cdu_1200.json"))["clocks"][0]["period_ns"])'); \
+	failed=0; \
+	for run in $(SIM_PORT_RUNS); do \
+	  log=$(SIM_PORT_OUT)/$${run#+}.log; \
+	  $(SIM) sim -f $(SIM_PORT_OUT)/bench.f --timescale 1ns/1ps --top cdu_tb --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$run +period_ns=$$period > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $${run#+} at $$period ns"; \
+	  else \
+	    failed=$$((failed + 1)); echo "fail $${run#+} (exit $$status), see $$log"; \
+	    grep -m 3 -e '^ERROR' -e 'BENCH FAIL' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "sim-port-1200: PASS"; else echo "sim-port-1200: FAIL, $$failed of $(words $(SIM_PORT_RUNS)) runs"; exit 1; fi
 
 # Gating rule of the 1.2 GHz grade's current port, bound into a module that
 # only carries the names it reads (tests/cases/gating_1200). The good mode
