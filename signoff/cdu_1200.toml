@@ -66,12 +66,17 @@ plusargs = ["+test=saturate"]
 # the copy: rtl/cdu.sv gets the name cdu_true, and the wrapper, with its fault
 # set, follows it in the same file as cdu. No file of the port itself is
 # touched, so the faults hold whichever file the grade's list names for it.
+# The port runs stand in the rules bench, which the bench check does not run,
+# and a failed run there makes coverage an error, not a failure. So each fault
+# is judged by the port runs in the simulator, on the grade's file list.
 [[fault]]
 name = "port_beat_and_gap"
 build = "make eco3-tree && sed -i 's/^module cdu [(]/module cdu_true (/' rtl/cdu.sv && sed 's/PlantedFault = 0;/PlantedFault = 11;/' tb/faults/cdu_fault.sv >> rtl/cdu.sv"
-fails = "bench"
+command = "make sim-port-1200"
+says = "cycles without a beat between its beats"
 
 [[fault]]
 name = "port_last_beat_again"
 build = "make eco3-tree && sed -i 's/^module cdu [(]/module cdu_true (/' rtl/cdu.sv && sed 's/PlantedFault = 0;/PlantedFault = 12;/' tb/faults/cdu_fault.sv >> rtl/cdu.sv"
-fails = "bench"
+command = "make sim-port-1200"
+says = "beat shown with every expected beat taken"
