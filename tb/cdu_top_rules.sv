@@ -30,7 +30,10 @@ bind cdu_dispatch cdu_clock_gate_rule #(.GROUP("dispatch register")) u_gating_ru
 `ifdef CDU_GRADE_1200
 // The 1.2 GHz grade's port shows first or second, as taken selects, and the
 // next beat is the FIFO's head, else the merge register's. Neither data gate
-// may depend on c_ready.
+// may depend on c_ready. Implicit nets are off for the row, because Verilator
+// would make an undriven net of a name that the RTL lacks, and the row would
+// then never fire.
+`default_nettype none
 bind cdu_current_path cdu_clock_gate_rule #(.GATES(19),
     .GROUP("current path (0 merge, 1 first, 2 second, 3 to 18 FIFO entries)")) u_gating_rule (
   .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
@@ -40,6 +43,7 @@ bind cdu_current_path cdu_clock_gate_rule #(.GATES(19),
               bus_valid}),
   .gated_clk({entry_clock, second_clock, first_clock, merge_clock})
 );
+`default_nettype wire
 `else
 bind cdu_current_path cdu_clock_gate_rule #(.GATES(18), .GROUP("current path (0 merge, 1 port, 2 to 17 FIFO entries)")) u_gating_rule (
   .clk(clk), .reset_n(reset_n), .scan_en(scan_en),
