@@ -141,7 +141,7 @@ foreach gate $gates {
       [$copy findITerm ENA] connect $enable
       continue
     }
-    set twin [odb::dbInst_create $block [$driver getMaster] "${base}_$index.enable"]
+    set twin [odb::dbInst_create $block [$driver getMaster] "${base}_$index.u_enable"]
     set enable_net [odb::dbNet_create $block "${base}_$index.enable"]
     foreach iterm [$driver getITerms] {
       set net [$iterm getNet]
