@@ -41,7 +41,8 @@ module latency_tb;
   wire [7:0] lane_ready = {dut.u_lane7.lane_ready, dut.u_lane6.lane_ready, dut.u_lane5.lane_ready,
                            dut.u_lane4.lane_ready, dut.u_lane3.lane_ready, dut.u_lane2.lane_ready,
                            dut.u_lane1.lane_ready, dut.u_lane0.lane_ready};
-  // Each lane's SRAM read enables, ORed, from the lane netlist at hand
+  // Each lane's SRAM read enables, ORed, from the lane netlist at hand, and
+  // SUSTAINED, which adds the stream and the flush of all eight lanes
   wire [7:0] bank_read;
   `include "latency_probes.svh"
 
@@ -157,6 +158,121 @@ module latency_tb;
              lane, reads[0], beats[0], current_cycles[lane], current_worst[lane]);
   endtask
 
+  // Sustained stream
+  // Four particles for each lane, the lanes in turn and one offered every
+  // cycle. Each is paired with the next arrival at its own lane, since a
+  // lane takes its particles in order.
+  localparam int STREAM_PER_LANE = 4;
+  int stream_count [LANES];
+  int stream_worst [LANES];
+
+  task automatic measure_stream();
+    int accepted [LANES][$];
+    int offered = 0;
+    int arrivals = 0;
+    int waited = 0;
+    int lane;
+    int cycles;
+    bit taken;
+    @(negedge clk);
+    p_data = particle(0);
+    p_valid = 1'b1;
+    while (arrivals < LANES * STREAM_PER_LANE) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (part_valid[other] === 1'b1) begin
+          if (accepted[other].size() == 0)
+            stop($sformatf("lane %0d took a particle of the stream that it was not sent", other));
+          cycles = edges + 1 - accepted[other].pop_front();
+          if (cycles > stream_worst[other]) stream_worst[other] = cycles;
+          stream_count[other]++;
+          arrivals++;
+        end
+      end
+      // The word on the port is taken at the next edge, so the next word is
+      // shown only after that edge.
+      taken = p_valid === 1'b1 && p_ready === 1'b1;
+      if (taken) begin
+        accepted[offered % LANES].push_back(edges + 1);
+        offered++;
+      end
+      @(negedge clk);
+      if (taken && offered < LANES * STREAM_PER_LANE) begin
+        p_data = particle(offered % LANES);
+      end else if (taken) begin
+        p_valid = 1'b0;
+        p_data = '0;
+      end
+      if (++waited > TIMEOUT) stop($sformatf("%0d of %0d particles of the stream arrived", arrivals, LANES * STREAM_PER_LANE));
+    end
+    repeat (64) begin
+      @(negedge clk);
+      if (part_valid !== 8'h00) stop($sformatf("part_valid is %b after the stream", part_valid));
+    end
+    for (lane = 0; lane < LANES; lane++)
+      $display("LATENCY stream lane %0d: %0d particles, worst %0d cycles", lane, stream_count[lane], stream_worst[lane]);
+  endtask
+
+  // Sustained flush
+  // One FLUSH of all eight lanes with c_ready high. Each beat names its lane
+  // and its place in the lane's order, so it is paired with exactly its own
+  // bank read even where the lanes' streams meet at the port.
+  int flush_beats [LANES];
+  int flush_first [LANES];
+  int flush_worst [LANES];
+  int flush_worst_beat [LANES];
+
+  function automatic int beat_index(logic [159:0] beat);
+    return ((int'(beat[129:128]) * 8 + int'(beat[132:130])) * 4 + int'(beat[136:135])) * 4 + int'(beat[134:133]);
+  endfunction
+
+  task automatic measure_flush();
+    int reads [LANES][$];
+    int total = 0;
+    int waited = 0;
+    int lane;
+    int index;
+    int cycles;
+    int last_lane = 0;
+    fork
+      register_write(8'h02, 32'hFF);
+    join_none
+    while (total < LANES * BEATS) begin
+      @(negedge clk);
+      for (int other = 0; other < LANES; other++)
+        if (bank_read[other] === 1'b1) reads[other].push_back(edges + 1);
+      if (c_valid === 1'b1) begin
+        if ($isunknown(c_data[139:128])) stop($sformatf("c_data[139:128] is %b", c_data[139:128]));
+        lane = int'(c_data[139:137]);
+        index = beat_index(c_data);
+        if (lane < last_lane) stop($sformatf("a beat of lane %0d after the beats of lane %0d", lane, last_lane));
+        if (index != flush_beats[lane])
+          stop($sformatf("lane %0d sent its beat %0d where beat %0d was due", lane, index, flush_beats[lane]));
+        if (reads[lane].size() == 0) stop($sformatf("beat %0d of lane %0d left before its bank read", index, lane));
+        cycles = edges - reads[lane].pop_front();
+        if (index == 0) flush_first[lane] = cycles;
+        if (cycles > flush_worst[lane]) begin
+          flush_worst[lane] = cycles;
+          flush_worst_beat[lane] = index;
+        end
+        flush_beats[lane]++;
+        last_lane = lane;
+        total++;
+      end
+      if (++waited > LANES * TIMEOUT) stop($sformatf("%0d of %0d beats of the flush of all lanes", total, LANES * BEATS));
+    end
+    wait fork;
+    repeat (20) begin
+      @(negedge clk);
+      if (c_valid === 1'b1) stop("more beats than the flush of all lanes holds");
+      if (bank_read !== 8'h00) stop($sformatf("bank reads %b after the last beat", bank_read));
+    end
+    for (lane = 0; lane < LANES; lane++) begin
+      if (reads[lane].size() != 0) stop($sformatf("lane %0d read its banks %0d times more than it sent beats", lane, reads[lane].size()));
+      $display("LATENCY flush of all lanes, lane %0d: %0d beats, first %0d cycles, worst %0d cycles at beat %0d",
+               lane, flush_beats[lane], flush_first[lane], flush_worst[lane], flush_worst_beat[lane]);
+    end
+  endtask
+
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk) rst_n = 1'b1;
@@ -184,9 +300,21 @@ module latency_tb;
       wait_lanes_ready();
     end
 
+    if (SUSTAINED) begin
+      measure_stream();
+      wait_lanes_ready();
+      measure_flush();
+      wait_lanes_ready();
+    end
+
     for (int lane = 0; lane < LANES; lane++)
       $display("LATENCY_RESULT lane %0d particle %0d current %0d current_worst %0d",
                lane, particle_cycles[lane], current_cycles[lane], current_worst[lane]);
+    if (SUSTAINED)
+      for (int lane = 0; lane < LANES; lane++)
+        $display("LATENCY_SUSTAINED lane %0d particles %0d particle_worst %0d beats %0d current_first %0d current_worst %0d at_beat %0d",
+                 lane, stream_count[lane], stream_worst[lane], flush_beats[lane], flush_first[lane],
+                 flush_worst[lane], flush_worst_beat[lane]);
     $display("LATENCY_DONE");
     $finish;
   end
