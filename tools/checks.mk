@@ -119,7 +119,11 @@ run-reset:
 	@$(PYTHON) $(CHECKS)/reset_xprop.py judge --work $(RUN_WORK)
 
 # Latency bounds
+# LATENCY_SUSTAINED=1 adds a stream of particles to every lane and a flush of
+# all eight lanes, and judges every particle and every beat of both.
 LATENCY_WORK = $(CHECK_BUILD)/latency
+LATENCY_SUSTAINED ?=
+latency_sustained = $(if $(LATENCY_SUSTAINED),--sustained)
 
 check-latency:
 	@rm -rf $(LATENCY_WORK) && mkdir -p $(LATENCY_WORK)
@@ -131,9 +135,9 @@ run-latency:
 	@mkdir -p $(RUN_WORK)
 	@$(PYTHON) $(CHECKS)/latency.py prepare --work $(RUN_WORK) \
 	  --top-netlist $(RUN_FROM)/cdu.v --lane-netlist $(RUN_FROM)/cdu_lane.v \
-	  --models $(CELL_MODELS) --sram-model $(SRAM_MODEL)
+	  --models $(CELL_MODELS) --sram-model $(SRAM_MODEL) $(latency_sustained)
 	@$(call SIM_RUN,$(RUN_WORK),latency_tb)
-	@$(PYTHON) $(CHECKS)/latency.py judge --work $(RUN_WORK)
+	@$(PYTHON) $(CHECKS)/latency.py judge --work $(RUN_WORK) $(latency_sustained)
 
 # Flat timing across both levels
 # Each level's netlist and parasitics are written from its database in one
