@@ -702,6 +702,17 @@ def port_budgets(arguments):
     rows = [[mode] + [plain(budgets[mode][key]) for key in keys] for mode in ("func", "shift") if mode in budgets]
     if len(rows) != 2:
         faults.append("the lane's budgets were not read for both modes")
+    # Budgets that the run expects in func, so that another grade's
+    # constraints are never judged in their place
+    for expected in arguments.expect:
+        key, _, value = expected.partition("=")
+        read = budgets.get("func", {}).get(key)
+        try:
+            same = read is not None and float(read) == float(value)
+        except ValueError:
+            raise Fault(f"cannot compare the expected budget '{expected}' with '{read}'")
+        if not same:
+            faults.append(f"the lane's constraints give {key} = {read} ps in func, the run expects {value} ps")
     budget_text = head + table(["Mode", "Period (ps)", "Input, latest", "Input, earliest", "Output, latest",
                                 "Output, earliest", "Setup uncertainty", "Hold uncertainty"], rows,
                                [10, 12, 13, 13, 13, 13, 13, 13])
@@ -737,6 +748,8 @@ def main():
     step.add_argument("--work", required=True)
     step.add_argument("--docs", required=True)
     step.add_argument("--target", required=True)
+    step.add_argument("--expect", action="append", default=[], metavar="KEY=PS",
+                      help="a budget of func that the lane's constraints must give, such as in_max=430")
     arguments = parser.parse_args()
     report = arguments.command.replace("-", "_")
     try:

@@ -34,12 +34,15 @@ def read_settings(path):
         mix = [(str(item["kind"]), str(item["master"]), int(item["count"])) for item in settings["mix"]]
         tie = (str(settings["tie"]["master"]), int(settings["tie"]["count"]))
         levels = {}
+        groups = {}
         for level, values in settings["levels"].items():
             levels[level] = [{
                 "name": str(region["name"]),
                 "box": [float(value) for value in region["box"]],
                 "limit": float(region["max_distance_um"]),
             } for region in values["regions"]]
+            if "groups" in values:
+                groups[level] = int(values["groups"])
     except (KeyError, TypeError, ValueError) as error:
         raise Fault(f"the settings {path} lack or garble {error}")
     kinds = [kind for kind, _, _ in mix]
@@ -54,7 +57,9 @@ def read_settings(path):
             if len(region["box"]) != 4 or region["limit"] <= 0:
                 raise Fault(f"region {region['name']} of {level} in {path} needs a box of four numbers "
                             f"and a positive max_distance_um")
-    return {"mix": mix, "tie": tie, "levels": levels}
+    if any(count < 1 for count in groups.values()):
+        raise Fault(f"a level's group count in {path} is below 1")
+    return {"mix": mix, "tie": tie, "levels": levels, "groups": groups}
 
 
 # Dumps
@@ -175,6 +180,8 @@ def judge_level(settings, level, dump, used=None):
                           f"but does not follow spare_gNN_<kind>_<k>")
     if not groups:
         faults.append("no spare groups")
+    elif level in settings["groups"] and len(groups) != settings["groups"][level]:
+        faults.append(f"{len(groups)} spare groups where the settings give {settings['groups'][level]}")
 
     # Spares in use
     taken = set()
