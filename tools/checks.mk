@@ -152,12 +152,27 @@ FLAT_MODES ?= func shift
 CLOCK_MODES ?= func
 
 # level_views(check, database, work, name)
+# CHECK_VIEWS may name a folder that already holds both levels' netlists and
+# parasitics with their kind (top.v, top.spef, top.kind and the lane's), such
+# as those that the sign-off wrote. They are then linked, not written.
+CHECK_VIEWS ?=
+
+ifeq ($(CHECK_VIEWS),)
 define level_views
 	@env DATABASE=$(2) NETLIST=$(3)/$(4).v SPEF=$(3)/$(4).spef KIND=$(3)/$(4).kind PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) $(CHECKS)/level_views.tcl > $(3)/$(4)_views.log 2>&1 \
 	  || { tail -n 20 $(3)/$(4)_views.log; echo "$(1): FAIL writing the views of $(2)"; exit 1; }
 	@echo "$(1): $(4) from $(2), parasitics $$(cat $(3)/$(4).kind)"
 endef
+else
+define level_views
+	@for file in $(4).v $(4).spef $(4).kind; do \
+	  test -s $(CHECK_VIEWS)/$$file || { echo "$(1): FAIL missing $(CHECK_VIEWS)/$$file"; exit 1; }; \
+	  ln -sfn $(abspath $(CHECK_VIEWS))/$$file $(3)/$$file; \
+	done
+	@echo "$(1): $(4) from $(CHECK_VIEWS) for $(2), parasitics $$(cat $(3)/$(4).kind)"
+endef
+endif
 
 # One session for each corner and mode, then one verdict over them.
 # RUN_CHECK names the check and its script, RUN_MODES its modes.
@@ -206,7 +221,10 @@ SLVT_TOP_DB ?= $(TOP_DB)
 SLVT_LANE_DB ?= $(LANE_DB)
 UTIL_LANE_DB ?= $(LANE_DB)
 UTIL_FLOORPLAN_DB ?= $(BUILD)/cdu_lane/2_floorplan.odb
+UTIL_SETTINGS ?= flow/lane/floorplan_settings.tcl
 CHANNELS_TOP_DB ?= $(call latest,cdu,$(LAYOUT_STAGES) 4_gpl 3_scan 3_pdn 2_floorplan)
+# CHANNELS_PITCH also holds the step between stacked lanes to the pair pitch, in um.
+CHANNELS_PITCH ?=
 
 # tcl_check(check, script, variables)
 define tcl_check
@@ -238,7 +256,7 @@ run-util:
 	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,\
 	  DATABASE=$(UTIL_LANE_DB) ROUTED_FIGURE=$(RUN_WORK)/routed.txt)
 	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,\
-	  DATABASE=$(RUN_DB) ROUTED_FIGURE_FILE=$(RUN_WORK)/routed.txt SETTINGS=flow/lane/floorplan_settings.tcl)
+	  DATABASE=$(RUN_DB) ROUTED_FIGURE_FILE=$(RUN_WORK)/routed.txt SETTINGS=$(UTIL_SETTINGS))
 
 check-channels:
 	$(call need,channels,$(CHANNELS_TOP_DB),(top from its floorplan on))
@@ -246,7 +264,7 @@ check-channels:
 
 run-channels:
 	@mkdir -p $(RUN_WORK)
-	$(call tcl_check,channels,$(CHECKS)/channels.tcl,DATABASE=$(RUN_DB))
+	$(call tcl_check,channels,$(CHECKS)/channels.tcl,DATABASE=$(RUN_DB) PAIR_PITCH=$(CHANNELS_PITCH))
 
 # Spare cells from release 1.2 on
 # Each level's database is dumped, then both dumps are judged together against

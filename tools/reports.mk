@@ -50,6 +50,21 @@ endef
 
 .PHONY: report-views bus-plan port-budgets
 
+# REPORT_SHOWN_VIEWS may name a folder that already holds both levels' views,
+# as the flat timing check's CHECK_VIEWS does. They are linked, not written.
+REPORT_SHOWN_VIEWS ?=
+
+ifneq ($(REPORT_SHOWN_VIEWS),)
+report-views:
+	$(call report_need,views)
+	@rm -rf $(REPORT_VIEWS) && mkdir -p $(REPORT_VIEWS)
+	@for file in top.v lane.v top.spef lane.spef top.kind lane.kind; do \
+	  test -s $(REPORT_SHOWN_VIEWS)/$$file || { echo "views: FAIL missing $(REPORT_SHOWN_VIEWS)/$$file"; exit 1; }; \
+	  ln -sfn $(abspath $(REPORT_SHOWN_VIEWS))/$$file $(REPORT_VIEWS)/$$file; \
+	done
+	@sha256sum $(REPORT_LAYOUTS) > $(REPORT_VIEWS)/layouts.sha256
+	@echo "views: top and lane from $(REPORT_SHOWN_VIEWS) for $(REPORT_LAYOUTS), parasitics $$(cat $(REPORT_VIEWS)/top.kind)"
+else
 report-views:
 	$(call report_need,views)
 	@mkdir -p $(REPORT_VIEWS)
@@ -62,6 +77,7 @@ report-views:
 	  $(call report_views,$(REPORT_LANE_DB),lane); \
 	  mv $(REPORT_VIEWS)/layouts.new $(REPORT_VIEWS)/layouts.sha256; \
 	fi
+endif
 
 # report_sessions(report, script, work, corners, modes, variables) times the
 # flat design once for each corner and mode, one corner a session. A session
@@ -103,7 +119,10 @@ bus-plan: report-views
 
 # Lane port budgets
 # Both corners in both modes. Setup margins are judged at SS, hold at FF.
+# REPORT_BUDGETS lists budgets of func that the lane's constraints must give
+# (in_max=430, for example), so that the wrong grade's file fails the report.
 REPORT_BUDGET_WORK = $(REPORT_BUILD)/port_budgets
+REPORT_BUDGETS ?=
 
 port-budgets: report-views
 	@rm -rf $(REPORT_BUDGET_WORK) && mkdir -p $(REPORT_BUDGET_WORK)
@@ -112,7 +131,7 @@ port-budgets: report-views
 	@sha256sum $(REPORT_LAYOUTS) > $(REPORT_BUDGET_WORK)/layouts.after
 	@mkdir -p $(REPORT_DOCS)
 	@$(PYTHON) $(REPORT_SCRIPTS)/report_tables.py port-budgets --work $(REPORT_BUDGET_WORK) --docs $(REPORT_DOCS) \
-	  --target port-budgets
+	  --target port-budgets $(addprefix --expect ,$(REPORT_BUDGETS))
 
 # Self-test
 # Each report must fail on a bad input: the top's wires made a thousand times
