@@ -180,8 +180,6 @@ def judge_level(settings, level, dump, used=None):
                           f"but does not follow spare_gNN_<kind>_<k>")
     if not groups:
         faults.append("no spare groups")
-    elif level in settings["groups"] and len(groups) != settings["groups"][level]:
-        faults.append(f"{len(groups)} spare groups where the settings give {settings['groups'][level]}")
 
     # Spares in use
     taken = set()
@@ -385,6 +383,10 @@ def judge_level(settings, level, dump, used=None):
             listing.append(f"region {name}: {len(far[name])} logic cells are farther than "
                            f"{region['limit']:g} um from {nearest} ({by_kind}), worst {reach(distance)} "
                            f"({cell}, {kind}){ending}")
+
+    # The count comes last, so that a group's own faults lead the verdict.
+    if groups and level in settings["groups"] and len(groups) != settings["groups"][level]:
+        faults.append(f"{len(groups)} spare groups where the settings give {settings['groups'][level]}")
 
     # A tie net's name is a convention of the ECO, not a fault.
     if misnamed:
