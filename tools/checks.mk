@@ -45,7 +45,7 @@ need = @test -n "$(2)" -a -f "$(2)" || { echo "$(1): FAIL missing $(or $(2),the 
 
 .PHONY: checks check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 .PHONY: run-scan run-reset run-latency run-flat run-clock run-slvt run-util run-channels checks-selftest
-.PHONY: check-spares spares-dumps spares-table run-spares checks-selftest-spares
+.PHONY: check-spares spares-dumps spares-table run-spares checks-selftest-spares checks-selftest-grade
 
 checks: check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 
@@ -417,3 +417,47 @@ checks-selftest-spares:
 	@rm -rf $(SELFTEST_WORK) && mkdir -p $(SELFTEST_WORK) && touch $(SELFTEST_WORK)/missed
 	$(spares_selftest)
 	$(call selftest_verdict,checks-selftest-spares,the spare-cell check failed on its 3 bad inputs)
+
+# Judges of the 1.2 GHz grade
+# Each judge that the grade's settings add fails once on a bad input: every
+# beat of a sustained flush, the pair pitch, the count of spare groups and the
+# lane's port budgets. The caller gives the grade's settings (make
+# grade-checks-selftest). A case whose message must be found in the log, not
+# in the verdict, is checked with expect_failure_line.
+
+# expect_failure_line(check, case, command) wants the command to fail with the
+# check's FAIL verdict and a line of its log that matches the case's message.
+define expect_failure_line
+	@log=$(SELFTEST_WORK)/$(1)_$(2).log; \
+	{ $(3); } > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^$(1): FAIL" $$log && grep -qE -f $(CASES)/$(2)/expect $$log; then \
+	  echo "selftest $(1): fails on $(CASES)/$(2) as it should: $$(grep -hE -f $(CASES)/$(2)/expect $$log | head -n 1 | sed 's/^ *//')"; \
+	else \
+	  tail -n 8 $$log; echo "selftest $(1): FAIL, not the expected failure on $(CASES)/$(2) (exit $$status)"; \
+	  echo $(1) on $(2) >> $(SELFTEST_WORK)/missed; \
+	fi
+endef
+
+BUDGETS_SELFTEST = $(SELFTEST_WORK)/port_budgets
+
+checks-selftest-grade:
+	@rm -rf $(SELFTEST_WORK) && mkdir -p $(SELFTEST_WORK) && touch $(SELFTEST_WORK)/missed
+	@test -n "$(LATENCY_SUSTAINED)" -a -n "$(CHANNELS_PITCH)" -a -n "$(REPORT_BUDGETS)" \
+	  || { echo "checks-selftest-grade: FAIL the grade's settings are not given (make grade-checks-selftest)"; exit 1; }
+	$(call expect_failure,latency,grade_latency_half_rate_port,\
+	  $(SUBMAKE) check-latency CHECK_BUILD=$(SELFTEST_WORK)/good >/dev/null; \
+	  $(call mutate_netlist,grade_latency_half_rate_port,cdu,$(SELFTEST_WORK)/good/latency,$(SELFTEST_WORK)/latency) && \
+	  $(SUBMAKE) run-latency RUN_WORK=$(SELFTEST_WORK)/latency/run RUN_FROM=$(SELFTEST_WORK)/latency)
+	$(call expect_failure,channels,grade_channels_pair_off_pitch,\
+	  $(call mutate_database,grade_channels_pair_off_pitch,$(CHANNELS_TOP_DB),$(SELFTEST_WORK)/channels_top.odb) && \
+	  $(SUBMAKE) run-channels RUN_WORK=$(SELFTEST_WORK)/channels RUN_DB=$(SELFTEST_WORK)/channels_top.odb)
+	$(call expect_failure,spares,grade_spares_foot_bottom_removed,\
+	  $(call mutate_database,grade_spares_foot_bottom_removed,$(SPARES_TOP_DB),$(SELFTEST_WORK)/spares_top.odb) && \
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares RUN_LEVEL=cdu RUN_DB=$(SELFTEST_WORK)/spares_top.odb)
+	$(call expect_failure_line,port_budgets,grade_port_budgets_release_inputs,\
+	  mkdir -p $(BUDGETS_SELFTEST) && \
+	  sed -f $(CASES)/grade_port_budgets_release_inputs/cdu_lane.sed $(REPORT_LANE_SDC) > $(BUDGETS_SELFTEST)/cdu_lane.sdc && \
+	  ! cmp -s $(REPORT_LANE_SDC) $(BUDGETS_SELFTEST)/cdu_lane.sdc && \
+	  $(MAKE) --no-print-directory -f $(dir $(CHECKS_MK))reports.mk port-budgets REPORT_BUILD=$(BUDGETS_SELFTEST) \
+	    REPORT_DOCS=$(BUDGETS_SELFTEST)/docs REPORT_LANE_SDC=$(BUDGETS_SELFTEST)/cdu_lane.sdc)
+	$(call selftest_verdict,checks-selftest-grade,the grade's four judges failed on their bad inputs)
