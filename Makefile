@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/lane_1200.mk
 -include flow/top_1200.mk
 -include flow/baseline_1200.mk
+-include flow/grade_checks.mk
 -include tools/sweep.mk
 
 # Goals of the layout
