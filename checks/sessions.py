@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """One verdict over the sessions of a timing check, one corner and mode each."""
 
+import math
 import pathlib
 import re
 import sys
@@ -18,6 +19,7 @@ def main():
     check, logs = sys.argv[1], sys.argv[2:]
     worst = {}
     verdicts = []
+    garbled = []
     for log in logs:
         path = pathlib.Path(log)
         try:
@@ -30,6 +32,10 @@ def main():
             try:
                 number = float(value)
             except ValueError:
+                number = math.nan
+            # A timer writes nan or inf where it found no path, which no comparison may pass.
+            if not math.isfinite(number):
+                garbled.append(f"{path.stem} {name} '{value}'")
                 continue
             if name not in worst or (number < worst[name][0] if worse == "lower" else number > worst[name][0]):
                 worst[name] = (number, where.strip())
@@ -40,6 +46,9 @@ def main():
     summary = f"{len(logs) - len(missed)} of {len(logs)} sessions passed; worst {figures}"
     if missed or not logs:
         print(f"{check}: FAIL {summary}; missed or did not run: {', '.join(missed)}")
+        sys.exit(1)
+    if garbled:
+        print(f"{check}: FAIL {summary}; figures that cannot be read: {', '.join(garbled)}")
         sys.exit(1)
     print(f"{check}: PASS {summary}")
 
