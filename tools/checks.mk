@@ -421,9 +421,10 @@ checks-selftest-spares:
 # Judges of the 1.2 GHz grade
 # Each judge that the grade's settings add fails once on a bad input: every
 # beat of a sustained flush, the pair pitch, the count of spare groups and the
-# lane's port budgets. The caller gives the grade's settings (make
-# grade-checks-selftest). A case whose message must be found in the log, not
-# in the verdict, is checked with expect_failure_line.
+# lane's port budgets, and the timing sessions' verdict on a figure it cannot
+# read. The caller gives the grade's settings (make grade-checks-selftest). A
+# case whose message must be found in the log, not in the verdict, is checked
+# with expect_failure_line.
 
 # expect_failure_line(check, case, command) wants the command to fail with the
 # check's FAIL verdict and a line of its log that matches the case's message.
@@ -460,4 +461,6 @@ checks-selftest-grade:
 	  ! cmp -s $(REPORT_LANE_SDC) $(BUDGETS_SELFTEST)/cdu_lane.sdc && \
 	  $(MAKE) --no-print-directory -f $(dir $(CHECKS_MK))reports.mk port-budgets REPORT_BUILD=$(BUDGETS_SELFTEST) \
 	    REPORT_DOCS=$(BUDGETS_SELFTEST)/docs REPORT_LANE_SDC=$(BUDGETS_SELFTEST)/cdu_lane.sdc)
-	$(call selftest_verdict,checks-selftest-grade,the grade's four judges failed on their bad inputs)
+	$(call expect_failure,flat_timing,checks_sessions_garbled_figure,\
+	  $(PYTHON) $(CHECKS)/sessions.py flat_timing $(CASES)/checks_sessions_garbled_figure/SS_func.log)
+	$(call selftest_verdict,checks-selftest-grade,the grade's four judges and the sessions' verdict failed on their bad inputs)
