@@ -34,7 +34,7 @@ grade_lane_shown = $(addprefix $(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE),.odb .def
 grade_top_shown = $(GRADE_TOP_DB):8_drt.odb $(GRADE_TOP_DEF):8_drt.def $(GRADE_TOP_NETLIST):8_drt.v \
   $(GRADE_TOP_SPEF):8_drt.spef $(GRADE_TOP_GDS):9_final.gds
 
-.PHONY: grade-view grade-parasitics grade-views grade-liberty grade-checks grade-checks-selftest
+.PHONY: grade-view grade-parasitics grade-views grade-liberty grade-unchanged grade-checks grade-checks-selftest
 
 grade-view:
 	@for file in $(grade_lane_shown) $(foreach pair,$(grade_top_shown),$(word 1,$(subst :, ,$(pair)))); do \
@@ -94,11 +94,24 @@ define grade_signoff_views
 	@echo "extracted by the sign-off ($(2))" > $(GRADE_VIEWS)/$(1).kind
 endef
 
+# The layouts are hashed here and again after the last check, since the
+# grade's build folders may be written while the checks read them.
+GRADE_HASHED = $(grade_lane_shown) $(GRADE_TOP_DB) $(GRADE_TOP_DEF) \
+  $(foreach folder,$(GRADE_SIGNOFF_LANE) $(GRADE_SIGNOFF_TOP),$(folder)/layout/final.v $(folder)/parasitics/SS.spef)
+
 grade-views: grade-view
 	@rm -rf $(GRADE_VIEWS) && mkdir -p $(GRADE_VIEWS)
 	$(call grade_signoff_views,lane,$(GRADE_SIGNOFF_LANE),$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).def)
 	$(call grade_signoff_views,top,$(GRADE_SIGNOFF_TOP),$(GRADE_TOP_DEF))
+	@sha256sum $(GRADE_HASHED) > $(GRADE_VIEWS)/layouts.sha256
 	@echo "grade_views: PASS netlists and SS parasitics of $(GRADE_SIGNOFF_LANE) and $(GRADE_SIGNOFF_TOP), one SPEF for SS, TT and FF"
+
+# After the last check
+grade-unchanged:
+	@test -s $(GRADE_VIEWS)/layouts.sha256 || { echo "grade_layouts: FAIL no hashes in $(GRADE_VIEWS), run grade-views first"; exit 1; }
+	@sha256sum --check --quiet $(GRADE_VIEWS)/layouts.sha256 \
+	  || { echo "grade_layouts: FAIL a layout or the sign-off's views changed while the checks ran"; exit 1; }
+	@echo "grade_layouts: PASS the $$(wc -l < $(GRADE_VIEWS)/layouts.sha256) layout and view files are those that grade-views hashed"
 
 # The top's Liberty against flat timing
 # As for release 1.3: the port arcs timed from the top's abstract and timing
@@ -137,7 +150,7 @@ grade_check_settings = BUILD=$(GRADE_VIEW) CHECK_BUILD=$(GRADE_CHECKS) REPORT_BU
   SPARES_LANE_DB=$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).odb SPARES_TOP_DB=$(GRADE_TOP_DB) \
   $(foreach name,$(grade_paths),$(name)=$($(name)))
 
-GRADE_OWN_CHECKS = grade-views $(ECO2_OWN_CHECKS) grade-liberty
+GRADE_OWN_CHECKS = grade-views $(ECO2_OWN_CHECKS) grade-liberty grade-unchanged
 
 # Each check runs into a log of its own, and the summary takes its verdict.
 grade-checks: grade-parasitics
