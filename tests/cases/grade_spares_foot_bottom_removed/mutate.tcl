@@ -1,6 +1,6 @@
 # The lowest spare group of the top, which stands in the foot's bottom rows,
-# taken out with its tie nets. The other groups still reach the foot's
-# cells, so only the count of groups shows it.
+# taken out with its tie nets. The other groups may still reach every cell
+# of the foot within its distance, and then only the count of groups shows it.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
