@@ -97,12 +97,14 @@ endef
 # The layouts are hashed here and again after the last check, since the
 # grade's build folders may be written while the checks read them.
 GRADE_HASHED = $(grade_lane_shown) $(GRADE_TOP_DB) $(GRADE_TOP_DEF) \
+  $(addprefix $(GRADE_TOP_VIEWS)/,cdu.lef cdu_ss.lib cdu_tt.lib cdu_ff.lib) \
   $(foreach folder,$(GRADE_SIGNOFF_LANE) $(GRADE_SIGNOFF_TOP),$(folder)/layout/final.v $(folder)/parasitics/SS.spef)
 
 grade-views: grade-view
 	@rm -rf $(GRADE_VIEWS) && mkdir -p $(GRADE_VIEWS)
 	$(call grade_signoff_views,lane,$(GRADE_SIGNOFF_LANE),$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).def)
 	$(call grade_signoff_views,top,$(GRADE_SIGNOFF_TOP),$(GRADE_TOP_DEF))
+	@for file in $(GRADE_HASHED); do test -s $$file || { echo "grade_views: FAIL missing $$file"; exit 1; }; done
 	@sha256sum $(GRADE_HASHED) > $(GRADE_VIEWS)/layouts.sha256
 	@echo "grade_views: PASS netlists and SS parasitics of $(GRADE_SIGNOFF_LANE) and $(GRADE_SIGNOFF_TOP), one SPEF for SS, TT and FF"
 
@@ -111,7 +113,7 @@ grade-unchanged:
 	@test -s $(GRADE_VIEWS)/layouts.sha256 || { echo "grade_layouts: FAIL no hashes in $(GRADE_VIEWS), run grade-views first"; exit 1; }
 	@sha256sum --check --quiet $(GRADE_VIEWS)/layouts.sha256 \
 	  || { echo "grade_layouts: FAIL a layout or the sign-off's views changed while the checks ran"; exit 1; }
-	@echo "grade_layouts: PASS the $$(wc -l < $(GRADE_VIEWS)/layouts.sha256) layout and view files are those that grade-views hashed"
+	@echo "grade_layouts: PASS the $$(wc -l < $(GRADE_VIEWS)/layouts.sha256) layout, view and parasitics files are those that grade-views hashed"
 
 # The top's Liberty against flat timing
 # As for release 1.3: the port arcs timed from the top's abstract and timing
