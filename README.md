@@ -220,6 +220,7 @@ want results to survive a fresh checkout.
 | `make model-check` | the reference model's proofs and self-test |
 | `make sim-sweep` | every run of both benches, releases 1.0 to 1.3, at several clock periods and `reg_clk` phases |
 | `make baseline-1200` | release 1.3's routed layouts timed at 833 ps by class of path, with the tables in doc/generated |
+| `make grade-checks grade-checks-selftest` | every own check on the 1.2 GHz grade's routed lane and top, with the grade's settings and the sign-off's netlists and parasitics, and each check failing on its bad inputs with those settings |
 | `make lane-1200-dpl lane-1200-report lane-1200-early` | the 1.2 GHz grade's lane synthesized at 833 ps and placed in its slot, its reports and its early sign-off |
 | `make top-1200-place top-1200-early` | the grade's top synthesized at 833 ps and placed in release 1.3's slot, and its early sign-off (reads release 1.3's routed top and release 1.2's lane views) |
 
@@ -230,6 +231,7 @@ in `flow/eco2/spares.json`, and release 1.3's patch on spares in
 Documents: the design specification (doc/plan.rst), the interface
 specification (doc/interface.rst), the design review (doc/design_review.rst),
 the bus plan (doc/bus_plan.rst), the lane port budgets
-(doc/port_budgets.rst), the integration notes (doc/integration.rst) and the
+(doc/port_budgets.rst), the own checks of the 1.2 GHz grade
+(doc/grade_checks.rst), the integration notes (doc/integration.rst) and the
 release history (doc/release_history.rst). Run records are in runs/, with one
 row per run in runs/runs.rst.
