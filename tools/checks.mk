@@ -45,7 +45,7 @@ need = @test -n "$(2)" -a -f "$(2)" || { echo "$(1): FAIL missing $(or $(2),the 
 
 .PHONY: checks check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 .PHONY: run-scan run-reset run-latency run-flat run-clock run-slvt run-util run-channels checks-selftest
-.PHONY: check-spares spares-dumps spares-table run-spares checks-selftest-spares
+.PHONY: check-spares spares-dumps spares-table run-spares checks-selftest-spares checks-selftest-grade
 
 checks: check-scan check-reset check-latency check-flat check-clock check-slvt check-util check-channels
 
@@ -119,7 +119,11 @@ run-reset:
 	@$(PYTHON) $(CHECKS)/reset_xprop.py judge --work $(RUN_WORK)
 
 # Latency bounds
+# LATENCY_SUSTAINED=1 adds a stream of particles to every lane and a flush of
+# all eight lanes, and judges every particle and every beat of both.
 LATENCY_WORK = $(CHECK_BUILD)/latency
+LATENCY_SUSTAINED ?=
+latency_sustained = $(if $(LATENCY_SUSTAINED),--sustained)
 
 check-latency:
 	@rm -rf $(LATENCY_WORK) && mkdir -p $(LATENCY_WORK)
@@ -131,9 +135,9 @@ run-latency:
 	@mkdir -p $(RUN_WORK)
 	@$(PYTHON) $(CHECKS)/latency.py prepare --work $(RUN_WORK) \
 	  --top-netlist $(RUN_FROM)/cdu.v --lane-netlist $(RUN_FROM)/cdu_lane.v \
-	  --models $(CELL_MODELS) --sram-model $(SRAM_MODEL)
+	  --models $(CELL_MODELS) --sram-model $(SRAM_MODEL) $(latency_sustained)
 	@$(call SIM_RUN,$(RUN_WORK),latency_tb)
-	@$(PYTHON) $(CHECKS)/latency.py judge --work $(RUN_WORK)
+	@$(PYTHON) $(CHECKS)/latency.py judge --work $(RUN_WORK) $(latency_sustained)
 
 # Flat timing across both levels
 # Each level's netlist and parasitics are written from its database in one
@@ -148,12 +152,27 @@ FLAT_MODES ?= func shift
 CLOCK_MODES ?= func
 
 # level_views(check, database, work, name)
+# CHECK_VIEWS may name a folder that already holds both levels' netlists and
+# parasitics with their kind (top.v, top.spef, top.kind and the lane's), such
+# as those that the sign-off wrote. They are then linked, not written.
+CHECK_VIEWS ?=
+
+ifeq ($(CHECK_VIEWS),)
 define level_views
 	@env DATABASE=$(2) NETLIST=$(3)/$(4).v SPEF=$(3)/$(4).spef KIND=$(3)/$(4).kind PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) $(CHECKS)/level_views.tcl > $(3)/$(4)_views.log 2>&1 \
 	  || { tail -n 20 $(3)/$(4)_views.log; echo "$(1): FAIL writing the views of $(2)"; exit 1; }
 	@echo "$(1): $(4) from $(2), parasitics $$(cat $(3)/$(4).kind)"
 endef
+else
+define level_views
+	@for file in $(4).v $(4).spef $(4).kind; do \
+	  test -s $(CHECK_VIEWS)/$$file || { echo "$(1): FAIL missing $(CHECK_VIEWS)/$$file"; exit 1; }; \
+	  ln -sfn $(abspath $(CHECK_VIEWS))/$$file $(3)/$$file; \
+	done
+	@echo "$(1): $(4) from $(CHECK_VIEWS) for $(2), parasitics $$(cat $(3)/$(4).kind)"
+endef
+endif
 
 # One session for each corner and mode, then one verdict over them.
 # RUN_CHECK names the check and its script, RUN_MODES its modes.
@@ -202,7 +221,10 @@ SLVT_TOP_DB ?= $(TOP_DB)
 SLVT_LANE_DB ?= $(LANE_DB)
 UTIL_LANE_DB ?= $(LANE_DB)
 UTIL_FLOORPLAN_DB ?= $(BUILD)/cdu_lane/2_floorplan.odb
+UTIL_SETTINGS ?= flow/lane/floorplan_settings.tcl
 CHANNELS_TOP_DB ?= $(call latest,cdu,$(LAYOUT_STAGES) 4_gpl 3_scan 3_pdn 2_floorplan)
+# CHANNELS_PITCH also holds the step between stacked lanes to the pair pitch, in um.
+CHANNELS_PITCH ?=
 
 # tcl_check(check, script, variables)
 define tcl_check
@@ -234,7 +256,7 @@ run-util:
 	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,\
 	  DATABASE=$(UTIL_LANE_DB) ROUTED_FIGURE=$(RUN_WORK)/routed.txt)
 	$(call tcl_check,lane_utilization,$(CHECKS)/lane_utilization.tcl,\
-	  DATABASE=$(RUN_DB) ROUTED_FIGURE_FILE=$(RUN_WORK)/routed.txt SETTINGS=flow/lane/floorplan_settings.tcl)
+	  DATABASE=$(RUN_DB) ROUTED_FIGURE_FILE=$(RUN_WORK)/routed.txt SETTINGS=$(UTIL_SETTINGS))
 
 check-channels:
 	$(call need,channels,$(CHANNELS_TOP_DB),(top from its floorplan on))
@@ -242,7 +264,7 @@ check-channels:
 
 run-channels:
 	@mkdir -p $(RUN_WORK)
-	$(call tcl_check,channels,$(CHECKS)/channels.tcl,DATABASE=$(RUN_DB))
+	$(call tcl_check,channels,$(CHECKS)/channels.tcl,DATABASE=$(RUN_DB) PAIR_PITCH=$(CHANNELS_PITCH))
 
 # Spare cells from release 1.2 on
 # Each level's database is dumped, then both dumps are judged together against
@@ -395,3 +417,50 @@ checks-selftest-spares:
 	@rm -rf $(SELFTEST_WORK) && mkdir -p $(SELFTEST_WORK) && touch $(SELFTEST_WORK)/missed
 	$(spares_selftest)
 	$(call selftest_verdict,checks-selftest-spares,the spare-cell check failed on its 3 bad inputs)
+
+# Judges of the 1.2 GHz grade
+# Each judge that the grade's settings add fails once on a bad input: every
+# beat of a sustained flush, the pair pitch, the count of spare groups and the
+# lane's port budgets, and the timing sessions' verdict on a figure it cannot
+# read. The caller gives the grade's settings (make grade-checks-selftest). A
+# case whose message must be found in the log, not in the verdict, is checked
+# with expect_failure_line.
+
+# expect_failure_line(check, case, command) wants the command to fail with the
+# check's FAIL verdict and a line of its log that matches the case's message.
+define expect_failure_line
+	@log=$(SELFTEST_WORK)/$(1)_$(2).log; \
+	{ $(3); } > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^$(1): FAIL" $$log && grep -qE -f $(CASES)/$(2)/expect $$log; then \
+	  echo "selftest $(1): fails on $(CASES)/$(2) as it should: $$(grep -hE -f $(CASES)/$(2)/expect $$log | head -n 1 | sed 's/^ *//')"; \
+	else \
+	  tail -n 8 $$log; echo "selftest $(1): FAIL, not the expected failure on $(CASES)/$(2) (exit $$status)"; \
+	  echo $(1) on $(2) >> $(SELFTEST_WORK)/missed; \
+	fi
+endef
+
+BUDGETS_SELFTEST = $(SELFTEST_WORK)/port_budgets
+
+checks-selftest-grade:
+	@rm -rf $(SELFTEST_WORK) && mkdir -p $(SELFTEST_WORK) && touch $(SELFTEST_WORK)/missed
+	@test -n "$(LATENCY_SUSTAINED)" -a -n "$(CHANNELS_PITCH)" -a -n "$(REPORT_BUDGETS)" \
+	  || { echo "checks-selftest-grade: FAIL the grade's settings are not given (make grade-checks-selftest)"; exit 1; }
+	$(call expect_failure,latency,grade_latency_half_rate_port,\
+	  $(SUBMAKE) check-latency CHECK_BUILD=$(SELFTEST_WORK)/good >/dev/null; \
+	  $(call mutate_netlist,grade_latency_half_rate_port,cdu,$(SELFTEST_WORK)/good/latency,$(SELFTEST_WORK)/latency) && \
+	  $(SUBMAKE) run-latency RUN_WORK=$(SELFTEST_WORK)/latency/run RUN_FROM=$(SELFTEST_WORK)/latency)
+	$(call expect_failure,channels,grade_channels_pair_off_pitch,\
+	  $(call mutate_database,grade_channels_pair_off_pitch,$(CHANNELS_TOP_DB),$(SELFTEST_WORK)/channels_top.odb) && \
+	  $(SUBMAKE) run-channels RUN_WORK=$(SELFTEST_WORK)/channels RUN_DB=$(SELFTEST_WORK)/channels_top.odb)
+	$(call expect_failure,spares,grade_spares_foot_bottom_removed,\
+	  $(call mutate_database,grade_spares_foot_bottom_removed,$(SPARES_TOP_DB),$(SELFTEST_WORK)/spares_top.odb) && \
+	  $(SUBMAKE) run-spares RUN_WORK=$(SELFTEST_WORK)/spares RUN_LEVEL=cdu RUN_DB=$(SELFTEST_WORK)/spares_top.odb)
+	$(call expect_failure_line,port_budgets,grade_port_budgets_release_inputs,\
+	  mkdir -p $(BUDGETS_SELFTEST) && \
+	  sed -f $(CASES)/grade_port_budgets_release_inputs/cdu_lane.sed $(REPORT_LANE_SDC) > $(BUDGETS_SELFTEST)/cdu_lane.sdc && \
+	  ! cmp -s $(REPORT_LANE_SDC) $(BUDGETS_SELFTEST)/cdu_lane.sdc && \
+	  $(MAKE) --no-print-directory -f $(dir $(CHECKS_MK))reports.mk port-budgets REPORT_BUILD=$(BUDGETS_SELFTEST) \
+	    REPORT_DOCS=$(BUDGETS_SELFTEST)/docs REPORT_LANE_SDC=$(BUDGETS_SELFTEST)/cdu_lane.sdc)
+	$(call expect_failure,flat_timing,checks_sessions_garbled_figure,\
+	  $(PYTHON) $(CHECKS)/sessions.py flat_timing $(CASES)/checks_sessions_garbled_figure/SS_func.log)
+	$(call selftest_verdict,checks-selftest-grade,the grade's four judges and the sessions' verdict failed on their bad inputs)
