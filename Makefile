@@ -184,8 +184,9 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 # 1.3's metal-only fix to that top, runs the whole sign-off of each
 # configuration into a folder of its own, then every own check on each
 # released top: release 1.0's layouts, the ECO'd top of 1.1 beside 1.0's lane,
-# both levels of 1.2, and 1.3's top beside 1.2's lane. It ends with one line for each
-# and fails if any of them does. Runs stay pinned at SIGNOFF_JOBS and THREADS.
+# both levels of 1.2, and 1.3's top beside 1.2's lane. The 1.2 GHz grade's
+# lane and top follow (below). It ends with one line for each and fails if any
+# of them does. Runs stay pinned at SIGNOFF_JOBS, THREADS and GRADE_THREADS.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release
 # applies the release bars.
 SIGNOFF_JOBS ?= 10
@@ -325,29 +326,63 @@ define own_checks
 	done
 endef
 
-.PHONY: signoff
-signoff:
-	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
-	@echo "signoff: building releases 1.0 to 1.3 to GDS"
-	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view eco3-view THREADS=$(THREADS) \
-	  > $(SIGNOFF_OUT)/build.log 2>&1 \
-	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+# The 1.2 GHz grade's layouts are built once the released line's stand, while
+# the released configurations are signed off, with their thread count pinned
+# so that they repeat the grade's recorded runs. The grade's two
+# configurations are signed off after the six released ones, and its own
+# checks run on its routed lane and top.
+GRADE_LEVELS = cdu_lane_1200 cdu_1200
+GRADE_THREADS ?= 6
+GRADE_LAYOUTS = lane-1200-final lane-1200-views top-1200-final top-1200-views
+
+.PHONY: grade-layouts
+grade-layouts:
+	@$(MAKE) --no-print-directory $(GRADE_LAYOUTS) THREADS=$(GRADE_THREADS)
+
+# signoff_levels(levels) runs each configuration's whole sign-off in turn and
+# adds its verdict to the summary.
+define signoff_levels
+	for level in $(1); do \
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict, see $(SIGNOFF_OUT)/$$level.log}" >> $(SIGNOFF_SUMMARY); \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
-	done; \
+	done
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_OUT)/grade_build.status
+	@echo "signoff: building releases 1.0 to 1.3 to GDS"
+	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view eco3-view THREADS=$(THREADS) \
+	  > $(SIGNOFF_OUT)/build.log 2>&1 \
+	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
+	@echo "signoff: building the 1.2 GHz grade to GDS, beside the released line's sign-off"
+	@{ $(MAKE) --no-print-directory grade-layouts > $(SIGNOFF_OUT)/grade_build.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/grade_build.status; } &
+	@status=0; \
+	$(call signoff_levels,$(SIGNOFF_LEVELS)); \
 	$(call own_checks,1.0,$(OWN_CHECKS),); \
 	$(call own_checks,1.1,$(OWN_CHECKS),BUILD=$(ECO1_VIEW) CHECK_BUILD=$(BUILD)/checks_eco1); \
 	$(call own_checks,1.2,$(ECO2_OWN_CHECKS),$(eco2_check_settings)); \
 	$(call own_checks,1.2,eco2-liberty,); \
 	$(call own_checks,1.3,$(ECO2_OWN_CHECKS),$(eco3_check_settings)); \
 	$(call own_checks,1.3,eco3-liberty,); \
+	released=$$status; \
+	echo "signoff: waiting for the grade's layouts"; \
+	while [ ! -f $(SIGNOFF_OUT)/grade_build.status ]; do sleep 30; done; \
+	if [ "$$(cat $(SIGNOFF_OUT)/grade_build.status)" != 0 ]; then \
+	  tail -n 30 $(SIGNOFF_OUT)/grade_build.log; \
+	  echo "grade: the layouts did not build (log in $(SIGNOFF_OUT)/grade_build.log)" >> $(SIGNOFF_SUMMARY); \
+	  status=1; \
+	fi; \
+	$(call signoff_levels,$(GRADE_LEVELS)); \
+	$(call own_checks,2.0,$(GRADE_OWN_CHECKS),$(grade_check_settings) GRADE_SIGNOFF_LANE=$(SIGNOFF_OUT)/cdu_lane_1200 GRADE_SIGNOFF_TOP=$(SIGNOFF_OUT)/cdu_1200); \
 	echo; cat $(SIGNOFF_SUMMARY); \
+	if [ $$released -eq 0 ]; then echo "signoff: releases 1.0 to 1.3, every configuration and every own check pass"; \
+	else echo "signoff: releases 1.0 to 1.3 FAIL"; fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: every configuration and every own check pass"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
@@ -413,6 +448,22 @@ handoff.cdu_eco3 = $(subst :cdu,:cdu_eco3,$(handoff.cdu))
 handoff_build.cdu_eco3 = $(ECO3_VIEW)/cdu
 handoff_module.cdu_eco3 = cdu
 
+# The 1.2 GHz grade's lane and top, from their own build folders, beside the
+# released views. Its top is read with its own lane's views.
+handoff.cdu_lane_1200 = 9_final.odb:cdu_lane_1200.odb cdu_lane.lef:cdu_lane_1200.lef \
+  $(foreach corner,ss tt ff,cdu_lane_$(corner).lib:cdu_lane_1200_$(corner).lib) \
+  9_final.v:cdu_lane_1200.v 9_final.spef:cdu_lane_1200.spef \
+  $(foreach mode,func shift,cdu_lane_$(mode).sdc:cdu_lane_1200_$(mode).sdc) 9_final.gds:cdu_lane_1200.gds
+handoff.cdu_1200 = 10_final.odb:cdu_1200.odb cdu.lef:cdu_1200.lef \
+  $(foreach corner,ss tt ff,cdu_$(corner).lib:cdu_1200_$(corner).lib) \
+  10_final.v:cdu_1200.v 10_final.spef:cdu_1200.spef \
+  $(foreach mode,func shift,cdu_$(mode).sdc:cdu_1200_$(mode).sdc) 10_final.gds:cdu_1200.gds
+handoff_build.cdu_lane_1200 = $(BUILD)/cdu_lane_1200
+handoff_build.cdu_1200 = $(BUILD)/cdu_1200
+handoff_module.cdu_lane_1200 = cdu_lane
+handoff_module.cdu_1200 = cdu
+HANDOFF_LEVELS += cdu_lane_1200 cdu_1200
+
 handoff_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(handoff.$(level)), \
   $(handoff_build.$(level))/$(word 1,$(subst :, ,$(view))):$(HANDOFF)/$(level)/$(word 2,$(subst :, ,$(view)))))
 
@@ -429,6 +480,10 @@ handoff_lefs.cdu_eco2 = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane_eco2/cdu_lane
 handoff_libs.cdu_eco2 = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane_eco2/cdu_lane_eco2_ss.lib
 handoff_lefs.cdu_eco3 = $(handoff_lefs.cdu_eco2)
 handoff_libs.cdu_eco3 = $(handoff_libs.cdu_eco2)
+handoff_lefs.cdu_lane_1200 = $(handoff_lefs.cdu_lane)
+handoff_libs.cdu_lane_1200 = $(handoff_libs.cdu_lane)
+handoff_lefs.cdu_1200 = $(TECH_LEF) $(SC_LEFS) $(HANDOFF)/cdu_lane_1200/cdu_lane_1200.lef
+handoff_libs.cdu_1200 = $(call cell_libs,SS,$(ALL_VTS)) $(HANDOFF)/cdu_lane_1200/cdu_lane_1200_ss.lib
 
 # handoff_sdc(level, mode) reads one constraint file back, without the
 # sign-off installation.
@@ -478,6 +533,10 @@ handoff: $(filter-out $(ECO1_HANDOFF_VIEW)/% $(ECO2_VIEW)/% $(ECO3_VIEW)/%,$(for
 	$(call handoff_sdc,cdu_eco2,shift)
 	$(call handoff_sdc,cdu_eco3,func)
 	$(call handoff_sdc,cdu_eco3,shift)
+	$(call handoff_sdc,cdu_lane_1200,func)
+	$(call handoff_sdc,cdu_lane_1200,shift)
+	$(call handoff_sdc,cdu_1200,func)
+	$(call handoff_sdc,cdu_1200,shift)
 	$(call handoff_arcs,liberty,ss)
 	$(call handoff_arcs,flat,ss)
 	$(call handoff_arcs,liberty,tt)
