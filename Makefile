@@ -132,7 +132,7 @@ check-tools:
 CI_JOBS ?= 4
 CI_STEPS = check-tools validate-configs bench-lane bench-top bench-eco1 bench-eco3 synth-lane place-lane equiv-lane \
   early-lane synth-top early-top check-floorplan-lane lane-1200-dpl lane-1200-report lane-1200-early top-1200-synth \
-  early-top-1200
+  early-top-1200 bench-1200
 CI_DIR = $(BUILD)/ci
 
 ci-needs.validate-configs = check-tools
@@ -152,6 +152,7 @@ ci-needs.lane-1200-report = lane-1200-dpl
 ci-needs.lane-1200-early = lane-1200-dpl
 ci-needs.top-1200-synth = check-tools
 ci-needs.early-top-1200 = top-1200-synth bench-eco3
+ci-needs.bench-1200 = bench-eco3
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 .SECONDEXPANSION:
