@@ -246,8 +246,12 @@ What failed or went unchecked
 * The top's SLVT share is 13.0%, above the plan's 10% for the top, within
   the limit of 25%.
 * The LVT gates depart from the plan's threshold voltages for gates.
-* Only the sign-off's slack and electrical checks ran. Equivalence of the
-  split gates and copied enables with the RTL, the bench, DRC, LVS, the
-  frozen pins and drop were not run. Flat timing across the lane boundary
-  and the port budgets of the grade's routed lanes were not run.
-* The views were written but not read back by the hand-off checks.
+* Only the sign-off's slack and electrical checks ran in this run. The whole
+  sign-off (run 32, record "First sign-off of the 1.2 GHz grade") then found
+  that the tree stage named each copied enable gate after its own net, which
+  the sign-off's netlist reader refuses. Commit 567b525 renames the gates;
+  the top was rebuilt from its tree stage with the same timing in the flow's
+  timer, and that layout passed every check of run 32 but the record row,
+  equivalence, LVS, DRC, the frozen pins and drop included. The own checks
+  (runs 33 and 34) took flat timing and the port budgets.
+* The views were written here and read back by ``make handoff`` only later.

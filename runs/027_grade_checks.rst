@@ -1,8 +1,8 @@
 Own checks of the 1.2 GHz grade
 ===============================
 
-Every own check of release 1.3 now runs on the grade's routed lane and top
-with the grade's settings, by ``make grade-checks`` (see "Own checks of the
+Run 33: every own check of release 1.3 now runs on the grade's routed lane
+and top with the grade's settings, by ``make grade-checks`` (see "Own checks of the
 1.2 GHz grade" for what each check is given). On the grade's routed layouts
 all thirteen entries pass: the views, ten checks, the top's Liberty against
 flat timing and the final check that no layout changed during the run. The

@@ -328,3 +328,58 @@ fill, taps or macros.
      - 0
      - as run 21
      - 023_release_benches.rst
+   * - 29
+     - d3e19cb
+     - cdu_1200 bench, every released bench
+     - four current-port runs (sustained flush, R1 pattern, ``c_ready`` edges, first cycle after reset) and the grade's gating rows, each seen to fail on a bad port; sweep at 1.0, 0.833 and 0.8 ns and three ``reg_clk`` phases (every released bench passes with the new runs; the grade's 288 of 288 on its own port); the grade top's coverage 100/99.2%, mutants 30 and 19
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 024_grade_bench.rst
+   * - 30
+     - 5696f62
+     - cdu_lane, 1.2 GHz grade
+     - GDS and views
+     - +15.6 (flow's timer)
+     - 0
+     - +9.6
+     - 0 (38 edges over the adjusted capacity)
+     - 0 (router)
+     - 4,539.9
+     - 025_grade_lane_layout.rst
+   * - 31
+     - 4857658
+     - cdu, 1.2 GHz grade
+     - GDS and views, with the grade's RTL and lane views
+     - -3.3 (flow's SPEF, 4 endpoints)
+     - -6.9
+     - +3.8
+     - 0
+     - 0 (router)
+     - 3,445.7
+     - 026_grade_top_layout.rst
+   * - 32
+     - fd8d26c, 567b525
+     - cdu_lane_1200, cdu_1200
+     - whole sign-off: lane SIGNOFF PASS (28 checks, after its ``--record`` run), top 31 checks passed, its record row missing (pending)
+     - lane +20.8, top +8.4
+     - 0
+     - lane +8.1, top +3.0
+     - 0
+     - 0 (sampled)
+     - lane 4,539.9, top 3,445.7
+     - 028_grade_signoff.rst
+   * - 33
+     - b895430
+     - both grade levels
+     - every own check on the routed grade (``make grade-checks``): 13 of 13 PASS
+     - flat register to register +14.7
+     - 0
+     - flat register to register +3.0
+     - n/a
+     - n/a
+     - n/a
+     - 027_grade_checks.rst
