@@ -1572,3 +1572,35 @@ the gate held within 40 ps of its registers, ``cur_valid`` uses about 553 ps
 outside against the budget of 600. The flat check on the grade's routed
 layouts confirms every group in all eight positions, at SS and FF, before the
 budgets are signed off.
+
+Where the grade stands
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are routed to GDS with their views (run records "Layout of the
+1.2 GHz lane, to GDS and views" and "The 1.2 GHz top to GDS"), and the first
+whole sign-off passed the lane and every check of the top but the record of
+its figures (run record "First sign-off of the 1.2 GHz grade"). Every own
+check passes on the routed layouts. The sign-off asked for no RTL change, so
+the grade's RTL is frozen at commit 719643e: ``rtl/grade_1200/cdu_registers.sv``
+and ``rtl/grade_1200/cdu_current_path.sv``, with every other module read from
+``rtl/``. A later change to ``rtl/grade_1200/`` needs a reason from a report,
+a review or a failing test.
+
+The layouts depart from this plan in four places, which the closing work
+must settle or accept:
+
+* The lane uses 1,563 hold buffers against the allowance of 1,440. Of the
+  ends under the 10 ps margin, 1,220 are scan inputs, where an LVT flop's
+  ``QN`` drives the next flop's ``SI`` directly. The routed lane is 55.0%
+  full.
+* The top's tight clock gates (particle port, tile stage, dispatch) are LVT
+  ``ICGx4``, since ``ICGx1`` cannot be held within 40 ps of its registers and
+  the RVT ``ICGx8DC`` needs 117 ps of enable setup. The others are RVT
+  ``ICGx8DC``. The top's SLVT share is 13.0%, above the 10% expected here.
+* Every particle input carries two to five hold buffers, not one. The
+  derates between the reference register's clock path and the capturing
+  registers' paths take the difference.
+* The thinnest margins are the top's hold at FF (+3.0 ps in the sign-off) and
+  the tile stage, which the flow's own timer reads at -3.3 ps on four
+  endpoints while the sign-off reads +8.4 ps. The tile stage's spare cycle
+  (see "Latency") stays unused.
