@@ -89,6 +89,17 @@ clock, and the lane counts 109 mW in every one of the top's eight lanes.
 The drops fall under the plan's estimates of "Power and drop", the lane's
 exactly on it.
 
+``make handoff`` at commit 89b30d5 then copied every level's views, the
+grade's two beside the six released ones, into ``build/handoff`` and read
+each constraint file back in a fresh session with that level's netlist and
+SPEF::
+
+    handoff_sdc: PASS cdu_lane_1200_func.sdc, 1 clocks, 105 inputs, 145 outputs, worst setup 16.1 ps, worst hold 19.8 ps
+    handoff_sdc: PASS cdu_1200_func.sdc, 2 clocks, 227 inputs, 212 outputs, worst setup -3.3 ps, worst hold 19.1 ps
+
+The read-back judges that the files read cleanly, not the slack, which is
+the flow's SPEF at SS (the tile stage, as in run 31).
+
 What failed or went unchecked
 -----------------------------
 
