@@ -383,3 +383,14 @@ fill, taps or macros.
      - n/a
      - n/a
      - 027_grade_checks.rst
+   * - 34
+     - a96c30a
+     - the six released configurations, cdu_lane_1200 and cdu_1200
+     - one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: six released configurations SIGNOFF PASS and 38 own checks PASS, layouts equal to runs 21 and 28; grade lane SIGNOFF PASS, grade top every check but its record row, 13 grade own-check entries PASS
+     - released as run 28; grade lane +20.8, top +8.4
+     - 0
+     - released as run 28; grade lane +8.1, top +3.0
+     - 0
+     - 0 (sampled)
+     - as runs 21 and 32
+     - 029_release_line_and_grade.rst

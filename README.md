@@ -17,45 +17,50 @@ in the foot, which do not show at this scale.
 
 ## Targets and results
 
-The table gives release 1.3, which is release 1.2's lanes and release 1.2's
-top changed in metal alone. The top's figures come from run 20 (`signoff run
+Release 1.3 is release 1.2's lanes and release 1.2's top changed in metal
+alone. Its top's figures come from run 20 (`signoff run
 signoff/cdu_eco3.toml` on the checks that the route moves, commit 0764499),
 from run 19 for coverage, mutants and IR drop, since run 20 has the same cells
-and places, and from `make eco3-checks` on run 20's layout. The lane's figures come from
-run 15, the sign-off of release 1.2's lane, and from `make eco2-checks` on its
-layout. The release run (run 21, commit 0261dd0) rebuilt the same layouts byte
-for byte. SRAM paths and power rest on the register file's single typical view
-and are estimates. Every release's figures are in the
-[release history](doc/release_history.rst).
+and places, and from `make eco3-checks` on run 20's layout; the lane's from
+run 15, the sign-off of release 1.2's lane, and from `make eco2-checks`. The
+release run (run 21, commit 0261dd0) rebuilt the same layouts byte for byte.
 
-| Target | Limit | Release 1.3 | Where |
+The 1.2 GHz grade (release 2.0, not released) is release 1.3's function at
+833 ps in release 1.3's slot. Its figures come from its first whole sign-off
+(run 32, [record](runs/028_grade_signoff.rst), lane at commit fd8d26c, top
+at 567b525) and from its own checks (run 33, `make grade-checks`,
+[record](runs/027_grade_checks.rst)). SRAM paths and power rest on the
+register file's single typical view and are estimates. Every release's
+figures are in the [release history](doc/release_history.rst).
+
+| Target | Limit | Release 1.3 | 1.2 GHz grade |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | lane setup +32.0 ps, hold +8.8 ps (FF) | lane sign-off, run 15 |
-|  |  | top setup +50.8 ps, hold +9.7 ps | top sign-off, run 20 |
-| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04 | `cdu_tb +test=workload`, top sign-off, run 20 |
-| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15) | `cdu_tb +test=sorted`, run 20 |
-| Particle port to lane input register | at most 7 cycles | 5, every lane | own latency check on the assembled netlist, `make eco3-checks` |
-| Bank read to current port | at most 6 cycles | 5, every lane | same |
-| Insertion delay to every flop and SRAM | at most 600 ps | 522.5 ps (SS) | own clock-tree check, both levels' parasitics, `make eco3-checks` |
-| Skew across both levels | at most 100 ps | 81.1 ps (SS) | same |
-| Clock-pin slew | at most 60 ps | lane 33.5 ps (TT), top 39.9 ps (TT, a spare flop) | sign-off clocks, lane run 15, top run 20 |
-| Flat timing across the lane boundary, eight positions | no negative slack | boundary setup +211.6 ps (SS), hold +35.2 ps (FF); register to register +13.6 and +10.1 ps | own flat timing check, `make eco3-checks` |
-| Lane port budgets, eight positions, both modes | within budget | every group within budget, least margin +78.2 ps late, +10.8 ps early | `make eco3-checks` |
-| SLVT share of cells | at most 25% | 0% lane, 5.6% top, 0.4% assembled | own SLVT check, `make eco3-checks` |
-| Lane utilization at the floorplan | 53% | 53.5% (routed 55.5% with spares) | own utilization check on run 15's lane, `make eco2-checks` |
-| Lane outline (goal) | at most 13,100 um2 | 12,705 um2 | lane sign-off goals, run 15 |
-| Top outline (goal) | at most 134,000 um2 | 130,390 um2 | top sign-off goals, run 20 |
-| Channels between lanes | at most 10 um | 8.64 um | own channel check, `make eco3-checks` |
-| Static IR drop, lane share | 1% | 0.64% | lane sign-off, run 15 |
-| Static IR drop, top share | 2% | 1.50% (worst rail) | top sign-off, run 19 |
-| Coverage, lines and branches | 90% | lane 100/100%, top 100/99.2% | sign-off coverage, lane run 15, top run 19 |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 20; top 30 and 19 (main bench alone 29 and 19), none in the new logic | sign-off mutants, lane run 15, top run 19 |
-| ECO cells added, removed, moved, resized (goals) | 0, 0, 0, 0 | 0, 0, 0, 0 | top sign-off frozen and goals, run 20 |
-| ECO nets rerouted (goal) | 140 | 93 | same |
-| Lane cells (planned 26,000) |  | 24,734 logic cells of release 1.0's routed netlist, spares not counted | lane sign-off size figure, run 15 |
-| Top cells (planned 14,000) |  | 11,608 logic cells (resynthesized patched RTL) | top sign-off size figure, run 20 |
-| Spare groups | 1 to 2% of cells, 15 to 25 a group | lane 12 groups, 252 spares and 24 ties (1.0%), none used; top 14 groups, 294 and 28 (1.9%), 10 used (8 of group 02, 1 each of 01 and 04), 284 free | own spare-cell check, `make eco3-checks` |
-| Logic cell to nearest spare of each kind | 30 to 45 um by region (plan) | lane 24.8 um (control) and 32.6 um (datapath); top foot 59.0 um to a free AO21 (use alone; plan 40) | same, lane figures from `make eco2-checks` on run 15's layout |
+| Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz; grade 1.2 GHz | lane setup +32.0 ps, hold +8.8 ps (FF), run 15 | lane setup +20.8 ps, hold +8.1 ps (FF), run 32 |
+|  |  | top setup +50.8 ps, hold +9.7 ps, run 20 | top setup +8.4 ps, hold +3.0 ps, run 32 |
+| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04, run 20 | 9.04, run 32 |
+| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15), run 20 | 1.14 (busy lane 9.15), run 32 |
+| Particle port to lane input register | at most 7 cycles | 5, every lane | 5, every particle of a stream to every lane, run 33 |
+| Bank read to current port | at most 6 cycles | 5, every lane | 5, all 3,072 beats of a sustained flush of every lane, run 33 |
+| Insertion delay to every flop and SRAM | at most 600 ps | 522.5 ps (SS) | 498.4 ps (SS), run 33 |
+| Skew across both levels | at most 100 ps | 81.1 ps (SS) | 76.5 ps (SS), run 33 |
+| Clock-pin slew | at most 60 ps | lane 33.5 ps, top 39.9 ps (TT) | lane 32.3 ps, top 28.7 ps, run 32 |
+| Flat timing across the lane boundary, eight positions | no negative slack | boundary setup +211.6 ps, hold +35.2 ps; register to register +13.6 and +10.1 ps | boundary setup +130.3 ps, hold +31.4 ps; register to register +14.7 and +3.0 ps, run 33 |
+| Lane port budgets, eight positions, both modes | within budget (grade 430 ps in, 600 ps out) | least margin +78.2 ps late, +10.8 ps early | least margin +96.6 ps late (`cur_valid`), +20.7 ps early, run 33 |
+| SLVT share of cells | at most 25% | 0% lane, 5.6% top, 0.4% assembled | 0.0% lane, 13.0% top, 0.9% assembled, run 33 |
+| Lane utilization at the floorplan | 53% | 53.5% (routed 55.5%) | 52.8% (routed 55.0%), run 33 |
+| Lane outline (goal) | at most 13,100 um2; grade 13,393 um2 | 12,705 um2 | 13,392 um2, run 32 |
+| Top outline (goal) | at most 134,000 um2 | 130,390 um2 | 130,390 um2, release 1.3's outline, pins and pin order (frozen check), run 32 |
+| Channels between lanes | at most 10 um | 8.64 um | 2.16 um, run 33 |
+| Static IR drop, lane share | 1% | 0.64% | 0.77% (3.6 mW per SRAM), run 32 |
+| Static IR drop, top share | 2% | 1.50% (worst rail) | 1.65%, run 32 |
+| Coverage, lines and branches | 90% | lane 100/100%, top 100/99.2% | lane 100/100%, top 100/99.2%, run 32 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 20; top 30 and 19 (main bench alone 29 and 19) | lane 30 and 20 (main bench alone 28 and 19); top 30 and 19 (29 and 19), run 32 |
+| ECO cells added, removed, moved, resized (goals) | 0, 0, 0, 0 | 0, 0, 0, 0, run 20 | n/a |
+| ECO nets rerouted (goal) | 140 | 93, run 20 | n/a |
+| Lane cells (planned 26,000) |  | 24,734 logic cells | 27,157 logic cells, run 32 |
+| Top cells (planned 14,000) |  | 11,608 logic cells | 12,175 logic cells, run 32 |
+| Spare groups | 1 to 2% of cells, 15 to 25 a group | lane 12 groups, none used; top 14 groups, 10 of 294 used | lane 12 groups, 252 spares; top 15 groups, 315 spares; none used, run 33 |
+| Logic cell to nearest spare of each kind | 30 to 45 um by region (plan) | lane 24.8 and 32.6 um; top foot 59.0 um to a free AO21 | lane 33.4 um, top 40.4 um, run 33 |
 
 ## Status
 
@@ -68,51 +73,27 @@ the release bars, and every own check that the run made passed. The
   It adds STATUS bit 10, LATE_TILE_WRITE, and ID 0x43445503 as a metal-only
   fix on ten of the top's spares, with release 1.2's lanes.
 * **Release 1.2** is commit e776e4c (run 17, [record](runs/015_release_1_2.rst)).
-  It adds spare cells to the lane and the top for later metal-only fixes.
 * **Release 1.1** is commit c913b23 (run 14, [record](runs/013_release_1_1.rst)).
-  DROPPED stops at 0xFFFFFFFF and ID reads 0x43445502, by an ECO on the routed
-  top.
 * **Release 1.0** is commit 6a679de (run 11, [record](runs/010_release.rst)).
-  Both levels are signed off at their targets.
-* **RTL freeze** is at commit 101ae0e. The frozen RTL in `rtl/` has not
-  changed since, and later functions are patches in `eco/`.
-* **Benches fixed.** The benches of releases 1.0 to 1.3 now hold at any clock
-  period and `reg_clk` phase ([record](runs/019_bench_phases.rst), run 27,
-  `make sim-sweep`). Commit 85bc1db rebuilt the released line from a clean
-  checkout with them (run 28, [record](runs/023_release_benches.rst)): every
-  configuration gave SIGNOFF PASS with the release bars, five in `make
-  signoff` and `cdu_eco1` in a run of its own, since an aborted attempt had
-  left files in its folder; every own check passed and the layouts equal run
-  21's byte for byte. No layout or released RTL changed.
-* **1.2 GHz grade** (release 2.0) has its plan and placed trials of both
-  levels at 833 ps, below.
+* **RTL freeze** of the 1.0 GHz line is at commit 101ae0e. Later functions are
+  patches in `eco/`.
+* **1.2 GHz grade** (release 2.0): both levels are routed to GDS and views
+  (runs 30 and 31), and its first whole sign-off (run 32) passed the lane and
+  every check of the top but its record row. Its RTL is frozen at commit
+  719643e: `rtl/grade_1200/` holds release 1.3's register block and the
+  current port with `c_ready` registered at the pin. The testbench is
+  complete for the grade and will be locked ([bench record](runs/024_grade_bench.rst)).
+  One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of a96c30a
+  (run 34, [record](runs/029_release_line_and_grade.rst)) gave SIGNOFF PASS
+  at all six released configurations, every released own check passed and
+  the released layouts equal run 21's; the grade's lane passed, and its top
+  every check but the record row.
 
-## The 1.2 GHz grade
+![The 1.2 GHz grade of run 31: eight grade lanes of nine banks beside the spine, with the foot's cells at the bottom](doc/layout_1200.png)
 
-Release 2.0 will be Mestre-CDU at 1.2 GHz (833 ps at SS) with release 1.3's
-function, in release 1.3's slot: the same outline, pins and pin order, every
-1.0 GHz target met at the new clock. Its plan is the design specification's
-section "The 1.2 GHz grade", and the design review keeps its 19 findings (G1
-to G19). The limits are in `signoff/cdu_lane_1200.limits.toml` and
-`signoff/cdu_1200.limits.toml`, the configurations in
-`signoff/cdu_lane_1200.toml` and `signoff/cdu_1200.toml`. Nothing is routed
-yet: the figures below are release 1.3 timed at 833 ps (run 22,
-[record](runs/020_baseline_833.rst)) and the grade's trial netlists placed
-with ideal clocks (runs 24 and 26, [lane](runs/021_trial_1200_lane.rst),
-[top](runs/022_trial_1200_top.rst)).
-
-| Figure at 833 ps, SS | Lane | Top |
-|---|---|---|
-| Release 1.3, routed, sign-off parasitics | setup -135.1 ps (829 endpoints), hold +8.7 ps (FF) | setup -116.2 ps (491 endpoints), hold +9.5 ps (FF) |
-| Trial, placed (goal -42 ps before the clock tree) | +32.2 ps, every class met | +46.0 ps, every class met |
-| Logic cells, synthesized (planned 26,000 and 14,000) | 27,157 | 11,749 |
-| Standard-cell area, synthesized | 3,827 um2 | 2,108.5 um2 |
-| Threshold voltages, placed | LVT 66.2%, RVT 33.8%, SLVT 0% | LVT 45.7%, RVT 50.3%, SLVT 4.0% |
-| Outline | 158.976 x 84.240 um (13,392 um2, goal 13,393), the largest in the slot | 362.286 x 359.910 um, release 1.3's, pins compared |
-| Utilization | 52.8% at the floorplan (budget 4,257 um2, 4,247 used), 53.8% placed | rows 17.4% |
-| Lane port budgets | 430 ps in, 600 ps out | |
-| Early sign-off | 5 passed | 5 passed |
-
+The grade's assembled top (`make top-1200-layout-picture`, run 31) and its
+lane alone in [doc/lane_1200.png](doc/lane_1200.png) (run 30). Banks are
+blue and cells red.
 
 ## Open items
 
@@ -177,23 +158,33 @@ Of the released design:
 
 Of the 1.2 GHz grade:
 
-* No clock tree, route or sign-off has been run at either level; the trials'
-  slacks are placed timing with ideal clocks. Release 1.0's lane lost 28 ps
-  and its top's `c_ready` class 114 ps between placement and route, so the
-  lane's SLVT reserve is expected to be spent.
-* The current port's new structure (a registered `c_ready` and two output
-  registers) and the particle port's clocking are planned, not built: the
-  trial top is release 1.3's RTL.
-* The lane's netlist spends 4,247 of the 4,257 um2 that 53% leaves in the
-  largest outline; spares and hold buffers beyond the allowance come on top.
-* The trial top is timed with release 1.2's lane Liberty at 1.0 GHz, so no
-  path into or out of the lanes was timed at 833 ps with the grade's lane.
-  The early sign-off of the top therefore judged no lane paths.
-* The top's [frozen] table (release 1.3's outline, ports, pins and pin order)
-  has not been run, since it needs the grade's lane views; the top's
-  floorplan stage compares every pin with release 1.3's meanwhile.
-* The gates' enables and the particle port's hold padding depend on the
-  clock tree and are judged only after it.
+* The top's figures are not yet recorded in `runs/signoff.csv`: its sign-off
+  is open on that row alone (`signoff/pending`).
+* The margins are thin. The top's hold is +3.0 ps at FF and its setup +8.4 ps
+  in the sign-off, and the flow's own timer reads the tile stage at -3.3 ps
+  on four endpoints ([top record](runs/026_grade_top_layout.rst)). The flat
+  register-to-register hold is +3.0 ps (run 33).
+* At a release only the designs' main benches count, and the top's main bench
+  already has the sign-off's most of 12 runs. The four current-port runs
+  (sustained flush, the R1 pattern, `c_ready` edges, first cycle after reset)
+  and the grade's gating rows stand in the rules bench, so `--release` would
+  not judge them. The two port faults are judged by the simulator
+  (`make sim-port-1200`), since a failing rules run makes coverage an error.
+* The lane has 1,563 hold buffers against the plan's allowance of 1,440,
+  1,220 of the ends under margin being scan inputs; it is 55.0% full once
+  routed.
+* The top's SLVT share is 13.0%, above the plan's 10% for the top. Its tight
+  clock gates are LVT `ICGx4` rather than RVT gates, since `ICGx1` cannot be
+  held within 40 ps of its registers and `ICGx8DC` needs 117 ps of enable
+  setup. Every particle input carries two to five hold buffers, against the
+  plan's one.
+* The own checks of run 33 read the top before commit 567b525 renamed the
+  copied enable gates; run 34 repeated them on the renamed top with the same
+  figures.
+* The credit loop bound of the sustained-flush run is 16 cycles (the FIFO
+  entries), the bench's reading; the plan says about 12 and every bench
+  measured 13.
+* DRC sampled 36 of the lane's 144 windows and 267 of the top's 1,332.
 
 ## Using the repository
 
@@ -206,13 +197,13 @@ want results to survive a fresh checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every sign-off configuration read, benches with coverage and mutants at both levels, on the ECO'd top and on release 1.3's top (with its faults), the lane through placement, equivalence, early sign-off at both levels and the floorplan check, and the 1.2 GHz grade's lane through placement with its reports and both of the grade's levels through early sign-off |
-| `make signoff` | both levels rebuilt to GDS, release 1.1's ECO, release 1.2's spares and release 1.3's metal-only fix applied, the whole sign-off of all six configurations, and every own check on each released top, with one line for each (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make ci` | the test command: every sign-off configuration read, benches with coverage and mutants at both levels, on the ECO'd top and on release 1.3's top (with its faults), the lane through placement, equivalence, early sign-off at both levels and the floorplan check, the 1.2 GHz grade's lane through placement with its reports, both of the grade's levels through early sign-off, and the grade top's bench, coverage, mutants and current-port faults |
+| `make signoff` | both levels rebuilt to GDS, release 1.1's ECO, release 1.2's spares and release 1.3's metal-only fix applied, the whole sign-off of all six configurations, and every own check on each released top; then the 1.2 GHz grade's two levels built to GDS, signed off and given every own check; one line for each (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make eco3 eco3-paths eco3-checks` | release 1.3's fix on the top's spares, to GDS, its timing before and after, and every own check on it; `make eco3-map-selftest` shows the mapping's proofs fail on a bad patch |
 | `make eco1-gds eco1-paths` | release 1.1's ECO on the routed top, to its assembled GDS, and the touched paths before and after |
 | `make eco2 eco2-timing eco2-checks` | release 1.2's spares in the lane and the top, to GDS and views, their timing before and after, and every own check on them |
 | `make eco2-trial eco2-trial-signoff` | the trial of a metal-only fix with two of the lane's spares, and the sign-off checks that such a fix touches (not a release) |
-| `make handoff` | database, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode and GDS of both levels, of release 1.1's top, of release 1.2's lane and top and of release 1.3's top, in `build/handoff` |
+| `make handoff` | database, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode and GDS of both levels, of release 1.1's top, of release 1.2's lane and top, of release 1.3's top and of the 1.2 GHz grade's lane and top, in `build/handoff` |
 | `make bus-plan port-budgets` | the bus plan's and the port budgets' tables in doc/generated, from the routed layouts |
 | `make checks` | the project's own checks on the current layouts |
 | `make lane-final lane-views` | the lane to GDS, LEF, Liberty and constraints |
@@ -222,7 +213,10 @@ want results to survive a fresh checkout.
 | `make baseline-1200` | release 1.3's routed layouts timed at 833 ps by class of path, with the tables in doc/generated |
 | `make grade-checks grade-checks-selftest` | every own check on the 1.2 GHz grade's routed lane and top, with the grade's settings and the sign-off's netlists and parasitics, and each check failing on its bad inputs with those settings |
 | `make lane-1200-dpl lane-1200-report lane-1200-early` | the 1.2 GHz grade's lane synthesized at 833 ps and placed in its slot, its reports and its early sign-off |
-| `make top-1200-place top-1200-early` | the grade's top synthesized at 833 ps and placed in release 1.3's slot, and its early sign-off (reads release 1.3's routed top and release 1.2's lane views) |
+| `make top-1200-place top-1200-early` | the grade's top synthesized at 833 ps and placed in release 1.3's slot, and its early sign-off (reads release 1.3's routed top and the grade lane's views) |
+| `make lane-1200-final lane-1200-views` | the grade's lane through its clock tree, routes, ECO stage and fill to GDS, with its abstract, Liberty of SS, TT and FF, netlist, SPEF and constraints |
+| `make top-1200-final top-1200-views top-1200-classes` | the grade's top to GDS with its lanes, its views, and its routed timing by class of path |
+| `make bench-1200 sim-port-1200` | the grade top's bench, coverage, mutants and faults in the sign-off, and its four current-port runs in the simulator |
 
 Release 1.1's and 1.3's patches are in `eco/`, release 1.2's spare settings
 in `flow/eco2/spares.json`, and release 1.3's patch on spares in
