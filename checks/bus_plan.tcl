@@ -46,6 +46,10 @@ set stretches {
 }
 
 # Register groups of the stations, by bus and stage
+# The port row takes every data and valid register of the current path but
+# the merge register's, and taken, so that it matches both current ports:
+# release 1.3's single register and the 1.2 GHz grade's first, second and
+# taken.
 set stations {
   dispatch         particle  2  ^u_foot[.]u_dispatch[.]dispatch_(data|valid)[[]
   mid_particle     particle  3  ^u_station_mid[.]part_(data|valid)_out[[]
@@ -53,7 +57,7 @@ set stations {
   pair_current     current   2  ^u_station_pair([0-9])[.]cur_(data_out[[]|valid_out[$])
   mid_current      current   3  ^u_station_mid[.]cur_(data_out[[]|valid_out[$])
   merge            current   4  ^u_foot[.]u_current_path[.]merge_(data[[]|valid[$])
-  port             current   5  ^u_foot[.]u_current_path[.](port_data[[]|c_valid[$])
+  port             current   5  ^u_foot[.]u_current_path[.]((?!merge_)[a-z]+_(data[[]|valid[$])|taken[[])
   credit_counters  control   -  ^u_foot[.]u_dispatch[.]credit[[]
   current_credits  control   -  ^u_foot[.]u_current_path[.]cur_credit[[]
   spine_reset      control   -  ^u_foot[.]spine_reset_n[$]
