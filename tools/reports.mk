@@ -11,6 +11,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 REPORT_BUILD ?= $(BUILD)/reports
 REPORT_DOCS ?= doc/generated
+# The target that the tables' header names, when another target runs a report
+REPORT_TARGET ?=
 REPORT_SCRIPTS = checks
 REPORT_TOP_SDC ?= flow/sdc/cdu.sdc
 REPORT_LANE_SDC ?= flow/sdc/cdu_lane.sdc
@@ -115,7 +117,7 @@ bus-plan: report-views
 	@sha256sum $(REPORT_LAYOUTS) > $(REPORT_BUS_WORK)/layouts.after
 	@mkdir -p $(REPORT_DOCS)
 	@$(PYTHON) $(REPORT_SCRIPTS)/report_tables.py bus-plan --work $(REPORT_BUS_WORK) --platform $(PLATFORM_DIR) \
-	  --docs $(REPORT_DOCS) --target bus-plan
+	  --docs $(REPORT_DOCS) --target $(or $(REPORT_TARGET),bus-plan)
 
 # Lane port budgets
 # Both corners in both modes. Setup margins are judged at SS, hold at FF.
@@ -131,7 +133,7 @@ port-budgets: report-views
 	@sha256sum $(REPORT_LAYOUTS) > $(REPORT_BUDGET_WORK)/layouts.after
 	@mkdir -p $(REPORT_DOCS)
 	@$(PYTHON) $(REPORT_SCRIPTS)/report_tables.py port-budgets --work $(REPORT_BUDGET_WORK) --docs $(REPORT_DOCS) \
-	  --target port-budgets $(addprefix --expect ,$(REPORT_BUDGETS))
+	  --target $(or $(REPORT_TARGET),port-budgets) $(addprefix --expect ,$(REPORT_BUDGETS))
 
 # Self-test
 # Each report must fail on a bad input: the top's wires made a thousand times
