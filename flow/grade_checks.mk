@@ -4,6 +4,8 @@
 #   make grade-view             the grade's layouts shown under the names the checks read
 #   make grade-parasitics       the sign-off's export and parasitics of both levels
 #   make grade-checks-selftest  each check, with the grade's settings, on bad inputs
+#   make bus-plan-1200          the bus plan's tables of the grade, in doc/generated/grade_1200
+#   make port-budgets-1200      the port budgets' tables of the grade, in the same folder
 #
 # The checks are the released ones with the grade's constraints, floorplan,
 # spare regions, pair pitch and port budgets, timed with the sign-off's own
@@ -181,3 +183,18 @@ grade-checks-selftest: grade-parasitics
 	if [ $$status -eq 0 ]; then echo "grade-checks-selftest: PASS, every check failed on its bad inputs with the grade's settings"; \
 	else echo "grade-checks-selftest: FAIL"; fi; \
 	exit $$status
+
+# Bus plan and port budgets of the grade
+# The released reports with the grade's settings, on the views that
+# grade-views shows, so that they time the sign-off's netlists and parasitics
+# as the own checks do. The tables go to doc/generated/grade_1200, and the
+# layouts are hashed again at the end.
+GRADE_REPORT_DOCS ?= doc/generated/grade_1200
+
+.PHONY: bus-plan-1200 port-budgets-1200
+bus-plan-1200 port-budgets-1200: grade-parasitics
+	@$(MAKE) --no-print-directory grade-views $(grade_check_settings)
+	@mkdir -p $(GRADE_REPORT_DOCS)
+	@$(MAKE) --no-print-directory $(patsubst %-1200,%,$@) $(grade_check_settings) \
+	  REPORT_DOCS=$(GRADE_REPORT_DOCS) REPORT_TARGET=$@
+	@$(MAKE) --no-print-directory grade-unchanged $(grade_check_settings)
