@@ -55,6 +55,8 @@ A transfer on the particle port happens at a rising edge of ``clk`` with
 ``p_valid`` and ``p_ready`` both 1, and on the current port with ``c_valid``
 and ``c_ready`` both 1. The sender holds valid and data until the transfer.
 ``c_valid`` and ``c_data`` hold while ``c_ready`` is 0.
+In the 1.2 GHz grade ``c_ready`` is registered at the pin, and the section
+"The 1.2 GHz grade (release 2.0)" gives what that changes.
 
 Particle word
 ~~~~~~~~~~~~~
@@ -235,6 +237,9 @@ Release  ID          Change
 1.3      0x43445503  description corrected, function unchanged: STATUS bit 9
                      covers stage 0 and stage 1's register, not the dispatch
                      register of stage 2 as written before
+2.0      0x43445503  1.2 GHz grade: FLUSH bit 31 (BUSY) and STATUS bit 8 fall one
+                     ``clk`` cycle later after the flush's last beat; every other
+                     register as in release 1.3 (see "The 1.2 GHz grade")
 =======  ==========  ============================================================
 
 Register handshake
@@ -332,6 +337,131 @@ Access performed just before ``rst_n``          not performed again; it is ackno
                                                 possibly while ``rst_n`` is asserted, and what
                                                 it wrote is reset
 ==============================================  ================================================
+
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+The 1.2 GHz grade runs ``clk`` at 833 ps in ``func``. ``shift`` and
+``reg_clk`` stay at 10 ns. Its ports, fields, flush order, registers and ID
+(0x43445503) are release 1.3's, and every rule above holds for it but two:
+``c_ready`` is registered at the pin, and FLUSH's busy bit falls one ``clk``
+cycle later after the flush's last beat.
+
+Current port
+~~~~~~~~~~~~
+
+=========  =========  =====  ==============================================================
+Port       Direction  Width  Meaning in the grade
+=========  =========  =====  ==============================================================
+c_valid    out        1      current beat valid, from one of two port registers
+c_ready    in         1      receiver ready, registered at the pin
+c_data     out        160    current beat, from the same port register as ``c_valid``
+=========  =========  =====  ==============================================================
+
+A beat is transferred at a rising edge of ``clk`` at which ``c_valid`` and
+``c_ready`` are both 1, as in release 1.3, and ``c_valid`` and ``c_data`` hold
+while ``c_ready`` is 0. What changes is where ``c_ready`` goes. Its cone ends
+at a flop, ``taken`` (ten copies), which samples ``c_valid & c_ready`` at
+every edge, so ``taken`` is 1 in the cycle after an edge that transferred a
+beat. The port keeps the beat on show in a register ``first`` and the beat
+after it in a register ``second``, and ``taken`` selects which of the two
+drives ``c_valid`` and ``c_data``. After an edge that transferred a beat the
+port shows ``second``, which holds the next beat, or ``c_valid`` 0 if there is
+none. After an edge that did not, it shows ``first``, which holds the same
+beat again. Every other register of the port is loaded from flopped state,
+so no output and no other register sees ``c_ready`` within its cycle. The
+receiver may change ``c_ready`` at any time up to the setup of the ``taken``
+flops, and its budget of 450 ps outside the block leaves it about 353 ps
+inside at 833 ps.
+
+The order of the beats and the handshake are release 1.3's for any pattern
+of ``c_ready``: every beat is transferred once, in the order of "Flush", and
+no beat is shown after the flush's last one. A beat that reaches an empty
+port is shown from the next edge, so with ``c_ready`` held at 1 a lane's 384
+beats leave one a cycle and the bank read to current port latency stays at
+5 cycles. The port holds up to two beats beside the 16-entry output FIFO,
+where release 1.3 held one, so while ``c_ready`` is 0 the granted lane stops
+once 18 of its beats wait (16 in the FIFO, two in the port). Under
+back-pressure the cycles at which beats are offered are therefore not
+release 1.3's. The interface fixes their order and the handshake, not those
+cycles.
+
+While ``c_valid`` is 0, ``c_data`` carries no beat. In the cycle after the
+flush's last beat it can show an older beat of ``second``, where release 1.3
+kept the last beat on the pins. Neither release resets the beat fields of
+``c_data``.
+
+For example, with a beat ``n`` on the port after an edge that transferred
+nothing, and beats arriving every cycle, ``c_ready`` at 0,1,1,0,1,0,0,1,1,1
+takes beats ``n`` to ``n`` + 5, once each and in order (design review,
+finding R1). Each row is one cycle, from one rising edge to the next.
+
+=====  =========  =======  ==========  ==============  ===================================
+Cycle  c_ready    taken    Shown from  Beat on c_data  Transferred at the edge that ends it
+=====  =========  =======  ==========  ==============  ===================================
+0      0          0        first       n               none
+1      1          0        first       n               n
+2      1          1        second      n + 1           n + 1
+3      0          1        second      n + 2           none
+4      1          0        first       n + 2           n + 2
+5      0          1        second      n + 3           none
+6      0          0        first       n + 3           none
+7      1          0        first       n + 3           n + 3
+8      1          1        second      n + 4           n + 4
+9      1          1        second      n + 5           n + 5
+=====  =========  =======  ==========  ==============  ===================================
+
+With ``c_ready`` toggling every cycle, a beat is transferred at every other
+edge and each beat stays on the pins for two cycles:
+
+=====  =========  ==============  ===================================
+Cycle  c_ready    Beat on c_data  Transferred at the edge that ends it
+=====  =========  ==============  ===================================
+0      1          n               n
+1      0          n + 1           none
+2      1          n + 1           n + 1
+3      0          n + 2           none
+4      1          n + 2           n + 2
+=====  =========  ==============  ===================================
+
+The port then moves one beat every two cycles, the FIFO fills and the lanes
+wait for current credits. Every beat of a flush of all eight lanes is still
+transferred once and in order.
+
+Reset and the first cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets ``taken`` and the valid bits of ``first`` and ``second``
+with the rest of the current path, so ``c_valid`` is 0 from reset until the
+first beat of a flush reaches the port, whatever ``c_ready`` does. If
+``c_ready`` is 0 from reset on, that beat is shown one edge after it enters
+the merge register, as in release 1.3, and stays on the pins, with ``c_valid`` at 1 and no beat
+transferred, for as long as ``c_ready`` stays 0. If ``c_ready`` is 1 from the
+first cycle after reset, the first beat is transferred at the first edge at
+which it is shown.
+
+End of a flush
+~~~~~~~~~~~~~~
+
+Let edge E be the edge that transfers the flush's last beat (``flush_last``,
+``c_data[141]``, set). ``c_valid`` is 0 from E on, whether ``c_ready`` is 1
+after the last beat or was 0 on it and rose later. In release 1.3 FLUSH.busy
+fell at E. In the grade it falls one ``clk`` cycle later, at E + 1, because
+the port learns that the last beat was taken from ``taken``:
+
+==========================================  ========  ====================  ====================
+Cycle                                       c_valid   BUSY, release 1.3     BUSY, 1.2 GHz grade
+==========================================  ========  ====================  ====================
+ending at E, last beat shown, c_ready 1     1         1                     1
+from E to E + 1                             0         0                     1
+from E + 1 on                               0         0                     0
+==========================================  ========  ====================  ====================
+
+BUSY is FLUSH bit 31 and STATUS bit 8. A register access performed in the
+cycle from E to E + 1 therefore reads BUSY as 1, and a FLUSH write performed
+in that cycle is acknowledged and ignored, where release 1.3 would have
+started the flush. A host that waits for BUSY to read 0 before it writes
+FLUSH is not affected.
 
 Lane ports
 ----------
