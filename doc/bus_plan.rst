@@ -175,12 +175,110 @@ Each bus has five register stages, so every lane takes five cycles on the
 particle path against the bound of seven and five on the current path against
 six.
 
+The 1.2 GHz grade
+-----------------
+
+The grade keeps the spine, the stations and both buses of release 1.3, in
+the same slot, but its lanes are 84.24 um tall and stand at a pair pitch of
+86.40 um (Mestre-CDU design specification, section "Lane outline in the
+slot"). The port at the foot is the grade's own: two beat registers and
+``taken`` in place of the single port register (Mestre-CDU interface
+specification, section "The 1.2 GHz grade"). The tables of this section are
+written by ``make bus-plan-1200``, which runs the released report with the
+grade's constraints (``flow/sdc/cdu_1200.sdc``, 833 ps) and times the flat
+design with the sign-off's netlists and parasitics of both levels, as the
+grade's own checks do. They were measured on the layouts of run 32: the lane
+of run 30 (``9_final.def`` cfbe112eb91a) and the top of run 31 as rebuilt at
+commit 567b525 (``10_final.def`` 8ce955d62cbb), the layouts that run 34
+rebuilt byte for byte.
+
+Stations
+~~~~~~~~
+
+.. include:: generated/grade_1200/bus_stations.rst
+
+The mid station again stands in the middle of the spine, and every lane sees
+the same five stages on each bus. The port row holds 296 registers: ``first``
+and ``second`` with their valid bits and the ten copies of ``taken``. At
+pairs 0 to 2 both station groups stand beside their lanes' pins. At pair 3
+the particle registers stand beside the lanes' particle pins, but the
+current registers stand 12 to 50 um below the lanes' output registers, so
+the current beat of lanes 6 and 7 runs down the spine before it is
+captured. Pair 3's stretch from the lanes' pins therefore has nearly twice
+the wire of the other pairs (table below).
+
+Wires and layers
+~~~~~~~~~~~~~~~~
+
+.. include:: generated/grade_1200/bus_wires.rst
+
+The buses keep to the spine's vertical layers as in release 1.3, M5 first,
+then M7 and M3, and the hops between a pair station and its lanes run mostly
+on M4 and M6.
+
+Repeaters
+~~~~~~~~~
+
+.. include:: generated/grade_1200/bus_spacing.rst
+
+.. include:: generated/grade_1200/bus_repeaters.rst
+
+As in release 1.3, the far pairs take the buffers between the mid station
+and the pair stations: every one of the particle bus's own besides the
+shared trunk, and 280 of 300 on the current bus, at about a third of the
+optimum spacing. Every stretch keeps more than 199 ps of setup slack with
+them.
+
+Lanes and feedthroughs
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: generated/grade_1200/bus_feedthrough.rst
+
+No lane carries a feedthrough: no lane pin reaches another without a
+register, and the M4 inside the lanes' outlines is the reach into their pin
+shapes, as in release 1.3. Unlike release 1.3, the router put three nets of
+the foot on M7 over the lanes, each along the whole 84.24 um height of one
+lane and 2.2 to 4.6 um inside the lane's edge on the spine. Reading the top's
+DEF shows them to be the net into ``merge_data[6]`` (mid station to merge
+register, over ``u_lane2``) and the nets into the output buffers of
+``c_data[105]`` and ``c_data[75]`` (over ``u_lane1``). The lane's abstract
+leaves M7 free, so these wires pass over the lanes, not through them. Their
+coupling to the lanes' M6 was not analysed.
+
+Timing
+~~~~~~
+
+.. include:: generated/grade_1200/bus_timing.rst
+
+.. include:: generated/grade_1200/bus_signals.rst
+
+At 833 ps every stretch still has at least 199.8 ps of setup at SS, and the
+data stretches at least 262.8 ps. The thinnest setup is the current valid
+bits from the lanes' pins into the pair stations' gates, since each is the
+enable of a clock gate (Mestre-CDU lane port budgets). Hold keeps at least
+32.3 ps at FF.
+
+Latency
+~~~~~~~
+
+.. include:: generated/grade_1200/bus_latency.rst
+
+Each bus keeps its five register stages, so every lane takes 5 cycles on the
+particle path (bound 7) and 5 on the current path (bound 6). The grade's
+latency check also measures a stream of 32 particles, one offered every
+cycle, and a flush of all eight lanes with ``c_ready`` at 1. In the run that
+wrote these tables every particle of the stream took at most 5 cycles and
+all 3,072 beats of the flush took at most 5 cycles from their bank read.
+
 What was not measured
 ---------------------
 
 * The stretches were timed in ``func`` only, and not at TT. The lanes'
   boundary in ``shift`` is covered by the lane port budgets (Mestre-CDU lane
   port budgets).
+* The grade's tables time the sign-off's parasitics, and the released
+  tables the project's own extraction, so the two are not compared figure
+  for figure.
 * Crosstalk and noise were not analysed.
 * Wire that a net shares between a bus bit and its scan connection is counted
   with the bus.
