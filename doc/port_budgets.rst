@@ -126,3 +126,70 @@ Tables by position
 ------------------
 
 .. include:: generated/port_budgets_positions.rst
+
+The 1.2 GHz grade
+-----------------
+
+The grade's lane is signed off at 833 ps with its own constraints
+(``flow/sdc/cdu_lane_1200.sdc``), and its budgets are new. They were set from
+release 1.3's boundary timed flat at 833 ps (Mestre-CDU design
+specification, section "Lane port budgets"). An input budget must cover the
+largest outside use, 273 ps (``rst_n``), and leave the largest inside use,
+251 ps (``scan_in``), within the period, so it lies between 273 and 582 ps,
+and the inputs take the middle, 430 ps. For the outputs ``cur_valid`` sets
+the lower end: it used 513 ps outside, and the pair station's gate that it
+enables may take the clock up to 40 ps before its registers, which gives
+553 ps. The largest inside use, 195 ps (``cur_data``), sets the upper end at
+638 ps, and the outputs take 600 ps. ``shift`` keeps 40% of its 10 ns period
+in both directions, and the earliest arrival and departure stay 0 ps.
+
+.. include:: generated/grade_1200/port_budgets_values.rst
+
+In ``func`` at SS the cycle of 833 ps then splits as follows.
+
+==========================  ======  ==================================================
+Part of the cycle           ps      Spent on
+==========================  ======  ==================================================
+input, outside the lane     430     station register, inverter, spine wire to both
+                                    lanes of the pair
+input, inside the lane      403     port buffer, wire to the port register, setup,
+                                    30 ps of uncertainty
+output, inside the lane     233     clock to output, port buffer, after 30 ps of
+                                    uncertainty
+output, outside the lane    600     spine wire, the pair station's merge gate or
+                                    clock gate, setup
+==========================  ======  ==================================================
+
+Flat check of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-budgets-1200`` runs the flat check above on the grade's routed
+lane and top, in all eight positions, at SS and FF in both modes, with the
+grade's constraints and the sign-off's netlists and parasitics of both
+levels, as the grade's own checks do. It fails unless the lane's constraints
+give 833 ps, 430 ps in and 600 ps out in ``func``. The tables below were
+measured on the layouts of run 32: the lane of run 30 (``9_final.def``
+cfbe112eb91a) and the top of run 31 as rebuilt at commit 567b525
+(``10_final.def`` 8ce955d62cbb).
+
+.. include:: generated/grade_1200/port_budgets_summary.rst
+
+Every group keeps its budget in every position and both modes. The least
+late margin in ``func`` is +96.6 ps, on ``cur_valid`` of ``u_lane1``, and the
+least early margin +20.7 ps, on ``scan_in`` of the same lane. In ``shift``
+every late margin is at least +3,496.6 ps.
+
+.. include:: generated/grade_1200/port_budgets_groups.rst
+
+``cur_valid`` uses the most, 503 ps at ``u_lane1``, since it enables the
+clock gate of the pair station's current registers. That is 50 ps below the
+553 ps that the budget allowed for, which took the whole 40 ps of the gate
+rule. ``part_data`` comes next at 283 ps, at ``u_lane0``, whose pair
+station's particle registers stand low in the spine, beside the foot's
+dispatch register. At FF every group's earliest use stays 21 to 57 ps above
+the budget of 0 ps.
+
+Tables by position, 1.2 GHz grade
+---------------------------------
+
+.. include:: generated/grade_1200/port_budgets_positions.rst
