@@ -182,6 +182,182 @@ on the spare and tie cells that the fix left unused and on the tie nets
 spares), so the ten used spares are treated like any other cell. The top's
 Liberty of release 1.3 is compared with flat timing by ``make eco3-liberty``.
 
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+The 1.2 GHz grade is release 1.3's function rebuilt from RTL for ``clk`` at
+833 ps, in release 1.3's slot. Both levels are new layouts: the lanes are
+158.976 x 84.240 um at a pair pitch of 86.40 um, with channels of 2.16 um,
+and the top keeps its outline, spine, stations and pins. The grade is not
+released yet, and the closing figures below are placeholders in square
+brackets until the closing run.
+
+What a user sees differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, fields, registers, the flush order and ID (0x43445503) are release
+1.3's. Four things differ, and the Mestre-CDU interface specification gives
+them cycle by cycle in section "The 1.2 GHz grade (release 2.0)".
+
+=================================  ===================================  ===================================
+Item                               Release 1.3                          1.2 GHz grade
+=================================  ===================================  ===================================
+``clk`` in ``func``                1,000 ps                             833 ps
+``c_ready``                        used in the cycle it arrives         registered at the pin (``taken``),
+                                                                        about 353 ps inside the block
+``c_valid``, ``c_data``            from the port register               from one of two port registers,
+                                                                        selected by ``taken``
+FLUSH.busy, STATUS bit 8           falls at the edge that takes the     falls one ``clk`` cycle later
+                                   flush's last beat
+=================================  ===================================  ===================================
+
+The handshake is release 1.3's: a beat is transferred at a rising edge with
+``c_valid`` and ``c_ready`` both 1, and the beat is held while ``c_ready`` is
+0. While ``c_valid`` is 0, ``c_data`` may show an older beat for a cycle after
+the flush's last one. Because busy falls a cycle later, a FLUSH write
+performed in the cycle right after the edge that takes the last beat is
+ignored in the grade. A host that polls BUSY before it writes FLUSH sees no
+difference.
+
+The latency is unchanged in cycles and 17% shorter in time. On the grade's
+assembled netlist the project's latency check counts 5 cycles from the
+particle port to every lane's input register (bound 7) and 5 cycles from a
+bank read to the current port (bound 6), for every particle of a stream of
+32 and every one of the 3,072 beats of a flush of all eight lanes (run 33,
+and again by ``make bus-plan-1200`` on the layouts of run 32).
+
+Slot, outline and pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top is 362.286 x 359.910 um, with release 1.3's ports, pins, pin layers
+and pin order, so that the chip can place either grade in the same slot.
+The sign-off holds the top to release 1.3's routed top
+(``build/cdu_eco3/9_eco.def``) in its [frozen] check on outline, ports, pins
+and pin order, and the top's floorplan stage stops on any difference. The
+check passed in run 32, and the PINS section of the grade's ``10_final.def``
+on the layouts of run 32 equals that of release 1.3's ``9_eco.def`` line for
+line. The section "Pins" above therefore holds for the grade, but for the
+budgets inside the block: at 833 ps the particle port's
+500 ps outside leaves 303 ps inside, and the current port's 450 ps leaves
+353 ps. The bump sites and the grid are the 1.0 grade's.
+
+Clock entry and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the same pin, on M7 at the top-left corner, and the tree
+keeps the 1.0 grade's structure: the clock band, the trunk down the spine and
+one tap for each pair. The limits are unchanged in picoseconds. Each of the
+top's clock gates is split into copies that drive a few registers directly,
+so that a gate takes the clock at most 40 ps before its registers (39.3 ps
+at most in run 31). The particle port's head and skid registers take the
+clock early, in place of most of their hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Insertion, every flop and SRAM clock pin (limit 600 ps)
+     - at most 498.4 ps at SS
+     - run 33, own clock-tree check with the sign-off's parasitics
+   * - Skew across both levels (limit 100 ps)
+     - 76.5 ps at SS
+     - run 33
+   * - Insertion and skew with the flow's own parasitics
+     - 501.9 and 75.3 ps at SS, 324.3 and 51.4 ps at FF
+     - run 31, own clock-tree check
+   * - Clock-pin slew at TT (limit 60 ps)
+     - lane 32.3 ps, top 28.7 ps
+     - run 32, sign-off
+   * - Head and skid registers of the particle port
+     - 13.6 to 33.5 ps before the top's registers' mean at SS
+     - run 31, tree stage's report
+
+Views
+~~~~~
+
+Both levels are built from the top of the repository:
+
+================================  ===================================================
+Step                              Command and result
+================================  ===================================================
+Lane to GDS and views             ``make lane-1200-final lane-1200-views``
+                                  (``build/cdu_lane_1200``)
+Top to GDS and views              ``make top-1200-final top-1200-views``
+                                  (``build/cdu_1200``)
+Hand-off                          ``make handoff`` (``build/handoff/cdu_lane_1200``
+                                  and ``build/handoff/cdu_1200``)
+Sign-off                          ``signoff/cdu_lane_1200.toml``,
+                                  ``signoff/cdu_1200.toml``
+Own checks                        ``make grade-checks``
+Bus plan and port budgets         ``make bus-plan-1200 port-budgets-1200``
+================================  ===================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - Lane (``build/cdu_lane_1200``)
+     - Top (``build/cdu_1200``)
+   * - Database
+     - ``9_final.odb``
+     - ``10_final.odb``
+   * - Abstract (LEF)
+     - ``cdu_lane.lef``
+     - ``cdu.lef``
+   * - Timing (Liberty), SS, TT and FF
+     - ``cdu_lane_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+     - ``cdu_ss.lib``, ``_tt.lib`` and ``_ff.lib``, with the grade lane's views
+   * - Routed netlist
+     - ``9_final.v``
+     - ``10_final.v``
+   * - Layout (DEF)
+     - ``9_final.def``
+     - ``10_final.def``, after the ECO stage and fill
+   * - Parasitics (SPEF)
+     - ``9_final.spef``
+     - ``10_final.spef``
+   * - Constraints (SDC)
+     - ``flow/sdc/cdu_lane_1200.sdc``, resolved in ``cdu_lane_func.sdc`` and
+       ``_shift.sdc``
+     - ``flow/sdc/cdu_1200.sdc``, resolved in ``cdu_func.sdc`` and
+       ``_shift.sdc``
+   * - Layout (GDS)
+     - ``9_final.gds``
+     - ``10_final.gds``, with all eight lanes merged
+
+``make handoff`` copies these beside the released views as
+``cdu_lane_1200.*`` and ``cdu_1200.*``, and reads each mode's constraints back
+in a fresh session as for the other levels. The LEF and Liberty keep the
+module names ``cdu_lane`` and ``cdu``, as the released views do.
+
+Each SPEF is the router's own extraction, written by the flow's final stage
+(``9_final`` of the lane, ``10_final`` of the top) with the platform's
+extraction rules, and it serves SS, TT and FF. The sign-off extracts the
+exported layout again with its own tool, and the grade's own checks, bus
+plan and port budgets time those files. The two extractions differ: on the
+top of runs 31 and 32 the worst setup at SS read -3.3 ps in the sign-off's
+timer with the flow's SPEF and +8.4 ps with the sign-off's own extraction.
+
+Closing figures
+~~~~~~~~~~~~~~~
+
+The closing run is run 36 [closing run number], at commit [closing commit].
+The figures below are placeholders until that run is recorded.
+
+===============================  ====================================  ====================================
+Figure                           Lane                                  Top
+===============================  ====================================  ====================================
+Sign-off verdict                 [closing: verdict, run 36]            [closing: verdict, run 36]
+Setup WNS, SS ``func``           [closing: ps, run 36]                 [closing: ps, run 36]
+Hold WNS, FF                     [closing: ps, run 36]                 [closing: ps, run 36]
+Setup WNS, SS ``shift``          [closing: ps, run 36]                 [closing: ps, run 36]
+Own checks                       [closing: run 36]                     [closing: run 36]
+===============================  ====================================  ====================================
+
 Hand-off
 --------
 
@@ -461,6 +637,8 @@ bus-plan`` from the routed layouts, and they were written from the closing
 layouts. In the closing run every lane takes 5 cycles from the particle port
 to its input register (bound 7) and 5 from the bank read to the current port
 (bound 6), counted on the assembled netlist by the own latency check.
+The bus plan's section "The 1.2 GHz grade" gives the same tables for the
+grade's top, written by ``make bus-plan-1200``.
 
 Lane port budgets
 -----------------
@@ -475,6 +653,9 @@ budgets derive the split and confirm it by flat timing of the top with all
 eight lanes, with extracted parasitics at both levels, at SS and FF in both
 modes, with a table for each position (``make port-budgets``, written from the
 closing layouts). Every port group keeps its budget at every position.
+The 1.2 GHz grade's lane takes 430 ps in and 600 ps out in ``func`` at
+833 ps, derived and checked in all eight positions in the port budgets'
+section "The 1.2 GHz grade" (``make port-budgets-1200``).
 
 Resets and the register port
 ----------------------------
