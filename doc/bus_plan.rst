@@ -183,7 +183,7 @@ the same slot, but its lanes are 84.24 um tall and stand at a pair pitch of
 86.40 um (Mestre-CDU design specification, section "Lane outline in the
 slot"). The port at the foot is the grade's own: two beat registers and
 ``taken`` in place of the single port register (Mestre-CDU interface
-specification, section "The 1.2 GHz grade"). The tables of this section are
+specification, section "The 1.2 GHz grade (release 2.0)"). The tables of this section are
 written by ``make bus-plan-1200``, which runs the released report with the
 grade's constraints (``flow/sdc/cdu_1200.sdc``, 833 ps) and times the flat
 design with the sign-off's netlists and parasitics of both levels, as the

@@ -637,8 +637,8 @@ bus-plan`` from the routed layouts, and they were written from the closing
 layouts. In the closing run every lane takes 5 cycles from the particle port
 to its input register (bound 7) and 5 from the bank read to the current port
 (bound 6), counted on the assembled netlist by the own latency check.
-The bus plan's section "The 1.2 GHz grade" gives the same tables for the
-grade's top, written by ``make bus-plan-1200``.
+The Mestre-CDU bus plan gives the same tables for the grade's top in section
+"The 1.2 GHz grade", written by ``make bus-plan-1200``.
 
 Lane port budgets
 -----------------
@@ -654,8 +654,8 @@ eight lanes, with extracted parasitics at both levels, at SS and FF in both
 modes, with a table for each position (``make port-budgets``, written from the
 closing layouts). Every port group keeps its budget at every position.
 The 1.2 GHz grade's lane takes 430 ps in and 600 ps out in ``func`` at
-833 ps, derived and checked in all eight positions in the port budgets'
-section "The 1.2 GHz grade" (``make port-budgets-1200``).
+833 ps, derived and checked in all eight positions in the Mestre-CDU lane
+port budgets, section "The 1.2 GHz grade" (``make port-budgets-1200``).
 
 Resets and the register port
 ----------------------------

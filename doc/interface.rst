@@ -237,9 +237,11 @@ Release  ID          Change
 1.3      0x43445503  description corrected, function unchanged: STATUS bit 9
                      covers stage 0 and stage 1's register, not the dispatch
                      register of stage 2 as written before
-2.0      0x43445503  1.2 GHz grade: FLUSH bit 31 (BUSY) and STATUS bit 8 fall one
-                     ``clk`` cycle later after the flush's last beat; every other
-                     register as in release 1.3 (see "The 1.2 GHz grade")
+2.0      0x43445503  1.2 GHz grade. FLUSH bit 31 (BUSY) and STATUS bit 8 fall one
+                     ``clk`` cycle later after the flush's last beat, and
+                     ``c_ready`` is registered at the pin. Every other port and
+                     register as in release 1.3 (see "The 1.2 GHz grade (release
+                     2.0)")
 =======  ==========  ============================================================
 
 Register handshake
