@@ -371,10 +371,9 @@ drives ``c_valid`` and ``c_data``. After an edge that transferred a beat the
 port shows ``second``, which holds the next beat, or ``c_valid`` 0 if there is
 none. After an edge that did not, it shows ``first``, which holds the same
 beat again. Every other register of the port is loaded from flopped state,
-so no output and no other register sees ``c_ready`` within its cycle. The
-receiver may change ``c_ready`` at any time up to the setup of the ``taken``
-flops, and its budget of 450 ps outside the block leaves it about 353 ps
-inside at 833 ps.
+so no output and no other register sees ``c_ready`` within its cycle.
+``c_ready`` needs only the setup and hold of the ``taken`` flops, and its
+budget of 450 ps outside the block leaves it about 353 ps inside at 833 ps.
 
 The order of the beats and the handshake are release 1.3's for any pattern
 of ``c_ready``: every beat is transferred once, in the order of "Flush", and
@@ -384,9 +383,9 @@ beats leave one a cycle and the bank read to current port latency stays at
 5 cycles. The port holds up to two beats beside the 16-entry output FIFO,
 where release 1.3 held one, so while ``c_ready`` is 0 the granted lane stops
 once 18 of its beats wait (16 in the FIFO, two in the port). Under
-back-pressure the cycles at which beats are offered are therefore not
-release 1.3's. The interface fixes their order and the handshake, not those
-cycles.
+back-pressure the cycles at which beats are offered may therefore differ
+from release 1.3's. The interface fixes their order and the handshake, not
+those cycles.
 
 While ``c_valid`` is 0, ``c_data`` carries no beat. In the cycle after the
 flush's last beat it can show an older beat of ``second``, where release 1.3
