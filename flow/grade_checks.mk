@@ -6,6 +6,7 @@
 #   make grade-checks-selftest  each check, with the grade's settings, on bad inputs
 #   make bus-plan-1200          the bus plan's tables of the grade, in doc/generated/grade_1200
 #   make port-budgets-1200      the port budgets' tables of the grade, in the same folder
+#   make reports-selftest-1200  both reports failing on their bad inputs with the grade's settings
 #
 # The checks are the released ones with the grade's constraints, floorplan,
 # spare regions, pair pitch and port budgets, timed with the sign-off's own
@@ -198,3 +199,10 @@ bus-plan-1200 port-budgets-1200: grade-parasitics
 	@$(MAKE) --no-print-directory $(patsubst %-1200,%,$@) $(grade_check_settings) \
 	  REPORT_DOCS=$(GRADE_REPORT_DOCS) REPORT_TARGET=$@
 	@$(MAKE) --no-print-directory grade-unchanged $(grade_check_settings)
+
+# The reports' bad inputs with the grade's settings, on the work folders of
+# the last bus-plan-1200 and port-budgets-1200
+.PHONY: reports-selftest-1200
+reports-selftest-1200: grade-parasitics
+	@$(MAKE) --no-print-directory grade-views $(grade_check_settings)
+	@$(MAKE) --no-print-directory reports-selftest $(grade_check_settings)
