@@ -286,3 +286,5 @@ What was not measured
   and on missing or changed records, and the check that no lane pin reaches
   another without a register failing on a copy of the lane whose
   ``lane_ready`` pin was moved onto the ``part_valid`` net.
+* ``make reports-selftest-1200`` runs the same seven bad inputs with the
+  grade's settings on the grade's layouts, and both reports failed on each.
