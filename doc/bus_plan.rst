@@ -181,16 +181,16 @@ The 1.2 GHz grade
 The grade keeps the spine, the stations and both buses of release 1.3, in
 the same slot, but its lanes are 84.24 um tall and stand at a pair pitch of
 86.40 um (Mestre-CDU design specification, section "Lane outline in the
-slot"). The port at the foot is the grade's own: two beat registers and
+slot"). The port at the foot is the grade's own, with two beat registers and
 ``taken`` in place of the single port register (Mestre-CDU interface
 specification, section "The 1.2 GHz grade (release 2.0)"). The tables of this section are
 written by ``make bus-plan-1200``, which runs the released report with the
 grade's constraints (``flow/sdc/cdu_1200.sdc``, 833 ps) and times the flat
 design with the sign-off's netlists and parasitics of both levels, as the
-grade's own checks do. They were measured on the layouts of run 32: the lane
-of run 30 (``9_final.def`` cfbe112eb91a) and the top of run 31 as rebuilt at
-commit 567b525 (``10_final.def`` 8ce955d62cbb), the layouts that run 34
-rebuilt byte for byte.
+grade's own checks do. They were measured on the layouts of run 32, which
+are the lane of run 30 (``9_final.def`` cfbe112eb91a) and the top of run 31
+as rebuilt at commit 567b525 (``10_final.def`` 8ce955d62cbb). Run 34 rebuilt
+both byte for byte.
 
 Stations
 ~~~~~~~~
@@ -224,8 +224,8 @@ Repeaters
 .. include:: generated/grade_1200/bus_repeaters.rst
 
 As in release 1.3, the far pairs take the buffers between the mid station
-and the pair stations: every one of the particle bus's own besides the
-shared trunk, and 280 of 300 on the current bus, at about a third of the
+and the pair stations. On the particle bus they take every buffer outside
+the shared trunk, and on the current bus 280 of 300, at about a third of the
 optimum spacing. Every stretch keeps more than 199 ps of setup slack with
 them.
 
@@ -234,7 +234,7 @@ Lanes and feedthroughs
 
 .. include:: generated/grade_1200/bus_feedthrough.rst
 
-No lane carries a feedthrough: no lane pin reaches another without a
+No lane carries a feedthrough. No lane pin reaches another without a
 register, and the M4 inside the lanes' outlines is the reach into their pin
 shapes, as in release 1.3. Unlike release 1.3, the router put three nets of
 the foot on M7 over the lanes, each along the whole 84.24 um height of one

@@ -186,7 +186,7 @@ The 1.2 GHz grade (release 2.0)
 -------------------------------
 
 The 1.2 GHz grade is release 1.3's function rebuilt from RTL for ``clk`` at
-833 ps, in release 1.3's slot. Both levels are new layouts: the lanes are
+833 ps, in release 1.3's slot. Both levels are new layouts. The lanes are
 158.976 x 84.240 um at a pair pitch of 86.40 um, with channels of 2.16 um,
 and the top keeps its outline, spine, stations and pins. The grade is not
 released yet, and the closing figures below are placeholders in square
@@ -211,7 +211,7 @@ FLUSH.busy, STATUS bit 8           falls at the edge that takes the     falls on
                                    flush's last beat
 =================================  ===================================  ===================================
 
-The handshake is release 1.3's: a beat is transferred at a rising edge with
+The handshake is release 1.3's. A beat is transferred at a rising edge with
 ``c_valid`` and ``c_ready`` both 1, and the beat is held while ``c_ready`` is
 0. While ``c_valid`` is 0, ``c_data`` may show an older beat for a cycle after
 the flush's last one. Because busy falls a cycle later, a FLUSH write
@@ -236,10 +236,10 @@ The sign-off holds the top to release 1.3's routed top
 and pin order, and the top's floorplan stage stops on any difference. The
 check passed in run 32, and the PINS section of the grade's ``10_final.def``
 on the layouts of run 32 equals that of release 1.3's ``9_eco.def`` line for
-line. The section "Pins" above therefore holds for the grade, but for the
-budgets inside the block: at 833 ps the particle port's
-500 ps outside leaves 303 ps inside, and the current port's 450 ps leaves
-353 ps. The bump sites and the grid are the 1.0 grade's.
+line. The section "Pins" below therefore holds for the grade, except for
+the time that the port budgets leave inside the block. At 833 ps the
+particle port's 500 ps outside leaves 303 ps inside, and the current port's
+450 ps leaves 353 ps. The bump sites and the grid are the 1.0 grade's.
 
 Clock entry and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +338,7 @@ Each SPEF is the router's own extraction, written by the flow's final stage
 (``9_final`` of the lane, ``10_final`` of the top) with the platform's
 extraction rules, and it serves SS, TT and FF. The sign-off extracts the
 exported layout again with its own tool, and the grade's own checks, bus
-plan and port budgets time those files. The two extractions differ: on the
+plan and port budgets time those files. The two extractions differ. On the
 top of runs 31 and 32 the worst setup at SS read -3.3 ps in the sign-off's
 timer with the flow's SPEF and +8.4 ps with the sign-off's own extraction.
 

@@ -376,7 +376,7 @@ so no output and no other register sees ``c_ready`` within its cycle.
 budget of 450 ps outside the block leaves it about 353 ps inside at 833 ps.
 
 The order of the beats and the handshake are release 1.3's for any pattern
-of ``c_ready``: every beat is transferred once, in the order of "Flush", and
+of ``c_ready``. Every beat is transferred once, in the order of "Flush", and
 no beat is shown after the flush's last one. A beat that reaches an empty
 port is shown from the next edge, so with ``c_ready`` held at 1 a lane's 384
 beats leave one a cycle and the bank read to current port latency stays at

@@ -137,7 +137,7 @@ specification, section "Lane port budgets"). An input budget must cover the
 largest outside use, 273 ps (``rst_n``), and leave the largest inside use,
 251 ps (``scan_in``), within the period, so it lies between 273 and 582 ps,
 and the inputs take the middle, 430 ps. For the outputs ``cur_valid`` sets
-the lower end: it used 513 ps outside, and the pair station's gate that it
+the lower end. It used 513 ps outside, and the pair station's gate that it
 enables may take the clock up to 40 ps before its registers, which gives
 553 ps. The largest inside use, 195 ps (``cur_data``), sets the upper end at
 638 ps, and the outputs take 600 ps. ``shift`` keeps 40% of its 10 ns period
@@ -168,9 +168,9 @@ lane and top, in all eight positions, at SS and FF in both modes, with the
 grade's constraints and the sign-off's netlists and parasitics of both
 levels, as the grade's own checks do. It fails unless the lane's constraints
 give 833 ps, 430 ps in and 600 ps out in ``func``. The tables below were
-measured on the layouts of run 32: the lane of run 30 (``9_final.def``
-cfbe112eb91a) and the top of run 31 as rebuilt at commit 567b525
-(``10_final.def`` 8ce955d62cbb).
+measured on the layouts of run 32, which are the lane of run 30
+(``9_final.def`` cfbe112eb91a) and the top of run 31 as rebuilt at commit
+567b525 (``10_final.def`` 8ce955d62cbb).
 
 .. include:: generated/grade_1200/port_budgets_summary.rst
 
