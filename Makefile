@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/eco2.mk
 -include flow/eco2_pictures.mk
 -include flow/eco3.mk
+-include flow/grade_1200_tree.mk
 -include flow/lane_1200.mk
 -include flow/top_1200.mk
 -include flow/baseline_1200.mk
