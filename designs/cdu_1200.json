@@ -50,7 +50,7 @@
   "bench": {
     "top": "cdu_tb",
     "files": [
-      "build/cdu_eco3/tree/tb/cdu_tb.sv"
+      "build/cdu_1200_tree/tb/cdu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -67,14 +67,14 @@
       "+test=regrst +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=idle +verilator+rand+reset+2",
-      "+test=clear",
-      "+test=backlog",
+      "+test=clear_backlog",
       "+test=saturate",
-      "+test=late_tile"
+      "+test=late_tile",
+      "+test=current_port"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/cdu_eco3/tree/model/cdu_model.py",
+  "model": "build/cdu_1200_tree/model/cdu_model.py",
   "macros": [
     "fakeregfile_128x64",
     "cdu_lane"

@@ -45,19 +45,19 @@ names = ["reg_wdata[30]"]
 reason = "no register has a writable bit 30 (TILE uses bits 29:0 and 31), so the register port's capture flop for it is removed by synthesis"
 
 # Internal rules and the DROPPED preset, as for releases 1.1 and 1.3
-# CDU_GRADE_1200 gives the gating rules the grade's current port. The
-# current-port runs stand here, because the main bench already has the twelve
-# runs that sign-off allows.
+# CDU_GRADE_1200 gives the gating rules the grade's current port. The four
+# current-port runs also stand here one by one, under the rules, beside the
+# main bench's current_port run that calls them in turn.
 [[extra_bench]]
 top = "cdu_tb"
-files = ["build/cdu_eco3/tree/tb/cdu_clock_gating_rules.sv", "build/cdu_eco3/tree/tb/cdu_lane_rules.sv", "build/cdu_eco3/tree/tb/cdu_top_rules.sv", "build/cdu_eco3/tree/tb/cdu_tb.sv"]
+files = ["build/cdu_1200_tree/tb/cdu_clock_gating_rules.sv", "build/cdu_1200_tree/tb/cdu_lane_rules.sv", "build/cdu_1200_tree/tb/cdu_top_rules.sv", "build/cdu_1200_tree/tb/cdu_tb.sv"]
 defines = ["CDU_RULES", "CDU_GRADE_1200"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=sorted", "+test=match +seed=2", "+test=r5", "+test=rst +seed=4", "+test=regrst +seed=6", "+test=resets +seed=7 +verilator+rand+reset+2", "+test=idle +verilator+rand+reset+2", "+test=clear", "+test=backlog", "+test=late_tile", "+test=sustained", "+test=ready_pattern", "+test=ready_edges", "+test=first_cycle"]
 
 [[extra_bench]]
 top = "cdu_tb"
-files = ["build/cdu_eco3/tree/tb/cdu_clock_gating_rules.sv", "build/cdu_eco3/tree/tb/cdu_lane_rules.sv", "build/cdu_eco3/tree/tb/cdu_top_rules.sv", "build/cdu_eco3/tree/tb/cdu_dropped_preset.sv", "build/cdu_eco3/tree/tb/cdu_tb.sv"]
+files = ["build/cdu_1200_tree/tb/cdu_clock_gating_rules.sv", "build/cdu_1200_tree/tb/cdu_lane_rules.sv", "build/cdu_1200_tree/tb/cdu_top_rules.sv", "build/cdu_1200_tree/tb/cdu_dropped_preset.sv", "build/cdu_1200_tree/tb/cdu_tb.sv"]
 defines = ["CDU_RULES", "CDU_PRESET", "CDU_GRADE_1200"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate"]
@@ -67,17 +67,16 @@ plusargs = ["+test=saturate"]
 # the copy: rtl/cdu.sv gets the name cdu_true, and the wrapper, with its fault
 # set, follows it in the same file as cdu. No file of the port itself is
 # touched, so the faults hold whichever file the grade's list names for it.
-# The port runs stand in the rules bench, which the bench check does not run,
-# and a failed run there makes coverage an error, not a failure. So each fault
-# is judged by the port runs in the simulator, on the grade's file list.
+# The grade's bench tree is made first, from the clean sources. The main
+# bench's current_port run catches both.
 [[fault]]
 name = "port_beat_and_gap"
-build = "make eco3-tree && sed -i 's/^module cdu [(]/module cdu_true (/' rtl/cdu.sv && sed 's/PlantedFault = 0;/PlantedFault = 11;/' tb/faults/cdu_fault.sv >> rtl/cdu.sv"
-command = "make sim-port-1200"
+build = "make grade-1200-tree && sed -i 's/^module cdu [(]/module cdu_true (/' rtl/cdu.sv && sed 's/PlantedFault = 0;/PlantedFault = 11;/' tb/faults/cdu_fault.sv >> rtl/cdu.sv"
+fails = "bench"
 says = "cycles without a beat between its beats"
 
 [[fault]]
 name = "port_last_beat_again"
-build = "make eco3-tree && sed -i 's/^module cdu [(]/module cdu_true (/' rtl/cdu.sv && sed 's/PlantedFault = 0;/PlantedFault = 12;/' tb/faults/cdu_fault.sv >> rtl/cdu.sv"
-command = "make sim-port-1200"
+build = "make grade-1200-tree && sed -i 's/^module cdu [(]/module cdu_true (/' rtl/cdu.sv && sed 's/PlantedFault = 0;/PlantedFault = 12;/' tb/faults/cdu_fault.sv >> rtl/cdu.sv"
+fails = "bench"
 says = "beat shown with every expected beat taken"
