@@ -77,9 +77,9 @@ bench-eco1: eco1-tree
 bench-eco3: eco3-tree
 	$(SIGNOFF) run signoff/cdu_eco3.toml --only $(BENCH_CHECKS),faults -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_eco3.bench
 
-# The 1.2 GHz grade's top, with its current-port faults, also runs release
-# 1.3's bench from the patched tree.
-bench-1200: eco3-tree
+# The 1.2 GHz grade's top, with its current-port faults, runs its own bench
+# tree, which is release 1.3's with the grade's patch.
+bench-1200: grade-1200-tree
 	$(SIGNOFF) run signoff/cdu_1200.toml --only $(BENCH_CHECKS),faults -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_1200.bench
 
 early-lane: $(LANE_PLACED)
@@ -89,9 +89,9 @@ early-top: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/cdu.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu.early
 
 # The 1.2 GHz grade's top, from its synthesized netlist. Its design names
-# release 1.3's bench in the patched tree.
+# the bench in the grade's bench tree.
 .PHONY: early-top-1200
-early-top-1200: $(BUILD)/cdu_1200/1_synth.v eco3-tree
+early-top-1200: $(BUILD)/cdu_1200/1_synth.v grade-1200-tree
 	$(SIGNOFF) run signoff/cdu_1200.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/cdu_1200.early
 
 # Every sign-off configuration, release 1.3's and the 1.2 GHz grade's among them, reads cleanly.
@@ -131,16 +131,19 @@ check-tools:
 # prerequisite step failed is not run, and a step without a result counts as
 # failed. Steps without a dependency between them run side by side.
 CI_JOBS ?= 4
-CI_STEPS = check-tools validate-configs bench-lane bench-top bench-eco1 bench-eco3 synth-lane place-lane equiv-lane \
-  early-lane synth-top early-top check-floorplan-lane lane-1200-dpl lane-1200-report lane-1200-early top-1200-synth \
-  early-top-1200 bench-1200
+CI_STEPS = check-tools validate-configs grade-1200-tree bench-lane bench-top bench-eco1 bench-eco3 synth-lane place-lane \
+  equiv-lane early-lane synth-top early-top check-floorplan-lane lane-1200-dpl lane-1200-report lane-1200-early \
+  top-1200-synth early-top-1200 bench-1200
 CI_DIR = $(BUILD)/ci
 
 ci-needs.validate-configs = check-tools
 ci-needs.bench-lane = check-tools
 ci-needs.bench-top = check-tools
 ci-needs.bench-eco1 = check-tools
-ci-needs.bench-eco3 = check-tools
+# Release 1.3's tree and the grade's, which copies it, are made once, before
+# the steps that read them run side by side.
+ci-needs.grade-1200-tree = check-tools
+ci-needs.bench-eco3 = grade-1200-tree
 ci-needs.synth-lane = check-tools
 ci-needs.place-lane = synth-lane
 ci-needs.equiv-lane = place-lane
@@ -152,8 +155,8 @@ ci-needs.lane-1200-dpl = check-tools
 ci-needs.lane-1200-report = lane-1200-dpl
 ci-needs.lane-1200-early = lane-1200-dpl
 ci-needs.top-1200-synth = check-tools
-ci-needs.early-top-1200 = top-1200-synth bench-eco3
-ci-needs.bench-1200 = bench-eco3
+ci-needs.early-top-1200 = top-1200-synth grade-1200-tree
+ci-needs.bench-1200 = grade-1200-tree
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 .SECONDEXPANSION:
@@ -187,8 +190,11 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%: $$(addprefix ci-step-,$$(ci-needs.
 # configuration into a folder of its own, then every own check on each
 # released top: release 1.0's layouts, the ECO'd top of 1.1 beside 1.0's lane,
 # both levels of 1.2, and 1.3's top beside 1.2's lane. The 1.2 GHz grade's
-# lane and top follow (below). It ends with one line for each and fails if any
-# of them does. Runs stay pinned at SIGNOFF_JOBS, THREADS and GRADE_THREADS.
+# bench tree is made with the released layouts, before any sign-off starts, so
+# that no make in the background comes to release 1.3's tree, which the
+# grade's tree copies, while release 1.3's sign-off reads it. The grade's lane
+# and top follow (below). It ends with one line for each and fails if any of
+# them does. Runs stay pinned at SIGNOFF_JOBS, THREADS and GRADE_THREADS.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release
 # applies the release bars.
 SIGNOFF_JOBS ?= 10
@@ -358,7 +364,7 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_OUT)/grade_build.status
 	@echo "signoff: building releases 1.0 to 1.3 to GDS"
-	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view eco3-view THREADS=$(THREADS) \
+	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view eco3-view grade-1200-tree THREADS=$(THREADS) \
 	  > $(SIGNOFF_OUT)/build.log 2>&1 \
 	  || { tail -n 30 $(SIGNOFF_OUT)/build.log; echo "signoff: FAIL, the layouts did not build (log in $(SIGNOFF_OUT)/build.log)"; exit 1; }
 	@echo "signoff: building the 1.2 GHz grade to GDS, beside the released line's sign-off"
