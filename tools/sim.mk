@@ -147,10 +147,10 @@ sim-faults: $(SIM_OUT)/faults/cdu_lane.f $(SIM_OUT)/faults/cdu.f
 	echo "fault runs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Current-port runs on the 1.2 GHz grade's top, from its own file list and
-# release 1.3's patched bench, at its clk period, without the internal rules.
-# The grade's faults in signoff/cdu_1200.toml run it, because the sign-off's
-# bench check runs the main bench alone, which has no room for these runs.
+# Current-port runs on the 1.2 GHz grade's top, one by one, from its own file
+# list and the grade's bench tree, at its clk period, without the internal
+# rules. The sign-off's bench check runs them in turn, as the main bench's
+# current_port run, so this is the quick run while the port is worked on.
 SIM_PORT_RUNS = +test=sustained +test=ready_pattern +test=ready_edges +test=first_cycle
 SIM_PORT_OUT = $(SIM_OUT)/cdu_1200_port
 
@@ -161,7 +161,7 @@ $(SIM_PORT_OUT)/bench.f: designs/cdu_1200.json $(SIM_MACRO_MODELS) FORCE
 	@echo "-v $(SIM_CELL_MODELS)" >> $@
 
 .PHONY: sim-port-1200
-sim-port-1200: eco3-tree $(SIM_PORT_OUT)/bench.f
+sim-port-1200: grade-1200-tree $(SIM_PORT_OUT)/bench.f
 	@period=$$(python3 -c 'import json; print(json.load(open("designs/cdu_1200.json"))["clocks"][0]["period_ns"])'); \
 	failed=0; \
 	for run in $(SIM_PORT_RUNS); do \

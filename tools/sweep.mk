@@ -160,7 +160,7 @@ endef
 export SWEEP_REPORT
 
 .PHONY: sim-sweep sim-sweep-report
-sim-sweep: $(ECO1_TREE)/stamp $(ECO3_TREE)/stamp
+sim-sweep: $(ECO1_TREE)/stamp $(ECO3_TREE)/stamp $(GRADE_1200_TREE)/stamp
 	@mkdir -p $(SWEEP_OUT)
 	@python3 -c "$$SWEEP_PLAN" $(SWEEP_OUT) $(SIM_SEED) $(SIM_CELL_MODELS) '$(SWEEP_PERIODS)' '$(SWEEP_PHASES)' \
 	  '$(SWEEP_CONFIGS)' '$(SWEEP_ONLY)' '$(SWEEP_ADDED_RUNS)' $(SIM_THREADS)
