@@ -164,12 +164,14 @@ Of the 1.2 GHz grade:
   in the sign-off, and the flow's own timer reads the tile stage at -3.3 ps
   on four endpoints ([top record](runs/026_grade_top_layout.rst)). The flat
   register-to-register hold is +3.0 ps (run 33).
-* At a release only the designs' main benches count, and the top's main bench
-  already has the sign-off's most of 12 runs. The four current-port runs
-  (sustained flush, the R1 pattern, `c_ready` edges, first cycle after reset)
-  and the grade's gating rows stand in the rules bench, so `--release` would
-  not judge them. The two port faults are judged by the simulator
-  (`make sim-port-1200`), since a failing rules run makes coverage an error.
+* At a release only the designs' main benches count. The top's main bench
+  runs from the grade's own bench tree, release 1.3's with one patch that only
+  adds runs, and keeps to the sign-off's most of 12 runs. Its `current_port`
+  run calls the four current-port runs (sustained flush, the R1 pattern,
+  `c_ready` edges, first cycle after reset) in turn, and its `clear_backlog`
+  run calls clear and backlog, so `--release` now judges the port runs and
+  the two port faults fail its bench check (run 35). The grade's gating rows
+  still stand in the rules bench alone, which `--release` does not judge.
 * The lane has 1,563 hold buffers against the plan's allowance of 1,440,
   1,220 of the ends under margin being scan inputs; it is 55.0% full once
   routed.
@@ -216,7 +218,7 @@ want results to survive a fresh checkout.
 | `make top-1200-place top-1200-early` | the grade's top synthesized at 833 ps and placed in release 1.3's slot, and its early sign-off (reads release 1.3's routed top and the grade lane's views) |
 | `make lane-1200-final lane-1200-views` | the grade's lane through its clock tree, routes, ECO stage and fill to GDS, with its abstract, Liberty of SS, TT and FF, netlist, SPEF and constraints |
 | `make top-1200-final top-1200-views top-1200-classes` | the grade's top to GDS with its lanes, its views, and its routed timing by class of path |
-| `make bench-1200 sim-port-1200` | the grade top's bench, coverage, mutants and faults in the sign-off, and its four current-port runs in the simulator |
+| `make bench-1200 sim-port-1200` | the grade top's bench from its own bench tree (`make grade-1200-tree`), with coverage, mutants and faults in the sign-off, and its four current-port runs one by one in the simulator |
 
 Release 1.1's and 1.3's patches are in `eco/`, release 1.2's spare settings
 in `flow/eco2/spares.json`, and release 1.3's patch on spares in
