@@ -394,3 +394,14 @@ fill, taps or macros.
      - 0 (sampled)
      - as runs 21 and 32
      - 029_release_line_and_grade.rst
+   * - 35
+     - 0c80206
+     - cdu_1200
+     - the grade's own bench tree: main bench of twelve runs with ``current_port`` and ``clear_backlog``, design, bench, both port faults, coverage and mutants PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 030_grade_bench_tree.rst
