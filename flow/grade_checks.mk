@@ -155,7 +155,7 @@ grade_check_settings = BUILD=$(GRADE_VIEW) CHECK_BUILD=$(GRADE_CHECKS) REPORT_BU
   SPARES_LANE_DB=$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).odb SPARES_TOP_DB=$(GRADE_TOP_DB) \
   $(foreach name,$(grade_paths),$(name)=$($(name)))
 
-GRADE_OWN_CHECKS = grade-views $(ECO2_OWN_CHECKS) grade-liberty grade-unchanged
+GRADE_OWN_CHECKS = grade-views $(ECO2_OWN_CHECKS) grade-liberty grade-extractions grade-unchanged
 
 # Each check runs into a log of its own, and the summary takes its verdict.
 grade-checks: grade-parasitics
@@ -206,3 +206,38 @@ bus-plan-1200 port-budgets-1200: grade-parasitics
 reports-selftest-1200: grade-parasitics
 	@$(MAKE) --no-print-directory grade-views $(grade_check_settings)
 	@$(MAKE) --no-print-directory reports-selftest $(grade_check_settings)
+
+# Both extractions
+# The grade's levels are timed by the sign-off's timer on the final DEF once
+# with the router's own parasitics, which the hand-off gives, and once with
+# the sign-off's, at SS and FF in both modes. The router's extraction reads
+# about a tenth more capacitance on the top's nets, so both must show no
+# negative slack.
+GRADE_EXTRACTIONS ?= $(GRADE_CHECKS)/extractions
+grade_lane_lefs = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)
+grade_top_lefs = $(TECH_LEF) $(SC_LEFS) $(TOP_1200_LANE_LEF)
+
+# grade_timing(level, DEF, router's SPEF, sign-off folder, LEFs, SDC, lane views prefix)
+define grade_timing
+	@for source in router signoff; do \
+	  mkdir -p $(GRADE_EXTRACTIONS)/$(1)/$$source; \
+	  for session in SS_func FF_func SS_shift FF_shift; do \
+	    corner=$${session%_*}; mode=$${session#*_}; \
+	    spef=$$( [ $$source = router ] && echo $(3) || echo $(4)/parasitics/$$corner.spef ); \
+	    lane_lib=$$( [ -n "$(7)" ] && echo $(7)_$$(echo $$corner | tr A-Z a-z).lib ); \
+	    env LEVEL=$(if $(7),cdu,cdu_lane) DATABASE=$(2) LEFS="$(5)" SPEF=$$spef SDC=$(6) LANE_LIB=$$lane_lib \
+	      CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	      OUTPUT=$(GRADE_EXTRACTIONS)/$(1)/$$source/$$session.tsv REPORT=$(GRADE_EXTRACTIONS)/$(1)/$$source/$$session.rpt \
+	      $(OPENROAD) checks/path_classes.tcl > $(GRADE_EXTRACTIONS)/$(1)/$$source/$$session.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+endef
+
+.PHONY: grade-extractions
+grade-extractions: grade-parasitics
+	@rm -rf $(GRADE_EXTRACTIONS) && mkdir -p $(GRADE_EXTRACTIONS)
+	$(call grade_timing,lane,$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).def,$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).spef,$(GRADE_SIGNOFF_LANE),$(grade_lane_lefs),$(LANE_1200_SDC),)
+	$(call grade_timing,top,$(GRADE_TOP_DEF),$(GRADE_TOP_SPEF),$(GRADE_SIGNOFF_TOP),$(grade_top_lefs),$(TOP_1200_SDC),$(TOP_1200_LANE_VIEWS)/cdu_lane)
+	@$(PYTHON) checks/extractions.py $(GRADE_EXTRACTIONS)/*/*/*.tsv > $(GRADE_EXTRACTIONS)/summary.txt; \
+	  status=$$?; cat $(GRADE_EXTRACTIONS)/summary.txt; exit $$status

@@ -206,7 +206,7 @@ foreach leaf $leaves {
   lassign [register_slacks [clocked_registers [get_nets $leaf]]] in out
   lappend swapped [format "%s: in %.1f ps, out %.1f ps" $leaf $in $out]
 }
-puts "useful skew: [llength [lsearch -all -inline -regexp $swapped {^pass.*ps$}]] pad buffers made RVT"
+puts "useful skew: [llength [lsearch -all -inline -regexp $swapped {^pass [0-9]+, \S+ ahead of \S+ \([0-9]+ registers\): }]] buffers made RVT"
 foreach line $swapped { puts "  $line" }
 
 # The later clocks take hold from the paths into the delayed registers.
