@@ -463,4 +463,6 @@ checks-selftest-grade:
 	    REPORT_DOCS=$(BUDGETS_SELFTEST)/docs REPORT_LANE_SDC=$(BUDGETS_SELFTEST)/cdu_lane.sdc)
 	$(call expect_failure,flat_timing,checks_sessions_garbled_figure,\
 	  $(PYTHON) $(CHECKS)/sessions.py flat_timing $(CASES)/checks_sessions_garbled_figure/SS_func.log)
-	$(call selftest_verdict,checks-selftest-grade,the grade's four judges and the sessions' verdict failed on their bad inputs)
+	$(call expect_failure,extractions,grade_extractions_negative,\
+	  $(PYTHON) $(CHECKS)/extractions.py $(CASES)/grade_extractions_negative/*/*.tsv)
+	$(call selftest_verdict,checks-selftest-grade,the grade's five judges and the sessions' verdict failed on their bad inputs)
