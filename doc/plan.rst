@@ -1577,17 +1577,17 @@ Where the grade stands
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels are routed to GDS with their views (run records "Layout of the
-1.2 GHz lane, to GDS and views" and "The 1.2 GHz top to GDS"), and the first
-whole sign-off passed the lane and every check of the top but the record of
-its figures (run record "First sign-off of the 1.2 GHz grade"). Every own
-check passes on the routed layouts. The sign-off asked for no RTL change, so
-the grade's RTL is frozen at commit 719643e: ``rtl/grade_1200/cdu_registers.sv``
-and ``rtl/grade_1200/cdu_current_path.sv``, with every other module read from
-``rtl/``. A later change to ``rtl/grade_1200/`` needs a reason from a report,
-a review or a failing test.
+1.2 GHz lane, to GDS and views" and "The 1.2 GHz top to GDS"). The top's
+tile stage and drop count, which the router's own extraction read 2 to 3 ps
+short, were closed on the routed top by useful skew (run record "The 1.2 GHz
+top's tile stage, closed in both extractions"), and both extractions now
+show no negative slack at both levels. The sign-off asked for no RTL change,
+so the grade's RTL is frozen at commit 719643e:
+``rtl/grade_1200/cdu_registers.sv`` and ``rtl/grade_1200/cdu_current_path.sv``,
+with every other module read from ``rtl/``. A later change to
+``rtl/grade_1200/`` needs a reason from a report, a review or a failing test.
 
-The layouts depart from this plan in four places, which the closing work
-must settle or accept:
+The layouts depart from this plan in five places:
 
 * The lane uses 1,563 hold buffers against the allowance of 1,440. Of the
   ends under the 10 ps margin, 1,220 are scan inputs, where an LVT flop's
@@ -1600,7 +1600,17 @@ must settle or accept:
 * Every particle input carries two to five hold buffers, not one. The
   derates between the reference register's clock path and the capturing
   registers' paths take the difference.
-* The thinnest margins are the top's hold at FF (+3.0 ps in the sign-off) and
-  the tile stage, which the flow's own timer reads at -3.3 ps on four
-  endpoints while the sign-off reads +8.4 ps. The tile stage's spare cycle
-  (see "Latency") stays unused.
+* Fifteen clock buffers ahead of the tile stage's gates and the drop count
+  are RVT, not LVT, which delays those registers' clocks by about 7 ps each.
+  The top's ECO swaps them on the routed database, where a new buffer found
+  no room in the foot's full rows.
+* The top repairs hold to 6 ps over its bar in ``func`` (3 ps from the
+  particle inputs and in ``shift``), since the router's extraction, which
+  the flow repairs against, reads short paths slower than the sign-off's.
+
+The thinnest margins are the stall from ``tile`` back into the particle port
+(+1.9 ps in the router's extraction) and the particle inputs (+7.2 ps in the
+sign-off). On ``tile[9]`` the paths in and out hold 12 ps together in the
+router's extraction, so a skew gives neither more than 6 ps. The tile
+stage's spare cycle (see "Latency") stays unused; it is the next step if the
+stage must gain more.

@@ -405,3 +405,14 @@ fill, taps or macros.
      - n/a
      - n/a
      - 030_grade_bench_tree.rst
+   * - 36
+     - 2422220
+     - cdu_1200
+     - ECO on the routed top: useful skew by RVT swaps of 15 clock buffers ahead of the tile stage and drop count, hold to 6 ps in func; GDS and views; both extractions without negative slack at both levels (``make grade-extractions``)
+     - +1.9 (router's SPEF), +10.6 (sign-off's SPEF), +7.2 (sign-off)
+     - 0
+     - +5.8 (router's SPEF), +5.0 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 031_grade_tile_stage.rst
