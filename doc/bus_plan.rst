@@ -187,10 +187,9 @@ specification, section "The 1.2 GHz grade (release 2.0)"). The tables of this se
 written by ``make bus-plan-1200``, which runs the released report with the
 grade's constraints (``flow/sdc/cdu_1200.sdc``, 833 ps) and times the flat
 design with the sign-off's netlists and parasitics of both levels, as the
-grade's own checks do. They were measured on the layouts of run 32, which
-are the lane of run 30 (``9_final.def`` cfbe112eb91a) and the top of run 31
-as rebuilt at commit 567b525 (``10_final.def`` 8ce955d62cbb). Run 34 rebuilt
-both byte for byte.
+grade's own checks do. They were measured on the layouts of run 36, which
+are the lane of run 30 (``9_final.def`` cfbe112eb91a) and the top after its
+useful-skew ECO at commit 2422220 (``10_final.def`` bbdc16942754).
 
 Stations
 ~~~~~~~~
@@ -252,8 +251,8 @@ Timing
 
 .. include:: generated/grade_1200/bus_signals.rst
 
-At 833 ps every stretch still has at least 199.8 ps of setup at SS, and the
-data stretches at least 262.8 ps. The thinnest setup is the current valid
+At 833 ps every stretch still has at least 199.6 ps of setup at SS, and the
+data stretches at least 261.0 ps. The thinnest setup is the current valid
 bits from the lanes' pins into the pair stations' gates, since each is the
 enable of a clock gate (Mestre-CDU lane port budgets). Hold keeps at least
 32.3 ps at FF.

@@ -168,21 +168,21 @@ lane and top, in all eight positions, at SS and FF in both modes, with the
 grade's constraints and the sign-off's netlists and parasitics of both
 levels, as the grade's own checks do. It fails unless the lane's constraints
 give 833 ps, 430 ps in and 600 ps out in ``func``. The tables below were
-measured on the layouts of run 32, which are the lane of run 30
-(``9_final.def`` cfbe112eb91a) and the top of run 31 as rebuilt at commit
-567b525 (``10_final.def`` 8ce955d62cbb).
+measured on the layouts of run 36, which are the lane of run 30
+(``9_final.def`` cfbe112eb91a) and the top after its useful-skew ECO at
+commit 2422220 (``10_final.def`` bbdc16942754).
 
 .. include:: generated/grade_1200/port_budgets_summary.rst
 
 Every group keeps its budget in every position and both modes. The least
-late margin in ``func`` is +96.6 ps, on ``cur_valid`` of ``u_lane1``, and the
+late margin in ``func`` is +96.5 ps, on ``cur_valid`` of ``u_lane1``, and the
 least early margin +20.7 ps, on ``scan_in`` of the same lane. In ``shift``
-every late margin is at least +3,496.6 ps.
+every late margin is at least +3,496.5 ps.
 
 .. include:: generated/grade_1200/port_budgets_groups.rst
 
-``cur_valid`` uses the most, 503 ps at ``u_lane1``, since it enables the
-clock gate of the pair station's current registers. That is 50 ps below the
+``cur_valid`` uses the most, 504 ps at ``u_lane1``, since it enables the
+clock gate of the pair station's current registers. That is 49 ps below the
 553 ps that the budget allowed for, which took the whole 40 ps of the gate
 rule. ``part_data`` comes next at 283 ps, at ``u_lane0``, whose pair
 station's particle registers stand low in the spine, beside the foot's
