@@ -16,6 +16,23 @@ cdu,setup_slack_ns,0.067183
 cdu,synth_cells,11680
 cdu,timed_endpoints,21652
 cdu,wire_length_um,275185
+cdu_1200,bench_cycles,12712
+cdu_1200,bench_lane_points_per_cycle,9.041
+cdu_1200,bench_sorted_busy_lane_points_per_cycle,9.147
+cdu_1200,bench_sorted_lane_points_per_cycle,1.143
+cdu_1200,cell_area_um2,3453.29
+cdu_1200,core_area_um2,127289
+cdu_1200,die_area_um2,130390
+cdu_1200,excepted_endpoints,300
+cdu_1200,exceptions,14
+cdu_1200,hold_slack_ns,0.004971
+cdu_1200,max_delays_ns,0.833
+cdu_1200,period_ns,0.833
+cdu_1200,power_mw,883.926
+cdu_1200,setup_slack_ns,0.007167
+cdu_1200,synth_cells,12211
+cdu_1200,timed_endpoints,23146
+cdu_1200,wire_length_um,345471
 cdu_eco1,bench_cycles,12392
 cdu_eco1,bench_lane_points_per_cycle,9.041
 cdu_eco1,bench_sorted_busy_lane_points_per_cycle,9.147
