@@ -188,9 +188,8 @@ The 1.2 GHz grade (release 2.0)
 The 1.2 GHz grade is release 1.3's function rebuilt from RTL for ``clk`` at
 833 ps, in release 1.3's slot. Both levels are new layouts. The lanes are
 158.976 x 84.240 um at a pair pitch of 86.40 um, with channels of 2.16 um,
-and the top keeps its outline, spine, stations and pins. The grade is not
-released yet, and the closing figures below are placeholders in square
-brackets until the closing run.
+and the top keeps its outline, spine, stations and pins. It is release 2.0
+(section "Closing figures").
 
 What a user sees differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,17 +259,15 @@ clock early, in place of most of their hold buffers.
      - Value
      - Run
    * - Insertion, every flop and SRAM clock pin (limit 600 ps)
-     - at most 498.4 ps at SS
-     - run 33, own clock-tree check with the sign-off's parasitics
+     - at most 507.1 ps at SS
+     - run 38, own clock-tree check with the sign-off's parasitics
    * - Skew across both levels (limit 100 ps)
-     - 76.5 ps at SS
-     - run 33
-   * - Insertion and skew with the flow's own parasitics
-     - 501.9 and 75.3 ps at SS, 324.3 and 51.4 ps at FF
-     - run 31, own clock-tree check
+     - 85.3 ps at SS, of which about 15 ps is the tile stage's and drop
+       count's useful skew (run 36)
+     - run 38
    * - Clock-pin slew at TT (limit 60 ps)
-     - lane 32.3 ps, top 28.7 ps
-     - run 32, sign-off
+     - lane 32.3 ps, top 28.9 ps
+     - runs 32 and 37, sign-off
    * - Head and skid registers of the particle port
      - 13.6 to 33.5 ps before the top's registers' mean at SS
      - run 31, tree stage's report
@@ -338,24 +335,29 @@ Each SPEF is the router's own extraction, written by the flow's final stage
 (``9_final`` of the lane, ``10_final`` of the top) with the platform's
 extraction rules, and it serves SS, TT and FF. The sign-off extracts the
 exported layout again with its own tool, and the grade's own checks, bus
-plan and port budgets time those files. The two extractions differ. On the
-top of runs 31 and 32 the worst setup at SS read -3.3 ps in the sign-off's
-timer with the flow's SPEF and +8.4 ps with the sign-off's own extraction.
+plan and port budgets time those files. The two extractions differ: the
+router's gives the top's nets about a tenth more capacitance. With it the
+top's worst setup at SS is +1.9 ps (the stall from ``tile`` into the
+particle port), and with the sign-off's +10.6 ps in the same timer (run 38,
+``make grade-extractions``). Each SDC read back with the hand-off's SPEF
+shows no negative slack.
 
 Closing figures
 ~~~~~~~~~~~~~~~
 
-The closing run is run 36 [closing run number], at commit [closing commit].
-The figures below are placeholders until that run is recorded.
+The top was closed by useful skew on its routed database (run 36), signed
+off with ``--record`` (run 37) and given every own check (run 38). The
+release run (run 39) rebuilt both levels from a clean checkout and repeated
+all of it with the release bars.
 
 ===============================  ====================================  ====================================
 Figure                           Lane                                  Top
 ===============================  ====================================  ====================================
-Sign-off verdict                 [closing: verdict, run 36]            [closing: verdict, run 36]
-Setup WNS, SS ``func``           [closing: ps, run 36]                 [closing: ps, run 36]
-Hold WNS, FF                     [closing: ps, run 36]                 [closing: ps, run 36]
-Setup WNS, SS ``shift``          [closing: ps, run 36]                 [closing: ps, run 36]
-Own checks                       [closing: run 36]                     [closing: run 36]
+Sign-off verdict                 SIGNOFF PASS, runs 32 and 39          SIGNOFF PASS, runs 37 and 39
+Setup WNS, SS ``func``           +20.8 ps                              +7.2 ps
+Hold WNS, FF                     +8.1 ps                               +5.0 ps
+Setup WNS, SS ``shift``          +5,783.5 ps                           +530.8 ps
+Own checks                       every one PASS, run 38                every one PASS, run 38
 ===============================  ====================================  ====================================
 
 Hand-off

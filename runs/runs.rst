@@ -416,3 +416,25 @@ fill, taps or macros.
      - 0
      - n/a
      - 031_grade_tile_stage.rst
+   * - 37
+     - 75cd068
+     - cdu_1200
+     - whole sign-off with ``--record``: SIGNOFF PASS, 31 checks; the top's row in ``runs/signoff.csv``
+     - +7.2
+     - 0
+     - +5.0
+     - 0
+     - 0 (sampled)
+     - 3,453.3
+     - 032_grade_record_and_checks.rst
+   * - 38
+     - 75cd068
+     - cdu_lane_1200, cdu_1200
+     - every own check of the grade (13 entries), both extractions at both levels, hand-off with SDC read-backs, bus plan and port budgets: all PASS
+     - lane +16.1 and +20.8, top +1.9 and +10.6 (router's and sign-off's extraction)
+     - 0
+     - lane +9.7 and +8.3, top +5.8 and +5.0
+     - n/a
+     - n/a
+     - n/a
+     - 032_grade_record_and_checks.rst
