@@ -360,8 +360,27 @@ define signoff_levels
 	done
 endef
 
+# Free space
+# A whole run writes about 22 GB into the build folder, and each of the
+# sign-off's fault checks copies the project into the temporary folder.
+# Run 39 filled the disk during release 1.3's fault check and lost every
+# check after it, so the run stops at the start if either has less than
+# SIGNOFF_FREE_GB free.
+SIGNOFF_FREE_GB ?= 40
+.PHONY: signoff-space
+signoff-space:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for folder in $(SIGNOFF_OUT) $${TMPDIR:-/var/tmp}; do \
+	  free=$$(df -P -BG $$folder | awk 'NR == 2 { sub("G", "", $$4); print $$4 }'); \
+	  case "$$free" in ''|*[!0-9]*) echo "signoff_space: FAIL cannot read the free space of $$folder"; exit 1;; esac; \
+	  if [ $$free -lt $(SIGNOFF_FREE_GB) ]; then \
+	    echo "signoff_space: FAIL $$folder has $$free GB free, the run needs $(SIGNOFF_FREE_GB) GB"; exit 1; \
+	  fi; \
+	  echo "signoff_space: PASS $$folder has $$free GB free (at least $(SIGNOFF_FREE_GB) GB)"; \
+	done
+
 .PHONY: signoff
-signoff:
+signoff: signoff-space
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_OUT)/grade_build.status
 	@echo "signoff: building releases 1.0 to 1.3 to GDS"
 	@$(MAKE) --no-print-directory lane-final lane-views top-gds eco1-gds eco1-view eco2-view eco3-view grade-1200-tree THREADS=$(THREADS) \
