@@ -188,8 +188,9 @@ The 1.2 GHz grade (release 2.0)
 The 1.2 GHz grade is release 1.3's function rebuilt from RTL for ``clk`` at
 833 ps, in release 1.3's slot. Both levels are new layouts. The lanes are
 158.976 x 84.240 um at a pair pitch of 86.40 um, with channels of 2.16 um,
-and the top keeps its outline, spine, stations and pins. It is release 2.0
-(section "Closing figures").
+and the top keeps its outline, spine, stations and pins. It is to be
+release 2.0; its release run has not yet passed (section "Closing
+figures").
 
 What a user sees differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,13 +348,13 @@ Closing figures
 
 The top was closed by useful skew on its routed database (run 36), signed
 off with ``--record`` (run 37) and given every own check (run 38). The
-release run (run 39) rebuilt both levels from a clean checkout and repeated
-all of it with the release bars.
+release run (run 39) rebuilt both levels from a clean checkout to the same
+layouts, but filled the disk before it reached the grade's sign-offs.
 
 ===============================  ====================================  ====================================
 Figure                           Lane                                  Top
 ===============================  ====================================  ====================================
-Sign-off verdict                 SIGNOFF PASS, runs 32 and 39          SIGNOFF PASS, runs 37 and 39
+Sign-off verdict                 SIGNOFF PASS, runs 32 and 34          SIGNOFF PASS, run 37
 Setup WNS, SS ``func``           +20.8 ps                              +7.2 ps
 Hold WNS, FF                     +8.1 ps                               +5.0 ps
 Setup WNS, SS ``shift``          +5,783.5 ps                           +530.8 ps

@@ -438,3 +438,14 @@ fill, taps or macros.
      - n/a
      - n/a
      - 032_grade_record_and_checks.rst
+   * - 39
+     - 9b9bc63
+     - all eight configurations
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: five released configurations SIGNOFF PASS, then the disk filled in ``cdu_eco3``'s fault check and every later check failed on writing; release 2.0 not made
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 033_release_run_disk_full.rst

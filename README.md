@@ -25,42 +25,47 @@ and places, and from `make eco3-checks` on run 20's layout; the lane's from
 run 15, the sign-off of release 1.2's lane, and from `make eco2-checks`. The
 release run (run 21, commit 0261dd0) rebuilt the same layouts byte for byte.
 
-The 1.2 GHz grade (release 2.0, not released) is release 1.3's function at
-833 ps in release 1.3's slot. Its figures come from its first whole sign-off
-(run 32, [record](runs/028_grade_signoff.rst), lane at commit fd8d26c, top
-at 567b525) and from its own checks (run 33, `make grade-checks`,
-[record](runs/027_grade_checks.rst)). SRAM paths and power rest on the
+Release 2.0, not yet released, is the 1.2 GHz grade: release 1.3's
+function at 833 ps in release 1.3's slot, with `c_ready` registered at the
+pin. Its lane's figures
+come from the lane's whole sign-off (run 32, [record](runs/028_grade_signoff.rst),
+commit fd8d26c), its top's from the top's whole sign-off with `--record`
+(run 37, commit 75cd068) after the tile stage was closed (run 36,
+[record](runs/031_grade_tile_stage.rst)), and the own checks from run 38
+(`make grade-checks grade-extractions`,
+[record](runs/032_grade_record_and_checks.rst)) on the same layouts. SRAM paths and power rest on the
 register file's single typical view and are estimates. Every release's
 figures are in the [release history](doc/release_history.rst).
 
-| Target | Limit | Release 1.3 | 1.2 GHz grade |
+| Target | Limit | Release 1.3 | Release 2.0 (1.2 GHz) |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz; grade 1.2 GHz | lane setup +32.0 ps, hold +8.8 ps (FF), run 15 | lane setup +20.8 ps, hold +8.1 ps (FF), run 32 |
-|  |  | top setup +50.8 ps, hold +9.7 ps, run 20 | top setup +8.4 ps, hold +3.0 ps, run 32 |
-| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04, run 20 | 9.04, run 32 |
-| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15), run 20 | 1.14 (busy lane 9.15), run 32 |
-| Particle port to lane input register | at most 7 cycles | 5, every lane | 5, every particle of a stream to every lane, run 33 |
-| Bank read to current port | at most 6 cycles | 5, every lane | 5, all 3,072 beats of a sustained flush of every lane, run 33 |
-| Insertion delay to every flop and SRAM | at most 600 ps | 522.5 ps (SS) | 498.4 ps (SS), run 33 |
-| Skew across both levels | at most 100 ps | 81.1 ps (SS) | 76.5 ps (SS), run 33 |
-| Clock-pin slew | at most 60 ps | lane 33.5 ps, top 39.9 ps (TT) | lane 32.3 ps, top 28.7 ps, run 32 |
-| Flat timing across the lane boundary, eight positions | no negative slack | boundary setup +211.6 ps, hold +35.2 ps; register to register +13.6 and +10.1 ps | boundary setup +130.3 ps, hold +31.4 ps; register to register +14.7 and +3.0 ps, run 33 |
-| Lane port budgets, eight positions, both modes | within budget (grade 430 ps in, 600 ps out) | least margin +78.2 ps late, +10.8 ps early | least margin +96.6 ps late (`cur_valid`), +20.7 ps early, run 33 |
-| SLVT share of cells | at most 25% | 0% lane, 5.6% top, 0.4% assembled | 0.0% lane, 13.0% top, 0.9% assembled, run 33 |
-| Lane utilization at the floorplan | 53% | 53.5% (routed 55.5%) | 52.8% (routed 55.0%), run 33 |
+|  |  | top setup +50.8 ps, hold +9.7 ps, run 20 | top setup +7.2 ps, hold +5.0 ps, run 37 |
+| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04, run 20 | 9.04, run 37 |
+| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15), run 20 | 1.14 (busy lane 9.15), run 37 |
+| Particle port to lane input register | at most 7 cycles | 5, every lane | 5, every particle of a stream to every lane, run 38 |
+| Bank read to current port | at most 6 cycles | 5, every lane | 5, all 3,072 beats of a sustained flush of every lane, run 38 |
+| Insertion delay to every flop and SRAM | at most 600 ps | 522.5 ps (SS) | 507.1 ps (SS), run 38 |
+| Skew across both levels | at most 100 ps | 81.1 ps (SS) | 85.3 ps (SS), run 38 |
+| Clock-pin slew | at most 60 ps | lane 33.5 ps, top 39.9 ps (TT) | lane 32.3 ps (run 32), top 28.9 ps (run 37) |
+| Flat timing across the lane boundary, eight positions | no negative slack | boundary setup +211.6 ps, hold +35.2 ps; register to register +13.6 and +10.1 ps | boundary setup +130.2 ps, hold +31.4 ps; register to register +20.3 and +5.0 ps, run 38 |
+| Lane port budgets, eight positions, both modes | within budget (grade 430 ps in, 600 ps out) | least margin +78.2 ps late, +10.8 ps early | least margin +96.5 ps late (`cur_valid`), +20.7 ps early, run 38 |
+| SLVT share of cells | at most 25% | 0% lane, 5.6% top, 0.4% assembled | 0.0% lane, 12.8% top, 0.9% assembled, run 38 |
+| Lane utilization at the floorplan | 53% | 53.5% (routed 55.5%) | 52.8% (routed 55.0%), run 38 |
 | Lane outline (goal) | at most 13,100 um2; grade 13,393 um2 | 12,705 um2 | 13,392 um2, run 32 |
-| Top outline (goal) | at most 134,000 um2 | 130,390 um2 | 130,390 um2, release 1.3's outline, pins and pin order (frozen check), run 32 |
-| Channels between lanes | at most 10 um | 8.64 um | 2.16 um, run 33 |
+| Top outline (goal) | at most 134,000 um2 | 130,390 um2 | 130,390 um2, release 1.3's outline, pins and pin order (frozen check), run 37 |
+| Timing in both extractions (router's SPEF, which the hand-off gives, and the sign-off's), both levels, SS and FF, both modes | no negative slack | n/a | least +1.9 ps (top, router's SPEF, SS `func`), run 38 |
+| Channels between lanes | at most 10 um | 8.64 um | 2.16 um, run 38 |
 | Static IR drop, lane share | 1% | 0.64% | 0.77% (3.6 mW per SRAM), run 32 |
-| Static IR drop, top share | 2% | 1.50% (worst rail) | 1.65%, run 32 |
-| Coverage, lines and branches | 90% | lane 100/100%, top 100/99.2% | lane 100/100%, top 100/99.2%, run 32 |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 20; top 30 and 19 (main bench alone 29 and 19) | lane 30 and 20 (main bench alone 28 and 19); top 30 and 19 (29 and 19), run 32 |
+| Static IR drop, top share | 2% | 1.50% (worst rail) | 1.65%, run 37 |
+| Coverage, lines and branches | 90% | lane 100/100%, top 100/99.2% | lane 100/100% (run 32), top 100/99.2% (run 37) |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 20; top 30 and 19 (main bench alone 29 and 19) | lane 30 and 20 (main bench alone 28 and 19), run 32; top 30 and 19 (29 and 19), run 37 |
 | ECO cells added, removed, moved, resized (goals) | 0, 0, 0, 0 | 0, 0, 0, 0, run 20 | n/a |
 | ECO nets rerouted (goal) | 140 | 93, run 20 | n/a |
 | Lane cells (planned 26,000) |  | 24,734 logic cells | 27,157 logic cells, run 32 |
-| Top cells (planned 14,000) |  | 11,608 logic cells | 12,175 logic cells, run 32 |
-| Spare groups | 1 to 2% of cells, 15 to 25 a group | lane 12 groups, none used; top 14 groups, 10 of 294 used | lane 12 groups, 252 spares; top 15 groups, 315 spares; none used, run 33 |
-| Logic cell to nearest spare of each kind | 30 to 45 um by region (plan) | lane 24.8 and 32.6 um; top foot 59.0 um to a free AO21 | lane 33.4 um, top 40.4 um, run 33 |
+| Top cells (planned 14,000) |  | 11,608 logic cells | 12,175 logic cells, run 37 |
+| Spare groups | 1 to 2% of cells, 15 to 25 a group | lane 12 groups, none used; top 14 groups, 10 of 294 used | lane 12 groups, 252 spares; top 15 groups, 315 spares; none used, run 38 |
+| Logic cell to nearest spare of each kind | 30 to 45 um by region (plan) | lane 24.8 and 32.6 um; top foot 59.0 um to a free AO21 | lane 33.4 um, top 40.4 um, run 38 |
 
 ## Status
 
@@ -77,21 +82,21 @@ the release bars, and every own check that the run made passed. The
 * **Release 1.0** is commit 6a679de (run 11, [record](runs/010_release.rst)).
 * **RTL freeze** of the 1.0 GHz line is at commit 101ae0e. Later functions are
   patches in `eco/`.
-* **1.2 GHz grade** (release 2.0): both levels are routed to GDS and views
-  (runs 30 and 31), and its first whole sign-off (run 32) passed the lane and
-  every check of the top but its record row. Its RTL is frozen at commit
-  719643e: `rtl/grade_1200/` holds release 1.3's register block and the
-  current port with `c_ready` registered at the pin. The testbench is
-  complete for the grade and will be locked ([bench record](runs/024_grade_bench.rst)).
-  One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of a96c30a
-  (run 34, [record](runs/029_release_line_and_grade.rst)) gave SIGNOFF PASS
-  at all six released configurations, every released own check passed and
-  the released layouts equal run 21's; the grade's lane passed, and its top
-  every check but the record row.
+* **Release 2.0**, the 1.2 GHz grade, is closed but not released. Its top
+  was closed in both extractions (run 36), signed off with `--record`
+  (run 37, SIGNOFF PASS) and given every own check (run 38), and
+  `signoff/pending` is empty. The release run of commit 9b9bc63 (run 39,
+  [record](runs/033_release_run_disk_full.rst)) gave SIGNOFF PASS at five
+  released configurations and then filled the disk, so every later check
+  failed on writing; `make signoff` now checks the free space first. Its
+  RTL is frozen at commit 719643e: `rtl/grade_1200/` holds release 1.3's
+  register block and the current port with `c_ready` registered at the pin.
+  Its bench is release 1.3's with one patch that only adds runs
+  (`eco/grade_1200_tb.patch`), and the testbench is locked.
 
-![The 1.2 GHz grade of run 31: eight grade lanes of nine banks beside the spine, with the foot's cells at the bottom](doc/layout_1200.png)
+![Release 2.0, the 1.2 GHz grade of run 36: eight grade lanes of nine banks beside the spine, with the foot's cells at the bottom](doc/layout_1200.png)
 
-The grade's assembled top (`make top-1200-layout-picture`, run 31) and its
+Release 2.0's assembled top (`make top-1200-layout-picture`, run 36) and its
 lane alone in [doc/lane_1200.png](doc/lane_1200.png) (run 30). Banks are
 blue and cells red.
 
@@ -158,12 +163,22 @@ Of the released design:
 
 Of the 1.2 GHz grade:
 
-* The top's figures are not yet recorded in `runs/signoff.csv`: its sign-off
-  is open on that row alone (`signoff/pending`).
-* The margins are thin. The top's hold is +3.0 ps at FF and its setup +8.4 ps
-  in the sign-off, and the flow's own timer reads the tile stage at -3.3 ps
-  on four endpoints ([top record](runs/026_grade_top_layout.rst)). The flat
-  register-to-register hold is +3.0 ps (run 33).
+* Release 2.0 is not made: the whole `make signoff SIGNOFF_FLAGS=--release`
+  must run again (run 39 ran out of disk).
+
+* The margins are thin. The router's own extraction, which the hand-off's
+  SPEF is, reads about a tenth more capacitance than the sign-off's. In it
+  the stall from `tile` back into the particle port keeps +1.9 ps, the
+  tile stage +7.4 ps and the drop count +6.4 ps at SS; the sign-off reads
+  setup +7.2 ps on the particle inputs and hold +5.0 ps
+  ([closing record](runs/031_grade_tile_stage.rst)). The tile stage's spare
+  cycle stays unused.
+* Fifteen clock buffers of the top ahead of the tile stage and the drop
+  count are RVT, where the plan has LVT clock buffers: the ECO delays those
+  registers by swapping the flavour, since a new buffer found no room in the
+  foot's full rows. Skew rose from 76.5 to 85.3 ps (limit 100).
+* The top repairs hold to 6 ps in `func`, but to 3 ps from the particle
+  inputs and in `shift`, where 6 ps cost setup.
 * At a release only the designs' main benches count. The top's main bench
   runs from the grade's own bench tree, release 1.3's with one patch that only
   adds runs, and keeps to the sign-off's most of 12 runs. Its `current_port`
@@ -175,14 +190,11 @@ Of the 1.2 GHz grade:
 * The lane has 1,563 hold buffers against the plan's allowance of 1,440,
   1,220 of the ends under margin being scan inputs; it is 55.0% full once
   routed.
-* The top's SLVT share is 13.0%, above the plan's 10% for the top. Its tight
+* The top's SLVT share is 12.8%, above the plan's 10% for the top. Its tight
   clock gates are LVT `ICGx4` rather than RVT gates, since `ICGx1` cannot be
   held within 40 ps of its registers and `ICGx8DC` needs 117 ps of enable
   setup. Every particle input carries two to five hold buffers, against the
   plan's one.
-* The own checks of run 33 read the top before commit 567b525 renamed the
-  copied enable gates; run 34 repeated them on the renamed top with the same
-  figures.
 * The credit loop bound of the sustained-flush run is 16 cycles (the FIFO
   entries), the bench's reading; the plan says about 12 and every bench
   measured 13.
@@ -213,6 +225,8 @@ want results to survive a fresh checkout.
 | `make model-check` | the reference model's proofs and self-test |
 | `make sim-sweep` | every run of both benches, releases 1.0 to 1.3, at several clock periods and `reg_clk` phases |
 | `make baseline-1200` | release 1.3's routed layouts timed at 833 ps by class of path, with the tables in doc/generated |
+| `make grade-extractions` | both levels of the grade timed with the router's and the sign-off's extraction at SS and FF in both modes |
+| `make bus-plan-1200 port-budgets-1200` | the grade's bus plan and port budgets tables in doc/generated/grade_1200 |
 | `make grade-checks grade-checks-selftest` | every own check on the 1.2 GHz grade's routed lane and top, with the grade's settings and the sign-off's netlists and parasitics, and each check failing on its bad inputs with those settings |
 | `make lane-1200-dpl lane-1200-report lane-1200-early` | the 1.2 GHz grade's lane synthesized at 833 ps and placed in its slot, its reports and its early sign-off |
 | `make top-1200-place top-1200-early` | the grade's top synthesized at 833 ps and placed in release 1.3's slot, and its early sign-off (reads release 1.3's routed top and the grade lane's views) |
