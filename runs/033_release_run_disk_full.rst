@@ -45,8 +45,22 @@ fail with ``SIGNOFF_FREE_GB=100000``.
 
 After the run, in the same clean checkout and on the same layouts, the
 grade's top alone was signed off with the release bars (``signoff run
-signoff/cdu_1200.toml --release -j 12``); its result is in the closing
-section below.
+signoff/cdu_1200.toml --release -j 12``, 02:28 to 02:56). 30 checks passed,
+the release bars of bench, coverage and mutants among them (main bench
+alone: 29 of 30 and 19 of 20 mutants), and two failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cdu_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 11.809, recorded as 883.93 (within 17.7)
+    SIGNOFF FAIL cdu_1200 (not signed off): 30 passed; failed: levels, record; not applicable: antenna, rebuilt
+
+Both come from the lane's own sign-off, which the disk had stopped in this
+build folder: the top takes the lane's GDS as judged and the lane's power
+(eight times about 109 mW) from that run, so without it the top's power is
+its own 11.8 mW. In ``make signoff`` the lane is signed off before the top,
+as in run 34. The stand-alone run is not a release and does not replace
+run 39.
 
 What failed or went unchecked
 -----------------------------
