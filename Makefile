@@ -414,6 +414,24 @@ signoff: signoff-space
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
 
+# The grade's half of make signoff, for a rehearsal on layouts that are built
+# or current: both grade configurations' whole sign-offs and the grade's own
+# checks, as make signoff runs them, into the same folders and a summary of
+# their own. It is not a release.
+.PHONY: signoff-grade
+signoff-grade: SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary_grade.txt
+signoff-grade: signoff-space
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
+	@$(MAKE) --no-print-directory grade-layouts > $(SIGNOFF_OUT)/grade_build.log 2>&1 \
+	  || { tail -n 30 $(SIGNOFF_OUT)/grade_build.log; echo "signoff: FAIL, the grade's layouts did not build"; exit 1; }
+	@status=0; \
+	$(call signoff_levels,$(GRADE_LEVELS)); \
+	$(call own_checks,2.0,$(GRADE_OWN_CHECKS),$(grade_check_settings) GRADE_SIGNOFF_LANE=$(SIGNOFF_OUT)/cdu_lane_1200 GRADE_SIGNOFF_TOP=$(SIGNOFF_OUT)/cdu_1200); \
+	echo; cat $(SIGNOFF_SUMMARY); \
+	if [ $$status -eq 0 ]; then echo "signoff-grade: both grade configurations and every own check pass"; \
+	else echo "signoff-grade: FAIL"; fi; \
+	exit $$status
+
 # Hand-off views
 # Each level's database, abstract, timing views of SS, TT and FF, routed
 # netlist, parasitics, constraints of each mode and GDS, in one folder for chip

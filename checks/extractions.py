@@ -1,7 +1,18 @@
 #!/usr/bin/env python3
-"""Worst slack of each level, extraction, corner and mode from path_classes runs."""
+"""Worst slack of each level, extraction, corner and mode from path_classes runs.
+
+Usage: extractions.py --levels LEVEL... -- TSV...
+
+Every named level must come with both extractions (router, signoff), SS and
+FF, func and shift: a missing or unreadable session fails the check, and so
+does a level that is not named.
+"""
 import pathlib
 import sys
+
+SOURCES = ("router", "signoff")
+CORNERS = ("SS", "FF")
+MODES = ("func", "shift")
 
 
 def read_level(path):
@@ -15,9 +26,25 @@ def read_level(path):
     raise ValueError(f"{path}: no readable level line")
 
 
-def main(paths):
+def parse_arguments(arguments):
+    if "--levels" not in arguments or "--" not in arguments:
+        raise ValueError("usage: extractions.py --levels LEVEL... -- TSV...")
+    start = arguments.index("--levels") + 1
+    stop = arguments.index("--")
+    levels = arguments[start:stop]
+    paths = arguments[stop + 1:]
+    if not levels:
+        raise ValueError("no levels named")
     if not paths:
-        print("extractions: FAIL no timing runs given")
+        raise ValueError("no timing runs given")
+    return levels, paths
+
+
+def main(arguments):
+    try:
+        levels, paths = parse_arguments(arguments)
+    except ValueError as error:
+        print(f"extractions: FAIL {error}")
         return 1
     rows = []
     try:
@@ -31,19 +58,28 @@ def main(paths):
     print(f"{'level':10s} {'extraction':10s} {'corner':6s} {'mode':6s} {'worst (ps)':>10s} {'failing':>8s}")
     for level, source, corner, mode, wns, failing in sorted(rows):
         print(f"{level:10s} {source:10s} {corner:6s} {mode:6s} {wns:10.1f} {failing:8d}")
-    sessions = {(level, source, corner, mode) for level, source, corner, mode, _, _ in rows}
-    levels = {row[0] for row in rows}
-    sources = {row[1] for row in rows}
-    expected = len(levels) * len(sources) * 4
-    if len(sessions) != expected or len(sources) < 2:
-        print(f"extractions: FAIL {len(sessions)} sessions, expected SS and FF in both modes for every level and extraction")
+    expected = {(level, source, corner, mode)
+                for level in levels for source in SOURCES for corner in CORNERS for mode in MODES}
+    found = [(level, source, corner, mode) for level, source, corner, mode, _, _ in rows]
+    missing = sorted(expected - set(found))
+    unexpected = sorted(set(found) - expected)
+    if missing or unexpected or len(found) != len(set(found)):
+        detail = []
+        if missing:
+            detail.append(f"{len(missing)} missing, first {' '.join(missing[0])}")
+        if unexpected:
+            detail.append(f"{len(unexpected)} not expected, first {' '.join(unexpected[0])}")
+        if len(found) != len(set(found)):
+            detail.append("a session given twice")
+        print(f"extractions: FAIL {len(set(found))} of {len(expected)} sessions "
+              f"({', '.join(detail)}); every level needs both extractions at SS and FF in both modes")
         return 1
     worst = min(rows, key=lambda row: row[4])
     if worst[4] < 0 or any(row[5] for row in rows):
         print(f"extractions: FAIL {worst[0]} {worst[1]} {worst[2]} {worst[3]} at {worst[4]:.1f} ps")
         return 1
-    print(f"extractions: PASS {len(rows)} sessions without negative slack; least {worst[4]:.1f} ps "
-          f"({worst[0]}, {worst[1]}'s extraction, {worst[2]} {worst[3]})")
+    print(f"extractions: PASS {len(rows)} sessions of {', '.join(levels)} without negative slack; "
+          f"least {worst[4]:.1f} ps ({worst[0]}, {worst[1]}'s extraction, {worst[2]} {worst[3]})")
     return 0
 
 

@@ -155,7 +155,7 @@ grade_check_settings = BUILD=$(GRADE_VIEW) CHECK_BUILD=$(GRADE_CHECKS) REPORT_BU
   SPARES_LANE_DB=$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).odb SPARES_TOP_DB=$(GRADE_TOP_DB) \
   $(foreach name,$(grade_paths),$(name)=$($(name)))
 
-GRADE_OWN_CHECKS = grade-views $(ECO2_OWN_CHECKS) grade-liberty grade-extractions grade-unchanged
+GRADE_OWN_CHECKS = grade-views $(ECO2_OWN_CHECKS) grade-liberty grade-extractions-check grade-unchanged
 
 # Each check runs into a log of its own, and the summary takes its verdict.
 grade-checks: grade-parasitics
@@ -213,9 +213,13 @@ reports-selftest-1200: grade-parasitics
 # the sign-off's, at SS and FF in both modes. The router's extraction reads
 # about a tenth more capacitance on the top's nets, so both must show no
 # negative slack.
+# The lane's views are read from GRADE_LANE_BUILD, which the checks' settings
+# pass whole, since the checks see the view folder as BUILD.
 GRADE_EXTRACTIONS ?= $(GRADE_CHECKS)/extractions
 grade_lane_lefs = $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)
-grade_top_lefs = $(TECH_LEF) $(SC_LEFS) $(TOP_1200_LANE_LEF)
+grade_top_lefs = $(TECH_LEF) $(SC_LEFS) $(GRADE_LANE_BUILD)/cdu_lane.lef
+grade_extraction_runs = $(foreach level,lane top,$(foreach source,router signoff,\
+  $(foreach session,SS_func FF_func SS_shift FF_shift,$(GRADE_EXTRACTIONS)/$(level)/$(source)/$(session).tsv)))
 
 # grade_timing(level, DEF, router's SPEF, sign-off folder, LEFs, SDC, lane views prefix)
 define grade_timing
@@ -234,10 +238,23 @@ define grade_timing
 	done
 endef
 
-.PHONY: grade-extractions
+# grade-extractions makes the sign-off's parasitics first when they are out
+# of date. The own checks of make signoff and grade-checks run
+# grade-extractions-check, which only reads them: make signoff passes its
+# whole runs' folders, which a partial run must not overwrite (run 40).
+.PHONY: grade-extractions grade-extractions-check
 grade-extractions: grade-parasitics
+	@$(MAKE) --no-print-directory grade-extractions-check
+
+grade-extractions-check:
+	@for file in $(GRADE_SIGNOFF_LANE)/parasitics/SS.spef $(GRADE_SIGNOFF_LANE)/parasitics/FF.spef \
+	  $(GRADE_SIGNOFF_TOP)/parasitics/SS.spef $(GRADE_SIGNOFF_TOP)/parasitics/FF.spef \
+	  $(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).spef $(GRADE_TOP_SPEF) $(GRADE_LANE_BUILD)/cdu_lane.lef \
+	  $(GRADE_LANE_BUILD)/cdu_lane_ss.lib $(GRADE_LANE_BUILD)/cdu_lane_ff.lib; do \
+	  test -s $$file || { echo "extractions: FAIL missing $$file"; exit 1; }; \
+	done
 	@rm -rf $(GRADE_EXTRACTIONS) && mkdir -p $(GRADE_EXTRACTIONS)
 	$(call grade_timing,lane,$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).def,$(GRADE_LANE_BUILD)/$(GRADE_LANE_STAGE).spef,$(GRADE_SIGNOFF_LANE),$(grade_lane_lefs),$(LANE_1200_SDC),)
-	$(call grade_timing,top,$(GRADE_TOP_DEF),$(GRADE_TOP_SPEF),$(GRADE_SIGNOFF_TOP),$(grade_top_lefs),$(TOP_1200_SDC),$(TOP_1200_LANE_VIEWS)/cdu_lane)
-	@$(PYTHON) checks/extractions.py $(GRADE_EXTRACTIONS)/*/*/*.tsv > $(GRADE_EXTRACTIONS)/summary.txt; \
+	$(call grade_timing,top,$(GRADE_TOP_DEF),$(GRADE_TOP_SPEF),$(GRADE_SIGNOFF_TOP),$(grade_top_lefs),$(TOP_1200_SDC),$(GRADE_LANE_BUILD)/cdu_lane)
+	@$(PYTHON) checks/extractions.py --levels cdu_lane cdu -- $(grade_extraction_runs) > $(GRADE_EXTRACTIONS)/summary.txt; \
 	  status=$$?; cat $(GRADE_EXTRACTIONS)/summary.txt; exit $$status
