@@ -464,5 +464,7 @@ checks-selftest-grade:
 	$(call expect_failure,flat_timing,checks_sessions_garbled_figure,\
 	  $(PYTHON) $(CHECKS)/sessions.py flat_timing $(CASES)/checks_sessions_garbled_figure/SS_func.log)
 	$(call expect_failure,extractions,grade_extractions_negative,\
-	  $(PYTHON) $(CHECKS)/extractions.py $(CASES)/grade_extractions_negative/*/*.tsv)
-	$(call selftest_verdict,checks-selftest-grade,the grade's five judges and the sessions' verdict failed on their bad inputs)
+	  $(PYTHON) $(CHECKS)/extractions.py --levels cdu -- $(CASES)/grade_extractions_negative/*/*.tsv)
+	$(call expect_failure,extractions,grade_extractions_missing_level,\
+	  $(PYTHON) $(CHECKS)/extractions.py --levels cdu_lane cdu -- $(CASES)/grade_extractions_missing_level/*/*.tsv)
+	$(call selftest_verdict,checks-selftest-grade,the grade's five judges and the sessions' verdict failed on their bad inputs (the extractions on two cases))
