@@ -1596,7 +1596,8 @@ The layouts depart from this plan in five places:
 * The top's tight clock gates (particle port, tile stage, dispatch) are LVT
   ``ICGx4``, since ``ICGx1`` cannot be held within 40 ps of its registers and
   the RVT ``ICGx8DC`` needs 117 ps of enable setup. The others are RVT
-  ``ICGx8DC``. The top's SLVT share is 13.0%, above the 10% expected here.
+  ``ICGx8DC``. The top's SLVT share is 12.8% (run 38), above the 10%
+  expected here.
 * Every particle input carries two to five hold buffers, not one. The
   derates between the reference register's clock path and the capturing
   registers' paths take the difference.
