@@ -348,17 +348,21 @@ Closing figures
 
 The top was closed by useful skew on its routed database (run 36), signed
 off with ``--record`` (run 37) and given every own check (run 38). The
-release run (run 39) rebuilt both levels from a clean checkout to the same
-layouts, but filled the disk before it reached the grade's sign-offs.
+release runs rebuilt both levels from a clean checkout to the same
+layouts. Run 39 filled the disk before it reached the grade's sign-offs. Run
+40 gave SIGNOFF PASS at both levels, but the project's extraction check
+reran a partial sign-off into the whole runs' folders, so one own check
+failed; with that fixed, the grade's half alone (run 41) passed every
+check. Release 2.0 waits for one clean release run.
 
 ===============================  ====================================  ====================================
 Figure                           Lane                                  Top
 ===============================  ====================================  ====================================
-Sign-off verdict                 SIGNOFF PASS, runs 32 and 34          SIGNOFF PASS, run 37
+Sign-off verdict                 SIGNOFF PASS, runs 32, 34, 40, 41     SIGNOFF PASS, runs 37, 40 and 41
 Setup WNS, SS ``func``           +20.8 ps                              +7.2 ps
 Hold WNS, FF                     +8.1 ps                               +5.0 ps
 Setup WNS, SS ``shift``          +5,783.5 ps                           +530.8 ps
-Own checks                       every one PASS, run 38                every one PASS, run 38
+Own checks                       every one PASS, runs 38 and 41        every one PASS, runs 38 and 41
 ===============================  ====================================  ====================================
 
 Hand-off

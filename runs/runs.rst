@@ -449,3 +449,25 @@ fill, taps or macros.
      - n/a
      - n/a
      - 033_release_run_disk_full.rst
+   * - 40
+     - 7ff1044
+     - all eight configurations
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: all eight configurations SIGNOFF PASS, 38 released own checks PASS; of the grade's, ``grade-unchanged`` FAIL after the extraction check reran a partial sign-off into the whole runs' folders, and the extraction check passed on the lane's sessions alone; release 2.0 not made
+     - released as run 34; grade lane +20.8, top +7.2
+     - 0
+     - released as run 34; grade lane +8.1, top +5.0
+     - 0
+     - 0 (sampled)
+     - as runs 21 and 36
+     - 034_release_run_extraction_check.rst
+   * - 41
+     - 8a770a0
+     - cdu_lane_1200, cdu_1200
+     - ``make signoff-grade SIGNOFF_FLAGS=--release`` in run 40's clone, with the extraction check's fix: both grade configurations SIGNOFF PASS and every grade own check PASS (16 extraction sessions, least +1.9 ps; layouts unchanged); a rehearsal, not a release
+     - lane +20.8, top +7.2
+     - 0
+     - lane +8.1, top +5.0
+     - 0
+     - 0 (sampled)
+     - as run 36
+     - 034_release_run_extraction_check.rst

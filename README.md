@@ -86,9 +86,15 @@ the release bars, and every own check that the run made passed. The
   was closed in both extractions (run 36), signed off with `--record`
   (run 37, SIGNOFF PASS) and given every own check (run 38), and
   `signoff/pending` is empty. The release run of commit 9b9bc63 (run 39,
-  [record](runs/033_release_run_disk_full.rst)) gave SIGNOFF PASS at five
-  released configurations and then filled the disk, so every later check
-  failed on writing; `make signoff` now checks the free space first. Its
+  [record](runs/033_release_run_disk_full.rst)) filled the disk; `make
+  signoff` now checks the free space first. The release run of commit
+  7ff1044 (run 40, [record](runs/034_release_run_extraction_check.rst))
+  gave SIGNOFF PASS at all eight configurations and passed every own check
+  but one: the grade's extraction check reran a partial sign-off into the
+  whole runs' folders, so `grade-unchanged` failed, and it had passed on the
+  lane's sessions alone. Both faults are fixed (commit 8b1b54a), and
+  the grade's half alone (`make signoff-grade`, run 41, a rehearsal)
+  then passed every check. Its
   RTL is frozen at commit 719643e: `rtl/grade_1200/` holds release 1.3's
   register block and the current port with `c_ready` registered at the pin.
   Its bench is release 1.3's with one patch that only adds runs
@@ -164,7 +170,8 @@ Of the released design:
 Of the 1.2 GHz grade:
 
 * Release 2.0 is not made: the whole `make signoff SIGNOFF_FLAGS=--release`
-  must run again (run 39 ran out of disk).
+  must run again on a commit with the extraction check's fix (run 39 ran out
+  of disk, run 40 failed on that check).
 
 * The margins are thin. The router's own extraction, which the hand-off's
   SPEF is, reads about a tenth more capacitance than the sign-off's. In it
@@ -225,7 +232,8 @@ want results to survive a fresh checkout.
 | `make model-check` | the reference model's proofs and self-test |
 | `make sim-sweep` | every run of both benches, releases 1.0 to 1.3, at several clock periods and `reg_clk` phases |
 | `make baseline-1200` | release 1.3's routed layouts timed at 833 ps by class of path, with the tables in doc/generated |
-| `make grade-extractions` | both levels of the grade timed with the router's and the sign-off's extraction at SS and FF in both modes |
+| `make grade-extractions` | both levels of the grade timed with the router's and the sign-off's extraction at SS and FF in both modes (the own checks run `grade-extractions-check`, which only reads the sign-off's parasitics) |
+| `make signoff-grade` | the grade's half of `make signoff` alone: both whole sign-offs and the grade's own checks, as a rehearsal, not a release |
 | `make bus-plan-1200 port-budgets-1200` | the grade's bus plan and port budgets tables in doc/generated/grade_1200 |
 | `make grade-checks grade-checks-selftest` | every own check on the 1.2 GHz grade's routed lane and top, with the grade's settings and the sign-off's netlists and parasitics, and each check failing on its bad inputs with those settings |
 | `make lane-1200-dpl lane-1200-report lane-1200-early` | the 1.2 GHz grade's lane synthesized at 833 ps and placed in its slot, its reports and its early sign-off |
