@@ -188,8 +188,8 @@ The 1.2 GHz grade (release 2.0)
 The 1.2 GHz grade is release 1.3's function rebuilt from RTL for ``clk`` at
 833 ps, in release 1.3's slot. Both levels are new layouts. The lanes are
 158.976 x 84.240 um at a pair pitch of 86.40 um, with channels of 2.16 um,
-and the top keeps its outline, spine, stations and pins. It is to be
-release 2.0; its release run has not yet passed (section "Closing
+and the top keeps its outline, spine, stations and pins. It is release
+2.0, commit ca83ce8, whose release run is run 42 (section "Closing
 figures").
 
 What a user sees differently
@@ -353,16 +353,18 @@ layouts. Run 39 filled the disk before it reached the grade's sign-offs. Run
 40 gave SIGNOFF PASS at both levels, but the project's extraction check
 reran a partial sign-off into the whole runs' folders, so one own check
 failed; with that fixed, the grade's half alone (run 41) passed every
-check. Release 2.0 waits for one clean release run.
+check. Run 42, on commit ca83ce8, gave SIGNOFF PASS at all eight
+configurations and passed every own check in one invocation, and is
+release 2.0.
 
 ===============================  ====================================  ====================================
 Figure                           Lane                                  Top
 ===============================  ====================================  ====================================
-Sign-off verdict                 SIGNOFF PASS, runs 32, 34, 40, 41     SIGNOFF PASS, runs 37, 40 and 41
+Sign-off verdict                 SIGNOFF PASS, runs 32, 34, 40 to 42   SIGNOFF PASS, runs 37, 40 to 42
 Setup WNS, SS ``func``           +20.8 ps                              +7.2 ps
 Hold WNS, FF                     +8.1 ps                               +5.0 ps
 Setup WNS, SS ``shift``          +5,783.5 ps                           +530.8 ps
-Own checks                       every one PASS, runs 38 and 41        every one PASS, runs 38 and 41
+Own checks                       every one PASS, runs 38, 41, 42       every one PASS, runs 38, 41, 42
 ===============================  ====================================  ====================================
 
 Hand-off

@@ -1586,6 +1586,9 @@ so the grade's RTL is frozen at commit 719643e:
 ``rtl/grade_1200/cdu_registers.sv`` and ``rtl/grade_1200/cdu_current_path.sv``,
 with every other module read from ``rtl/``. A later change to
 ``rtl/grade_1200/`` needs a reason from a report, a review or a failing test.
+Release 2.0 is the grade at commit ca83ce8, whose release run (run 42, run
+record "Release 2.0") gave SIGNOFF PASS at all eight configurations with
+every own check passing.
 
 The layouts depart from this plan in five places:
 

@@ -36,6 +36,10 @@ byte for byte. "Lane of 1.2" means release 1.2's lane, unchanged.
 SRAM paths and power rest on the register file's single typical view and are
 estimates.
 
+Release 2.0, the 1.2 GHz grade, is a new layout of both levels at another
+clock, so its targets and results are in a table of their own in section
+"Release 2.0" below; the README puts them beside release 1.3's.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 15 13 15 15 18
@@ -229,6 +233,138 @@ estimates.
      - worst 24.8, 32.6, 37.6 and 40.4 um
      - top foot 59.0 um to a free AO21 (use alone; plan 40)
      - same
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ca83ce8, the 1.2 GHz grade: release 1.3's function
+rebuilt from RTL for ``clk`` at 833 ps, in release 1.3's slot, with the same
+outline, pins and pin order. Its RTL is frozen at commit 719643e:
+``rtl/grade_1200/`` holds release 1.3's register block and the current port
+with ``c_ready`` registered at the pin, and the lanes are new layouts of
+158.976 x 84.240 um. The design specification's section "The 1.2 GHz grade"
+is its plan and records where the layout departs from it, and the design
+review keeps its findings G1 to G19. Its bench is release 1.3's patched tree
+plus ``eco/grade_1200_tb.patch``, which only adds runs (``current_port`` and
+``clear_backlog``, run 35). The top was closed on its routed database by an
+ECO stage that swaps 15 clock buffers ahead of the tile stage and the drop
+count to RVT for useful skew and repairs hold to 6 ps in ``func`` (3 ps from
+the particle inputs and in ``shift``), run 36. No file of releases 1.0 to 1.3
+in ``rtl/``, ``tb/``, ``model/``, ``eco/`` or ``flow/`` that they build from
+changed, and ``make`` rebuilds them with the same hashes.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ca83ce8 gave
+SIGNOFF PASS at all eight configurations, the six released ones and
+``cdu_lane_1200`` and ``cdu_1200``, with the release bars, and every own check
+passed on each released top and on the grade (run 42, 183
+minutes). The closure is recorded in `The top's tile stage closed at its
+cause <../runs/031_grade_tile_stage.rst>`_, the record row and own checks in
+`The grade's record and own checks <../runs/032_grade_record_and_checks.rst>`_
+and the release in `Release 2.0 <../runs/035_release_2_0.rst>`_. Two
+earlier release runs are not releases: run 39 (commit 9b9bc63) filled the
+disk, and run 40 (commit 7ff1044) failed one own check of the grade, since
+the extraction check wrote into the whole runs' folders (record `Release run
+of the 1.2 GHz grade, failed by the extraction check's order
+<../runs/034_release_run_extraction_check.rst>`_).
+
+Its figures come from the lane's whole sign-off (run 32, commit fd8d26c), the
+top's whole sign-off with ``--record`` (run 37, commit 75cd068), the own
+checks and both extractions (run 38) on the same layouts, which the release
+run (run 42) rebuilt byte for byte and signed off again with the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Target
+     - Limit
+     - Release 2.0 (1.2 GHz)
+     - Where
+   * - Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty
+     - 1.2 GHz
+     - lane setup +20.8 ps, hold +8.1 ps (FF); top setup +7.2 ps, hold +5.0 ps
+     - lane sign-off (run 32), top sign-off (run 37)
+   * - Lane points per cycle (``bench_lane_points_per_cycle``)
+     - at least 3
+     - 9.04
+     - top sign-off (run 37)
+   * - Tile-sorted feed, points per cycle per lane
+     - reported
+     - 1.14 (busy lane 9.15)
+     - same
+   * - Particle port to lane input register
+     - at most 7 cycles
+     - 5, every particle of a stream to every lane
+     - own latency check (run 38)
+   * - Bank read to current port
+     - at most 6 cycles
+     - 5, all 3,072 beats of a sustained flush of every lane
+     - same
+   * - Insertion delay to every flop and SRAM
+     - at most 600 ps
+     - 507.1 ps (SS)
+     - own clock-tree check (run 38)
+   * - Skew across both levels
+     - at most 100 ps
+     - 85.3 ps (SS)
+     - same
+   * - Clock-pin slew
+     - at most 60 ps
+     - lane 32.3 ps, top 28.9 ps
+     - sign-off clocks (runs 32, 37)
+   * - Flat timing across the lane boundary, eight positions
+     - no negative slack
+     - boundary setup +130.2 ps, hold +31.4 ps; register to register +20.3 and +5.0 ps
+     - own flat timing check (run 38)
+   * - Lane port budgets, eight positions, both modes
+     - 430 ps in, 600 ps out
+     - least margin +96.5 ps late (``cur_valid``), +20.7 ps early
+     - own budget check (run 38)
+   * - Timing in both extractions, both levels, SS and FF, both modes
+     - no negative slack
+     - least +1.9 ps (top, router's SPEF, SS ``func``)
+     - ``make grade-extractions`` (run 38)
+   * - SLVT share of cells
+     - at most 25%
+     - 0.0% lane, 12.8% top, 0.9% assembled
+     - own SLVT check (run 38)
+   * - Lane utilization at the floorplan
+     - 53%
+     - 52.8% (routed 55.0%)
+     - own utilization check (run 38)
+   * - Lane outline (goal)
+     - at most 13,393 um2
+     - 13,392 um2
+     - lane sign-off goals (run 32)
+   * - Top outline (goal)
+     - at most 134,000 um2
+     - 130,390 um2, release 1.3's outline, pins and pin order
+     - top sign-off goals and frozen check (run 37)
+   * - Channels between lanes
+     - at most 10 um
+     - 2.16 um
+     - own channel check (run 38)
+   * - Static IR drop
+     - lane 1%, top 2%
+     - lane 0.77%, top 1.65%
+     - sign-off (runs 32, 37)
+   * - Coverage, lines and branches
+     - 90%
+     - lane 100/100%, top 100/99.2%
+     - sign-off (runs 32, 37)
+   * - Mutants caught
+     - 26 of 30, 14 of 20 control
+     - lane 30 and 20 (main bench alone 28 and 19); top 30 and 19 (29 and 19)
+     - sign-off (runs 32, 37)
+   * - Lane and top cells (planned 26,000 and 14,000)
+     -
+     - 27,157 and 12,175 logic cells
+     - sign-off size figures (runs 32, 37)
+   * - Spare groups
+     - 1 to 2% of cells, 15 to 25 a group
+     - lane 12 groups, 252 spares; top 15 groups, 315 spares; none used
+     - own spare-cell check (run 38)
 
 Release 1.3
 -----------

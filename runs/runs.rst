@@ -471,3 +471,14 @@ fill, taps or macros.
      - 0 (sampled)
      - as run 36
      - 034_release_run_extraction_check.rst
+   * - 42
+     - ca83ce8
+     - all eight configurations
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: all eight configurations SIGNOFF PASS with the release bars and every own check PASS in one invocation (183 minutes); release 2.0
+     - released as run 34; grade lane +20.8, top +7.2
+     - 0
+     - released as run 34; grade lane +8.1, top +5.0
+     - 0
+     - 0 (sampled)
+     - as runs 21 and 36
+     - 035_release_2_0.rst

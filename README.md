@@ -25,15 +25,16 @@ and places, and from `make eco3-checks` on run 20's layout; the lane's from
 run 15, the sign-off of release 1.2's lane, and from `make eco2-checks`. The
 release run (run 21, commit 0261dd0) rebuilt the same layouts byte for byte.
 
-Release 2.0, not yet released, is the 1.2 GHz grade: release 1.3's
-function at 833 ps in release 1.3's slot, with `c_ready` registered at the
-pin. Its lane's figures
+Release 2.0 is the 1.2 GHz grade: release 1.3's function at 833 ps in
+release 1.3's slot, with `c_ready` registered at the pin. Its lane's figures
 come from the lane's whole sign-off (run 32, [record](runs/028_grade_signoff.rst),
 commit fd8d26c), its top's from the top's whole sign-off with `--record`
 (run 37, commit 75cd068) after the tile stage was closed (run 36,
 [record](runs/031_grade_tile_stage.rst)), and the own checks from run 38
 (`make grade-checks grade-extractions`,
-[record](runs/032_grade_record_and_checks.rst)) on the same layouts. SRAM paths and power rest on the
+[record](runs/032_grade_record_and_checks.rst)) on the same layouts. The
+release run (run 42, commit ca83ce8, [record](runs/035_release_2_0.rst))
+rebuilt the same layouts byte for byte. SRAM paths and power rest on the
 register file's single typical view and are estimates. Every release's
 figures are in the [release history](doc/release_history.rst).
 
@@ -74,6 +75,20 @@ clean checkout of its commit. It gave SIGNOFF PASS at every configuration with
 the release bars, and every own check that the run made passed. The
 [release history](doc/release_history.rst) gives each release in full.
 
+* **Release 2.0**, the 1.2 GHz grade, is commit ca83ce8 (run 42,
+  [record](runs/035_release_2_0.rst)), 183 minutes for all eight
+  configurations and every own check. Its top was closed in both
+  extractions (run 36), signed off with `--record` (run 37) and given every
+  own check (run 38); `signoff/pending` is empty. Its RTL is frozen at
+  commit 719643e: `rtl/grade_1200/` holds release 1.3's register block and
+  the current port with `c_ready` registered at the pin. Its bench is
+  release 1.3's with one patch that only adds runs
+  (`eco/grade_1200_tb.patch`), and the testbench is locked. Two earlier
+  release runs are not releases: run 39 (commit 9b9bc63,
+  [record](runs/033_release_run_disk_full.rst)) filled the disk, and run 40
+  (commit 7ff1044, [record](runs/034_release_run_extraction_check.rst))
+  failed one own check of the grade, whose extraction check wrote into the
+  whole runs' folders; both faults of the make rules are fixed.
 * **Release 1.3** is commit 0261dd0 (run 21, [record](runs/018_release_1_3.rst)).
   It adds STATUS bit 10, LATE_TILE_WRITE, and ID 0x43445503 as a metal-only
   fix on ten of the top's spares, with release 1.2's lanes.
@@ -82,23 +97,6 @@ the release bars, and every own check that the run made passed. The
 * **Release 1.0** is commit 6a679de (run 11, [record](runs/010_release.rst)).
 * **RTL freeze** of the 1.0 GHz line is at commit 101ae0e. Later functions are
   patches in `eco/`.
-* **Release 2.0**, the 1.2 GHz grade, is closed but not released. Its top
-  was closed in both extractions (run 36), signed off with `--record`
-  (run 37, SIGNOFF PASS) and given every own check (run 38), and
-  `signoff/pending` is empty. The release run of commit 9b9bc63 (run 39,
-  [record](runs/033_release_run_disk_full.rst)) filled the disk; `make
-  signoff` now checks the free space first. The release run of commit
-  7ff1044 (run 40, [record](runs/034_release_run_extraction_check.rst))
-  gave SIGNOFF PASS at all eight configurations and passed every own check
-  but one: the grade's extraction check reran a partial sign-off into the
-  whole runs' folders, so `grade-unchanged` failed, and it had passed on the
-  lane's sessions alone. Both faults are fixed (commit 8b1b54a), and
-  the grade's half alone (`make signoff-grade`, run 41, a rehearsal)
-  then passed every check. Its
-  RTL is frozen at commit 719643e: `rtl/grade_1200/` holds release 1.3's
-  register block and the current port with `c_ready` registered at the pin.
-  Its bench is release 1.3's with one patch that only adds runs
-  (`eco/grade_1200_tb.patch`), and the testbench is locked.
 
 ![Release 2.0, the 1.2 GHz grade of run 36: eight grade lanes of nine banks beside the spine, with the foot's cells at the bottom](doc/layout_1200.png)
 
@@ -169,10 +167,6 @@ Of the released design:
 
 Of the 1.2 GHz grade:
 
-* Release 2.0 is not made: the whole `make signoff SIGNOFF_FLAGS=--release`
-  must run again on a commit with the extraction check's fix (run 39 ran out
-  of disk, run 40 failed on that check).
-
 * The margins are thin. The router's own extraction, which the hand-off's
   SPEF is, reads about a tenth more capacitance than the sign-off's. In it
   the stall from `tile` back into the particle port keeps +1.9 ps, the
@@ -206,6 +200,15 @@ Of the 1.2 GHz grade:
   entries), the bench's reading; the plan says about 12 and every bench
   measured 13.
 * DRC sampled 36 of the lane's 144 windows and 267 of the top's 1,332.
+* A comment in the grade top's constraints (`flow/sdc/cdu_1200.sdc`, current
+  port) still says that `c_ready` is used unregistered, which was release
+  1.3's port; the constraints themselves time the registered pin. It is left
+  as released, since any change to that file rebuilds the top.
+* The sign-off's SPEF carries its run's date in its header, so a partial
+  sign-off into a whole run's folder changes the file that
+  `grade-unchanged` hashes. The own checks therefore only read the whole
+  runs' parasitics (run 40's fault); `make grade-extractions` alone still
+  writes them in its own folders.
 
 ## Using the repository
 
