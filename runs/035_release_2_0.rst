@@ -50,7 +50,7 @@ From ``build/signoff/summary.txt``::
     release 2.0 grade-extractions-check: extractions: PASS 16 sessions of cdu_lane, cdu without negative slack; least 1.9 ps (cdu, router's extraction, SS func)
     release 2.0 grade-unchanged: grade_layouts: PASS the 12 layout, view and parasitics files are those that grade-views hashed
 
-The 32 lines of releases 1.0 to 1.3's own checks (scan shift, reset,
+The 38 lines of releases 1.0 to 1.3's own checks (scan shift, reset,
 latency, flat timing, clock tree, SLVT share, utilization and channels of
 each released top, spares, port budgets and the top Liberty of releases 1.2
 and 1.3) passed with the figures of runs 21 and 34, and are left out above.
