@@ -107,7 +107,7 @@ two). ``q`` is the particle's signed 16-bit charge.
 1. Differences and charge-scaled prefix sums, for each axis ``a``::
 
        D_a[k] = S1_a[k] - S0_a[k]                       k = 0, 1, 2; signed 12 bits
-       E_a[0] = -q * D_a[0]                             signed 26 bits
+       E_a[0] = -q * D_a[0]                             signed 27 bits
        E_a[1] = -q * (D_a[0] + D_a[1])
        G_a[k] = (E_a[k] * 2796203 + 2^23) >>> 24         k = 0, 1; signed 24 bits
        G_a[2] = 0
@@ -136,8 +136,9 @@ two). ``q`` is the particle's signed 16-bit charge.
    ``b_B + m`` on axis ``B`` and ``b_C + n`` on axis ``C``.
 
 One unit of a sum is 2^-8 of one unit of ``q``, so a point holds the sum of at
-least 256 full-scale deposits before it wraps. The host should scale ``q`` to
-use its range, because the precision is about 2^-16 of full scale.
+least 255 full-scale deposits before it wraps, and at least 256 for any charge
+other than -32768. The host should scale ``q`` to use its range, because the
+precision is about 2^-16 of full scale.
 
 This is the Esirkepov scheme with the division by six folded into ``G`` and
 the prefix sum along each component's own axis folded into ``E``: the cross
