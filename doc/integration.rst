@@ -682,11 +682,12 @@ Each lane's ``rst_n`` is synchronous. It comes up the spine through three
 register stages, at the foot, the mid station and the pair station, on flops
 that are never gated. The lane's port register leaves reset with the pin
 (interface specification, section "Lane ports"). After ``rst_n`` each lane
-clears its banks, which takes about 120 cycles, and ``lane_ready`` then shows
-in STATUS.
+clears its banks, and ``lane_ready`` then shows in STATUS at the edge that the
+interface specification gives (section "Resets").
 
 ``reg_clk`` is asynchronous to ``clk``. An access is a four-phase handshake on
-``reg_clk`` of about six cycles. The request and the acknowledge cross through
+``reg_clk``, whose length the interface specification bounds (section
+"Register handshake"). The request and the acknowledge cross through
 two-flop synchronizers, and the payload and the read data are held while the
 other side samples them, with their wires bounded to one ``clk`` period in the
 top's constraints.

@@ -99,6 +99,9 @@ Bits        Field        Meaning
 Grid points are those of the lane's tile (0 to 7, guard included), and the sums
 are 32-bit two's complement in units of 2^-8 of ``q``.
 
+While ``c_valid`` is 0, ``c_data`` carries no beat, and its bits 141:0 are
+free. Bits 159:142 are always 0.
+
 Deposit
 ~~~~~~~
 
@@ -144,8 +147,8 @@ still leaving.
 
 Which particles a flush contains: those accepted before the rising edge of
 ``reg_req`` of the FLUSH write are in the flush; those accepted after
-``reg_ack`` rises are not; the order of those accepted in between is free,
-each being in the flush or not, never split.
+``reg_ack`` rises are not; those accepted in between are in the flush up to
+one point of their order of acceptance, and not after it.
 
 FLUSH.busy is 1 from the write until the last beat of the flush has been
 transferred at the current port. A FLUSH write while busy is 1 is
@@ -183,17 +186,20 @@ Address  Name      Access  Fields
 
 FLUSH reads back the mask of the last accepted flush in bits 7:0 (0 after
 reset). ``p_ready`` is 0 while CONTROL.ENABLE is 0. A write to a TILE register
-takes effect for every particle dispatched or dropped after the write,
-including one already waiting in stage 1's register for a particle credit.
+takes effect for every particle that enters the dispatch register, or is
+dropped, after the edge that ends the write, including one already waiting in
+stage 1's register for a particle credit. A particle that does so at that edge
+goes by the old value.
 The host should change TILE registers only while the particle path is empty
 (STATUS bit 9). Since release 1.3, STATUS bit 10 (LATE_TILE_WRITE) shows
 afterwards that a host broke that rule: it is set by a write to any TILE register that is
 performed in a cycle in which STATUS bit 9 reads 0, and stays set until
 ``rst_n`` or a write to STATUS clears it. ``reg_rst_n`` alone leaves it, as it
 leaves every register. Only one access is performed in a cycle, so a TILE
-write and a STATUS write never meet. The flag only reports: particles already
-in the path still go by the new TILE value. A particle dropped at the clock edge of a DROPPED write is counted
-after the clear, so DROPPED then reads 1.
+write and a STATUS write never meet. The flag only reports: whether it is set
+or not, each particle goes by the TILE value that the rule above gives it.
+A particle dropped at the clock edge of a DROPPED write is counted after the
+clear, so DROPPED then reads 1.
 
 DROPPED counts up by one for each dropped particle and stays at 0xFFFFFFFF
 once it gets there, so a count read seldom is never mistaken for a small one.
@@ -211,8 +217,9 @@ particle that has passed the match sits in stage 2's dispatch register and
 then goes up the spine to its lane. It no longer counts, because its lane is
 chosen and a TILE write cannot change it.
 
-An access is performed in one cycle of ``clk``. It reads STATUS as it stands
-in that cycle, and a write takes effect at the edge that ends it. A particle
+An access is performed in one cycle of ``clk``, after ``reg_req`` rises and
+before ``reg_ack`` rises. It reads STATUS as it stands in that cycle, and a
+write takes effect at the edge that ends it. A particle
 that flows freely holds bit 9 at 0 for two cycles. For example, a particle
 accepted at edge N, with the path otherwise empty and a credit in hand for its
 lane, stays in the port register until edge N+1 and in stage 1's register
@@ -258,7 +265,10 @@ An access is a four-phase handshake on ``reg_clk``:
    0.
 
 The request crosses into ``clk`` through a synchronizer, and the acknowledge
-returns through another. An access takes about six ``reg_clk`` cycles.
+returns through another. Outside the resets (see "Where requests meet"), an
+access takes at most eight ``reg_clk`` cycles from the rise of ``reg_req`` to
+the fall of ``reg_ack``, if the requester drops ``reg_req`` at the first edge
+at which it sees ``reg_ack`` at 1.
 
 Resets
 ------
@@ -292,9 +302,9 @@ up the spine (three register stages: the foot, the mid station and the pair
 station, so a lane's ``rst_n`` rises three ``clk`` cycles after the foot leaves
 reset), the lane's own input register and the register handshake's side in
 ``clk``. The ``reg_rst_n`` length covers its synchronizer and the capture
-registers. After ``rst_n`` is released each lane clears its banks, which takes
-about 120 cycles; particles accepted meanwhile wait in the lane's FIFO, and
-``lane_ready`` (STATUS) rises when the clear is done.
+registers. After ``rst_n`` is released each lane clears its banks; particles
+accepted meanwhile wait in the lane's FIFO. STATUS ``lane_ready`` reads 1 from
+the 120th rising edge of ``clk`` after ``rst_n`` rises.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -304,14 +314,21 @@ Case                                            Outcome
 ==============================================  ================================================
 FLUSH written while particles are in flight     those accepted before ``reg_req`` rose are in
                                                 the flush, those after ``reg_ack`` rose are not,
-                                                the rest are free (see "Flush")
+                                                the rest are in it up to one point of their
+                                                order of acceptance and not after it (see
+                                                "Flush")
 Two valid TILE registers match                  the lower-numbered lane takes the particle
 No valid TILE register matches                  dropped and counted
 Particle at a tile face                         deposited into the guard points of the tile of
                                                 its midpoint, if its step is under one cell
 Register access during ``reg_rst_n``            not taken; ``reg_ack`` stays 0. A request taken
                                                 into ``clk`` before the reset may still be
-                                                performed once
+                                                performed once. A request that ``reg_req``
+                                                still holds when the reset ends is taken as a
+                                                new one, so an access performed before the
+                                                reset is performed again. A requester that
+                                                must not repeat a write drops ``reg_req``
+                                                while ``reg_rst_n`` is low
 Register access during ``rst_n``                held: performed once, and acknowledged, after
                                                 ``rst_n`` ends and its synchronizer has released
 ``c_ready`` low during a flush                  the port holds its beat; lanes stop once the
@@ -319,11 +336,12 @@ Register access during ``rst_n``                held: performed once, and acknow
 Access in the first cycle after a reset         accepted normally; the port takes no transfer
                                                 while the logic behind it is in reset
 FLUSH written while busy                        acknowledged and ignored
-TILE written while a particle is in stage 0 or  the write takes effect as above, and
-in stage 1's register (STATUS bit 9 reads 0 in  LATE_TILE_WRITE (STATUS bit 10) is set from the
-the cycle it is performed), such as one in the  next cycle on (release 1.3)
-port register or one waiting in stage 1's
-register for a particle credit
+TILE written while a particle is in stage 0 or  the write takes effect for each particle that
+in stage 1's register (STATUS bit 9 reads 0 in  enters the dispatch register, or is dropped,
+the cycle it is performed), such as one in the  after the edge that ends the write; one that
+port register or one waiting in stage 1's       does so at that edge goes by the old value (see
+register for a particle credit                  "Registers"). LATE_TILE_WRITE (STATUS bit 10) is
+                                                set from the next cycle on (release 1.3)
 TILE written while STATUS bit 9 reads 1, also   LATE_TILE_WRITE keeps its value; particles in
 with particles in the dispatch register, on     the dispatch register or beyond go to the lane
 the spine or in the lanes                       chosen before the write
@@ -387,10 +405,8 @@ back-pressure the cycles at which beats are offered may therefore differ
 from release 1.3's. The interface fixes their order and the handshake, not
 those cycles.
 
-While ``c_valid`` is 0, ``c_data`` carries no beat. In the cycle after the
-flush's last beat it can show an older beat of ``second``, where release 1.3
-kept the last beat on the pins. Neither release resets the beat fields of
-``c_data``.
+While ``c_valid`` is 0, ``c_data`` is as "Current beat" gives it. In the
+cycle after the flush's last beat it can show an older beat of ``second``.
 
 For example, with a beat ``n`` on the port after an edge that transferred
 nothing, and beats arriving every cycle, ``c_ready`` at 0,1,1,0,1,0,0,1,1,1
@@ -516,5 +532,5 @@ beats, and the lane keeps them until its flush engine runs.
 
 ``lane_ready`` is 1 when the banks are cleared after reset and the input
 register, the FIFO, the setup, plane and read-modify-write pipes and the flush
-engine are idle. It first rises about 113 cycles after ``rst_n`` is released.
+engine are idle. It first rises 113 cycles after the lane's ``rst_n`` rises.
 ``cur_data`` holds its last beat while ``cur_valid`` is 0.
