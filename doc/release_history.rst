@@ -36,6 +36,13 @@ byte for byte. "Lane of 1.2" means release 1.2's lane, unchanged.
 SRAM paths and power rest on the register file's single typical view and are
 estimates.
 
+Both rate rows, in this table and in section "Release 2.0", take the bench's
+longest run of particles less its first 64 and last 8, count 81 points for
+each particle in it that goes to a lane, and divide by the cycles over which
+the port accepted them, and by eight for a lane's share. A lane deposits at
+most nine points per cycle; the lanes' queues let acceptance run ahead of the
+deposits.
+
 Release 2.0, the 1.2 GHz grade, is a new layout of both levels at another
 clock, so its targets and results are in a table of their own in section
 "Release 2.0" below; the README puts them beside release 1.3's.
@@ -65,19 +72,21 @@ clock, so its targets and results are in a table of their own in section
      - top setup +53.9 ps, hold +9.7 ps
      - top setup +50.8 ps, hold +9.7 ps
      - top sign-off
-   * - Lane points per cycle (``bench_lane_points_per_cycle``)
+   * - Particles accepted under the workload, as points per cycle per lane
+       (``bench_lane_points_per_cycle``)
      - at least 3
      - 9.04
      - 9.04
      - 9.04
      - 9.04
      - ``cdu_tb +test=workload``, top sign-off
-   * - Tile-sorted feed, points per cycle per lane
+   * - Particles accepted under a tile-sorted feed, as points per cycle per
+       lane
      - reported
-     - 1.14 (busy lane 9.15)
-     - 1.14 (busy lane 9.15)
-     - 1.14 (busy lane 9.15)
-     - 1.14 (busy lane 9.15)
+     - 1.14 (whole block 9.15)
+     - 1.14 (whole block 9.15)
+     - 1.14 (whole block 9.15)
+     - 1.14 (whole block 9.15)
      - ``cdu_tb +test=sorted``
    * - Particle port to lane input register
      - at most 7 cycles
@@ -285,13 +294,15 @@ figures.
      - 1.2 GHz
      - lane setup +20.8 ps, hold +8.1 ps (FF); top setup +7.2 ps, hold +5.0 ps
      - lane sign-off (run 32), top sign-off (run 37)
-   * - Lane points per cycle (``bench_lane_points_per_cycle``)
+   * - Particles accepted under the workload, as points per cycle per lane
+       (``bench_lane_points_per_cycle``)
      - at least 3
      - 9.04
      - top sign-off (run 37)
-   * - Tile-sorted feed, points per cycle per lane
+   * - Particles accepted under a tile-sorted feed, as points per cycle per
+       lane
      - reported
-     - 1.14 (busy lane 9.15)
+     - 1.14 (whole block 9.15)
      - same
    * - Particle port to lane input register
      - at most 7 cycles

@@ -35,15 +35,20 @@ commit fd8d26c), its top's from the top's whole sign-off with `--record`
 [record](runs/032_grade_record_and_checks.rst)) on the same layouts. The
 release run (run 42, commit ca83ce8, [record](runs/035_release_2_0.rst))
 rebuilt the same layouts byte for byte. SRAM paths and power rest on the
-register file's single typical view and are estimates. Every release's
+register file's single typical view and are estimates. Both rate rows take
+the bench's longest run of particles less its first 64 and last 8, count 81
+points for each particle in it that goes to a lane, and divide by the cycles
+over which the port accepted them, and by eight for a lane's share. A lane
+deposits at most nine points per cycle; the lanes' queues let acceptance run
+ahead of the deposits. Every release's
 figures are in the [release history](doc/release_history.rst).
 
 | Target | Limit | Release 1.3 | Release 2.0 (1.2 GHz) |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz; grade 1.2 GHz | lane setup +32.0 ps, hold +8.8 ps (FF), run 15 | lane setup +20.8 ps, hold +8.1 ps (FF), run 32 |
 |  |  | top setup +50.8 ps, hold +9.7 ps, run 20 | top setup +7.2 ps, hold +5.0 ps, run 37 |
-| Lane points per cycle (`bench_lane_points_per_cycle`) | at least 3 | 9.04, run 20 | 9.04, run 37 |
-| Tile-sorted feed, points per cycle per lane | reported | 1.14 (busy lane 9.15), run 20 | 1.14 (busy lane 9.15), run 37 |
+| Particles accepted under the workload, as points per cycle per lane (`bench_lane_points_per_cycle`) | at least 3 | 9.04, run 20 | 9.04, run 37 |
+| Particles accepted under a tile-sorted feed, as points per cycle per lane | reported | 1.14 (whole block 9.15), run 20 | 1.14 (whole block 9.15), run 37 |
 | Particle port to lane input register | at most 7 cycles | 5, every lane | 5, every particle of a stream to every lane, run 38 |
 | Bank read to current port | at most 6 cycles | 5, every lane | 5, all 3,072 beats of a sustained flush of every lane, run 38 |
 | Insertion delay to every flop and SRAM | at most 600 ps | 522.5 ps (SS) | 507.1 ps (SS), run 38 |
@@ -163,6 +168,10 @@ Of the released design:
   top's 1,332), not the whole die.
 * Each level has one SPEF for every corner, since the platform has one set of
   extraction rules.
+* The bench's two rate figures count particles accepted at the port, where
+  the plan's workload figure counts deposited points. Over the bench's window
+  the two differ by at most what the lanes' queues hold, which is why the
+  workload reads 9.04 against the lanes' nine.
 * No test patterns exist yet.
 
 Of the 1.2 GHz grade:
